@@ -1,0 +1,208 @@
+=============================
+Ferrierite-VIT design review
+=============================
+
+The plan was reviewed against the Ferrierite-VIT block specification before
+any design work, by working concrete cases through it and recomputing its
+budgets. Every finding below changed the plan as its fix says, and the
+Ferrierite-VIT specification holds the result. A second reading of the plan
+gave the cases in the second table.
+
+The last column names the testbench run or flow run that covers each finding.
+None of these runs has been made yet. Testbench runs are named by their
+``+test`` value.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Both event slots are full and the seed lookup already sends chunk C's
+       windows while C's header waits. They match no open chunk and are
+       dropped with their ``last``, so C never closes and both slots lock.
+     - high
+     - An unmatched window is held with ``win_ready`` low until the next
+       header, and is dropped only if it still matches nothing then.
+     - ``seed_ahead``
+   * - R2
+     - At N = 12 with event beats 40 cycles apart, a window loaded at the
+       header overtakes the broadcast at word 15 and reads the previous
+       chunk's events.
+     - high
+     - Each event slot keeps a written count, and emission never reads past
+       it.
+     - ``gaps``, four-state run
+   * - R3
+     - With the subtract of n at write-back, the 96-way minimum has one cycle
+       between the last group of one event and group 0 of the next. A bubble
+       per event gives about 3,600 cycles.
+     - high
+     - Metrics are stored before n is subtracted, and the subtract happens
+       as the next event reads them, which leaves about 13 - L cycles.
+     - ``random`` and ``workload`` against the model at N = 8, and at N = 4
+       and 12 with ``ACS_CELLS`` changed. Placed timing of the lane.
+   * - R4
+     - Both resets asserted clear the divider phase and stop ``clk_axi``, so
+       synchronous resets on it never act, and an AXI synchronizer released
+       first never releases.
+     - high
+     - Three derived resets. Power-on clears the divider and configuration on
+       ``clk``, and the AXI reset ends two ``clk_axi`` edges after the clock
+       restarts.
+     - ``power_on`` (both release orders), four-state run
+   * - R5
+     - A THRESHOLD write during ``rst_n`` answers OKAY and is lost, a model
+       write reaches lanes in reset, and the first chunk after reset runs
+       with zero costs.
+     - high
+     - Configuration is cleared only at power-on. Model writes during the
+       main reset end with SLVERR and no effect.
+     - ``config``, ``reset``
+   * - R6
+     - With 16 credits refilled from ``win_*`` the block is never idle, so the
+       first of the model writes stalls forever. In a gap a window sees a
+       half-new table.
+     - high
+     - The run bit gates intake, STATUS shows the drained state, and model
+       writes are accepted only then.
+     - ``reload``
+   * - R7
+     - ``rst_n`` after beat 30 of a chunk makes the next data beat a header,
+       so every later chunk is 31 beats off with a bogus tag.
+     - high
+     - ``ev_first`` and ``win_first`` mark first beats, and receivers
+       resynchronize on them and count framing errors.
+     - ``framing``, ``reset``
+   * - R8
+     - The lane ports carry only the two buses, so transition costs had no
+       way in, and direct wires would let costs change in mid-alignment.
+     - high
+     - Every window carries a cost word in WIN_HEAD, latched with the window.
+     - ``costs``
+   * - R9
+     - With four windows per chunk, event slots held through traceback and
+       the collector idle each lane for about 256 cycles, and the figure
+       reaches about 3,600.
+     - medium
+     - The slot is freed when every window has reported DONE, the collector
+       has four entries, and dispatch prefers lanes with two credits.
+     - ``workload`` (``FIGURE alignment_cycles``)
+   * - R10
+     - At start-up a second window reaches an idle lane while the loader
+       still reads the first one's bases, so parameters mix.
+     - medium
+     - Two raw-window buffers, one per credit.
+     - ``burst``
+   * - R11
+     - Two identical windows of one chunk on a busy and an idle lane give a
+       result index that follows arrival order.
+     - medium
+     - The collector compares (score, window index) as one key, lowest
+       index winning.
+     - ``ties``
+   * - R12
+     - The pins of every macro lie on one 42 um edge, so columns are one
+       macro wide, and four in a column (168 um) exceed a 165 um lane.
+     - high
+     - Three macro columns with a 10 um escape channel and no column of four.
+     - lane floorplan and placement, floorplan target script
+   * - R13
+     - A 10 um east spine has about 273 usable M4 and M6 tracks for about 330
+       nets, plus 220 notch-edge port nets.
+     - high
+     - East spine 20 um, west spine 40 um, no straps on their M4 and M6, and
+       the notch ports on the vertical notch edge.
+     - top global route and congestion map
+   * - R14
+     - OCV taken as 5% of the period ignored about 580 ps of unshared clock
+       path on each side and left the far link 46 ps short. The insertion
+       budget had the same error.
+     - medium
+     - OCV on unshared clock and data paths, 480 ps top side and 150 ps lane
+       side, insertion 270 + 320 ps (620 ps derated).
+     - flat timing of the longest links at SS, insertion delay script
+   * - R15
+     - The IR feed pitch was not stated, and feeding from every strap shows
+       almost no drop.
+     - medium
+     - Feed points on M9 no more than 50 um apart, derived from the 2% share.
+     - sign-off IR drop at the top
+
+Second reading
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 31 28
+
+   * - Case
+     - Failing case
+     - Outcome
+     - Covered by
+   * - 1
+     - A reused event slot still shows the old chunk's count of 128. A window
+       dispatched right after the new header, with the events 200 cycles
+       late, aligns against the old chunk's events.
+     - Held for the plan, fixed in the specification. SLOT_OPEN zeroes the
+       count before any word or window of the new chunk.
+     - ``seed_ahead`` (200-cycle pause after the header)
+   * - 2
+     - A saturating 12-bit metric loses path cost, so a window whose paths
+       all cost 12,800 can score 4,095 and match.
+     - Held for the plan, fixed in the specification. Metric widths cover the
+       largest spread over 256 events (130,305), so no metric saturates.
+     - ``costs`` with the model's largest-metric case
+   * - 3
+     - A chunk cut short by a segmenter reset, or one whose ``last`` window
+       is lost, never closes. Lanes wait forever and only ``rst_n`` recovers.
+     - Held for the plan, fixed in the specification. SLOT_CLOSE completes
+       the count, later windows close older chunks, and both give an error
+       result.
+     - ``framing``
+   * - 4
+     - Clearing the run bit in mid-chunk also stops the rest of the chunk, so
+       the lanes wait and the drained state never comes.
+     - Held for the plan, fixed in the specification. A clear run bit blocks
+       only new headers.
+     - ``reload`` (run cleared in mid-chunk)
+   * - 5
+     - Configuration flops on ``clk_axi`` never see an edge while the
+       power-on reset holds, so they power up random.
+     - Already handled. The configuration registers are on ``clk``, which
+       runs during the power-on reset.
+     - ``power_on``, four-state run
+
+Settled while writing the specification
+=======================================
+
+These points were open in the plan and are now rules of the specification.
+They change no architecture, so they have no review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Point
+     - Rule
+   * - A window held for a chunk whose header is not yet taken kept the block
+       from the drained state while run was clear, so a reload could wait
+       forever.
+     - Such a window does not clear STATUS.drained. It aligns after the next
+       header, with the new table.
+   * - A header where a data beat was expected could be read as discarded.
+     - The chunk in progress is broken and the header starts the next chunk.
+   * - A chunk of 256 windows overflows the 8-bit window count of the result.
+     - The count saturates at 255. A chunk takes at most 256 windows, and
+       later ones are dropped.
+   * - ``clk_axi`` flops at a short insertion face ``clk`` flops at about
+       590 ps, which costs hold on every path between them.
+     - The ``clk_axi`` tree is built to about 400 ps, and the rest is fixed
+       with hold buffers.

@@ -1,0 +1,955 @@
+=================================
+Ferrierite-VIT specification
+=================================
+
+Ferrierite-VIT is the read filter of the sequencer SoC. For each read it takes
+the first 256 events (one chunk) and the candidate reference windows that the
+seed lookup proposes for that read. It aligns the chunk against every window
+with a signal-space Viterbi and returns the best score of the chunk, so the
+host can eject a strand that matches nothing on the target panel. The block is
+built in ASAP7 at 1.2 GHz as eight hardened lane partitions (``fvit_lane``,
+instances ``u_lane0`` to ``u_lane7``) and the top logic around them
+(``fvit_top``).
+
+This document is the design specification that the RTL, the reference model,
+the constraints and the flow start from. The requirements it answers are in the
+Ferrierite-VIT block specification. Ports, bus beats and registers as the host
+sees them are in the Ferrierite-VIT interface specification. Figures marked
+*estimate* rest on planned cell counts or assumed values and will be replaced
+by measured figures after the first synthesis and layout.
+
+Names
+=====
+
+The locked sign-off limits use these names, so the RTL, constraints and flow
+keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Levels (module and sign-off configuration)
+     - ``fvit_top``, ``fvit_lane``
+   * - Clocks (SDC)
+     - ``clk`` on port ``clk`` (833 ps), ``clk_axi`` (divided, 1666 ps),
+       ``clk_axi_out`` (``clk_axi`` forwarded on port ``axi_clk``)
+   * - Modes
+     - ``func``, ``shift`` (200 MHz, 5 ns)
+   * - Size parameter
+     - ``ACS_CELLS`` (N) in ``fvit_pkg``, planned 8, a divisor of 96 from 4 to 12
+   * - Lane SRAM instances
+     - ``u_pore_model0`` to ``u_pore_model3``, ``u_window_params``,
+       ``u_survivor0`` to ``u_survivor2``, ``u_events``
+
+Alignment
+=========
+
+The trellis is the k-mer trellis of A. Beyene, Z. Wu, Y. Dawji, K. Hammad,
+E. Ghafar-Zadeh and S. Magierowski, "A High-Efficiency SoC for Next-Generation
+Mobile DNA Sequencing" (section Sequence Detection: Trellis Construction),
+restricted to one reference window. The 96 states are the window positions.
+Position p carries the 6-mer that starts at base p, so a window holds 101
+bases. At event m, position p is entered from p (stay), p-1 (step) or p-2
+(skip).
+
+Recurrence
+----------
+
+For m = 1 to 255 and p = 0 to 95::
+
+    a[m][p] = min(a[m-1][p] + c_stay, a[m-1][p-1] + c_step, a[m-1][p-2] + c_skip)
+              + e(x[m], p) - n[m]
+
+    n[m]    = min over p of a[m-1][p]
+
+A term whose source position is below 0 is absent. Alignment is semi-global,
+so event 0 may sit at any position (``a[0][p] = e(x[0], p)``, ``n[0] = 0``)
+and the path may end at any position. The transition costs ``c_stay``,
+``c_step`` and ``c_skip`` are 8-bit unsigned values that each window carries
+from the COSTS register, so they are fixed for the whole alignment.
+
+Each ACS decision writes a 2-bit survivor: 0 for stay, 1 for step, 2 for skip.
+Ties go to stay if stay is at most both others, else to step if step is at
+most skip, else to skip.
+
+Normalization
+-------------
+
+Group 0 of event m issues one cycle after the last group of event m-1. If the
+ACS subtracted n[m] at write-back, the whole 96-way minimum, its merge and the
+subtract would have one 833 ps cycle, and a bubble per event would push the
+alignment to about 3,600 cycles. We therefore store each metric before n is
+subtracted::
+
+    S[m][p] = a[m][p] + n[m]
+
+and subtract n[m] as event m+1 reads the metric. The minimum over the stored
+values of event m-1 then has the rest of event m, about 13 - L cycles for an
+ACS latency of L at N = 8. This is the same arithmetic in a different order,
+so metrics, survivors and ties are identical to the recurrence above. The
+reference model must compute it the same way and check its score against a
+plain dynamic programme without normalization.
+
+Score and traceback
+-------------------
+
+The score of a window is the sum of n[1] to n[255] plus the minimum over p of
+a[255][p]. This equals the minimum over p of the true path cost, so scores
+compare across windows. The best final position p* is the lowest p with the
+minimal a[255][p]. Traceback follows the survivors from m = 255 down to m = 1
+(stay keeps p, step goes to p-1, skip to p-2), and the start position is the
+position reached at event 0.
+
+Between windows of one chunk the lower (score, window index) pair wins, so
+equal scores go to the window received first and the result never depends on
+which lane finished first. A chunk matches when its best score is at most the
+THRESHOLD register.
+
+Emission
+--------
+
+The emission cost e of event x under a pore-model entry (mean, s) is computed
+in unsigned integers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Step
+     - Width
+     - Range
+   * - d = \|x - (mean << 4)\|
+     - 16
+     - 0 to 65,535
+   * - t = (d * K[s]) >> 12
+     - 14
+     - product below 2^26, t at most 16,383
+   * - z = min(t, 255)
+     - 8
+     - 0 to 255
+   * - q = (z * z) >> 8
+     - 8
+     - 0 to 254
+   * - e = min(255, q + L[s])
+     - 8
+     - 0 to 255
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - K[s]
+     - 1024
+     - 861
+     - 724
+     - 609
+     - 512
+     - 431
+     - 362
+     - 304
+     - 256
+     - 215
+     - 181
+     - 152
+     - 128
+     - 108
+     - 91
+     - 76
+   * - L[s]
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 3
+     - 3
+     - 3
+     - 4
+     - 4
+     - 5
+     - 5
+     - 5
+
+The tables are K[s] = round(2^(10 - s/4)) and L[s] = round(s ln2 / 2). Spread
+code s stands for sigma = 2^(6 + s/4) event units, so t is 16 d / sigma and q
+is (d / sigma)^2. The cost e is therefore the Gaussian negative log-likelihood
+(d / sigma)^2 + 2 ln(sigma / 64) in half-nats, saturated at 255. For example,
+an event 800 units from ``mean << 4`` with s = 8 (sigma = 256) gives t = 50,
+q = 9 and e = 12.
+
+Formats and widths
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Quantity
+     - Bits
+     - Format
+   * - Event x
+     - 16
+     - unsigned
+   * - Base
+     - 2
+     - A = 0, C = 1, G = 2, T = 3
+   * - 6-mer k of position p
+     - 12
+     - {b[p], b[p+1], ..., b[p+5]}, b[p] in bits 11:10
+   * - Pore-model entry
+     - 16
+     - mean[11:0] in bits 15:4, spread code s in bits 3:0
+   * - Window-parameter entry
+     - 16
+     - the pore-model entry of the position's 6-mer
+   * - Emission e
+     - 8
+     - unsigned, half-nats
+   * - Transition cost
+     - 8
+     - unsigned
+   * - Metric a
+     - 17
+     - unsigned, normalized
+   * - Stored metric S
+     - 18
+     - unsigned, a + n
+   * - Score
+     - 17
+     - unsigned, true path cost
+   * - Start position
+     - 7
+     - 0 to 95
+   * - Window index
+     - 8
+     - order of arrival within the chunk, from 0
+
+No sum wraps and no metric saturates
+------------------------------------
+
+A saturating metric loses path cost. With saturation a poor window could
+report a low score and match, and the reference model would saturate the same
+way, so no test would catch it. The widths above are therefore chosen so that
+no metric ever reaches its top value, and the recurrence needs no
+saturation.
+
+The largest spread a metric can hold is the true cost of the worst path over
+all 256 events, with every emission and every transition at its maximum:
+
+    256 x 255 + 255 x 255 = 65,280 + 65,025 = 130,305 < 2^17 = 131,072
+
+Every emission and cost is non-negative and n[m] is the minimum of the
+previous event, so a[m][p] is never negative and never exceeds the true cost
+of its best path, which is at most 130,305. The metric fits 17 bits with 766
+to spare. For n, take the position q that held the minimum at event m-2. Its
+stay path gives a[m-1][q] at most c_stay + e, so n[m] is at most 510 for
+m of 2 or more (and at most 255 for m = 1). The stored metric is then at most
+130,305 + 510 = 130,815, which 18 bits hold with room. The score is at most
+130,305, and every partial sum of n is at most the score, so the score
+accumulator never wraps either. A score of all ones (131,071) can therefore
+never be a real score, which is why it marks an empty chunk.
+
+Data flow
+=========
+
+Chunks
+------
+
+A chunk arrives on ``ev_*`` as a header beat with its 16-bit read tag and 64
+data beats of four events. The top gives it one of two event slots and one of
+four collector entries, and it is taken only when both are free. When the
+header is taken the top broadcasts a SLOT_OPEN word for that slot to all eight
+lanes, before any other word of the chunk and before any of its windows. This
+zeroes the slot's written count in every lane, so a window that reaches a lane
+before the first events of its chunk waits for them and never reads the
+previous chunk's events from the reused slot. Each data beat then becomes two
+EVENT words.
+
+Event words (EVENT, SLOT_OPEN and SLOT_CLOSE) go to all lanes in the same
+cycle and at most every other cycle. The free cycles between them let the
+emission side read the event SRAM, which has one port.
+
+Framing
+-------
+
+``ev_first`` and ``win_first`` mark the first beat of a chunk and of a window.
+After a reset the receivers expect a marked beat. A beat out of place counts
+one framing error, and the receiver discards beats up to the next marked one.
+A reset in mid-chunk therefore never shifts the framing of later chunks.
+
+A chunk that loses its framing after its header was taken is broken. The top
+sends SLOT_CLOSE for its slot, which sets the slot's written count to 128 in
+every lane, so windows already in the lanes finish against whatever the slot
+holds instead of waiting forever. Its result carries the error bit.
+
+Windows
+-------
+
+A window arrives on ``win_*`` as two beats. It is matched by read tag against
+the open chunks that have not yet seen their ``last`` window, oldest first.
+Windows arrive in chunk order, and the following rules keep the top moving
+when they do not line up with the headers.
+
+* A matched window is dispatched to a lane. Any older open chunk that still
+  waits for its ``last`` window has lost it, and is closed with an error
+  result.
+* An unmatched window while every open chunk has seen its ``last`` belongs to
+  the next chunk. The top holds it and keeps ``win_ready`` low until the next
+  header is taken, then matches it again.
+* An unmatched window while some open chunk still waits for its ``last`` first
+  closes those chunks with an error result, then is treated as above.
+* A held window that still matches nothing after the next header is taken is
+  dropped and flagged.
+* A chunk takes at most 256 windows. Later windows of it are dropped and
+  flagged.
+
+A window flagged ``empty`` (always with ``last``) says the chunk has no
+candidate. It closes the chunk with nothing aligned for it, and the result
+has the empty bit set if no window of the chunk was aligned.
+
+Dispatch and credits
+--------------------
+
+Each lane has two raw-window buffers and starts with one credit for each. The
+dispatcher sends a window to a lane with two credits if there is one, and
+otherwise to the next lane with a credit, rotating from the last lane used. A
+window is a WIN_HEAD word followed by WIN_BASES words 0 to 6 into the buffer
+that the top's per-lane alternation names (buffer 0 after reset, then 1, 0 and
+so on). Its words may interleave with event and model words. WIN_HEAD carries
+the cost word, which the lane latches with the window. The credit returns with
+the window's RESULT word.
+
+Release
+-------
+
+The lane reports DONE on its result bus when a window's recurrence has
+finished, about 256 cycles before its RESULT. A chunk's event slot is freed
+once the chunk has seen its ``last`` window and every window dispatched for it
+has reported DONE, because traceback never reads events. The next chunk's
+broadcast therefore overlaps the last traceback. A collector entry is freed
+when its result has left on ``res_*``. Results leave in chunk order. When
+``res_ready`` is held low the collector entries fill and the stall reaches
+``ev_ready`` and ``win_ready``, so no result is lost.
+
+The collector accepts a result from every lane in every cycle, so the result
+bus has no ready. It compares (score, window index) as one key.
+
+Run bit and pore-model load
+---------------------------
+
+CTRL.run is cleared at power-on. A clear run bit blocks only new chunk
+headers. Beats of a chunk whose header was taken are still accepted, and
+windows of open chunks still finish. The top is drained when all of these
+hold:
+
+* run is clear,
+* no chunk is open,
+* every lane credit is home,
+* no result is waiting to leave.
+
+A window held at the top for a chunk whose header has not been taken does not
+prevent the drained state. It can only be dispatched after a header, and no
+header is taken while run is clear, so it will align with the new table.
+
+Pore-model writes are accepted only in the drained state and outside the main
+reset. A reload is therefore a mode, and no window ever sees a mixed table.
+The SRAMs have no write mask, so the lane builds each 64-bit pore-model word
+from four MODEL words. It keeps the entries with k[1:0] = 0, 1 and 2 in a
+48-bit holding register and writes the whole word when the entry with
+k[1:0] = 3 arrives. Entries must therefore be written in groups of four, in
+ascending order, starting at an address divisible by four. A group written
+otherwise leaves the four entries of that word undefined.
+
+Lane
+====
+
+A lane aligns one window at a time. The window loader turns the next raw
+window into 96 pore-model entries while the previous window is in traceback,
+the N emission units run ahead of the ACS array, and the ACS array visits the
+96 positions in groups of N, so an event takes 96/N cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Job
+   * - ``fvit_lane_rx``
+     - registers the load bus, decodes its words, keeps two raw-window buffers
+       with their cost words and a written count for each event slot, returns
+       credits
+   * - ``fvit_window_loader``
+     - forms the 96 6-mers, looks each up in the pore model, writes the free
+       window-parameter slot
+   * - ``fvit_emission`` (N)
+     - pipelined emission cost, ahead of the ACS array
+   * - ``fvit_acs_array``
+     - N ACS cells, the 96-metric store, the subtract of n on read, the
+       per-event minimum, survivor collection
+   * - ``fvit_traceback``
+     - walks the survivors back and finds the start position
+   * - ``fvit_lane_ctrl``
+     - sequences load, recurrence, traceback and result
+   * - ``fvit_result_tx``
+     - launches DONE and RESULT words
+
+Memories
+--------
+
+The SRAMs are the fakeram macros of the open ASAP7 flow platform, which are
+abstract memory models with LEF and Liberty views. Each has a single
+read-write port, read data one cycle after the clock edge, and no write mask.
+Their Liberty is typical only, so every SRAM timing figure is an estimate. All signal pins lie on one edge, on M4 (the 42 um edge of the 256x64 and
+256x32 macros and the 46.8 um edge of the 64x256). Each macro sits behind a
+wrapper in ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 12 50
+
+   * - SRAM
+     - Macro
+     - Size (um)
+     - Contents and address
+   * - pore model 0 to 3
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - SRAM j = k[11:10], address k[9:2], entry k[1:0] in bits
+       16 k[1:0] + 15 to 16 k[1:0]
+   * - window parameters
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - address {slot, group[4:0]}, position g N + j in bits 16 j + 15 to 16 j,
+       96/N words a slot (12 entries fill 192 bits at N = 12)
+   * - survivors 0 to 2
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - address m, position 32 k + i of SRAM k in bits 2 i + 1 to 2 i
+   * - events
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - address {slot, word[6:0]}, events 2w in bits 15:0 and 2w+1 in bits 31:16
+
+Because every macro has one port, each use is scheduled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - SRAM
+     - Written by
+     - Read by
+     - Rule
+   * - pore model
+     - MODEL words
+     - window loader
+     - written only in the drained state, when no loader runs
+   * - window parameters
+     - window loader
+     - emission, every recurrence cycle
+     - written only while no recurrence runs (the previous window's
+       traceback, or idle)
+   * - survivors
+     - ACS array, once per event from a 64-bit collecting register
+     - traceback
+     - recurrence and traceback never overlap
+   * - events
+     - EVENT words
+     - emission, one word per two events
+     - word w of slot s is read only when the slot's written count is above w
+
+The written count rule holds at every N. At N = 12 with ``ev_*`` beats 40
+cycles apart, a window loaded at the header would otherwise overtake the
+broadcast at word 15.
+
+The loader reads one pore-model word for each 6-mer. In the worst case every
+6-mer falls in the same SRAM and it needs 96 cycles plus latency, which fits
+inside the 256 cycles of the previous traceback. Traceback reads all three
+survivor SRAMs at address m in every cycle, because the address does not
+depend on the data, and selects the current position's 2 bits.
+
+Cycle budget
+------------
+
+The Ferrierite-VIT block specification, Function, allows 3,400 cycles per
+alignment at N = 8, traceback included. At N = 8 an event takes 96 / 8 = 12
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Phase
+     - Cycles at N = 8
+   * - Recurrence, 256 events of 12 cycles
+     - 3,072
+   * - Traceback, 256 reads
+     - 256
+   * - Pipeline fill, final minimum and result (estimate)
+     - about 16
+   * - Total (estimate)
+     - about 3,344
+
+The window load is hidden under the previous traceback. The 328 cycles left
+after the recurrence are less than one stall per event (256 cycles) plus the
+traceback, so the recurrence must never stall in steady state. The workload
+run of the testbench measures the figure. Its limit, for any N, is that
+alignment_cycles - 24,576 / N is at most 328 (24,576 being 256 events times 96
+positions).
+
+The recurrence loop (read the stored metric, subtract n, three adds, compare,
+add the emission, write back) must close within 96/N cycles, so the ACS
+latency L must be at most 96/N - 1 (7 at N = 12).
+
+Load bus and result bus
+=======================
+
+Each lane has a 40-bit load bus (``ld_valid``, ``ld_data``) with a credit
+return (``ld_credit``) and a 64-bit result bus (``rs_valid``, ``rs_data``).
+Both run flop to flop in one cycle with no pipeline station, because the
+dispatcher's credit count assumes it. Every ``ld_*`` input is registered at
+the lane edge before any logic, and every ``rs_*`` output and ``ld_credit``
+comes straight from a lane flop. The load bus carries at most one word a cycle
+and has no backpressure.
+
+Load words
+----------
+
+The opcode is ``ld_data[39:36]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Opcode
+     - Word
+     - Fields
+   * - 1
+     - EVENT
+     - [32] event slot, [31:0] two events (even event in [15:0], odd in
+       [31:16]). Written at event word {slot, count}, then the slot's count
+       increments.
+   * - 2
+     - SLOT_OPEN
+     - [32] event slot. The slot's count becomes 0.
+   * - 3
+     - SLOT_CLOSE
+     - [32] event slot. The slot's count becomes 128 (broken chunk).
+   * - 4
+     - WIN_HEAD
+     - [35] raw buffer, [34] event slot, [33:32] collector entry, [31:24]
+       window index, [23:16] skip cost, [15:8] step cost, [7:0] stay cost
+   * - 5
+     - WIN_BASES
+     - [35] raw buffer, [34:32] word w (0 to 6), [31:0] bases 16w to 16w+15
+       with base 16w+i in [2i+1:2i]. Word 6 holds bases 96 to 100 in [9:0]
+       and zeros above.
+   * - 6
+     - MODEL
+     - [27:16] 6-mer address k, [15:0] pore-model entry
+
+Bits not named are zero. Other opcodes are never sent.
+
+Result words
+------------
+
+The kind is ``rs_data[63:62]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Kind
+     - Word
+     - Fields
+   * - 01
+     - DONE
+     - [34] event slot, [33:32] collector entry. The window's recurrence has
+       finished.
+   * - 10
+     - RESULT
+     - [33:32] collector entry, [31:24] window index, [23:17] start position,
+       [16:0] score
+
+``ld_credit`` pulses for one cycle together with the RESULT word. A lane
+handles its windows in arrival order, so its DONE words, results and credits
+return in that order.
+
+Clocks, resets and test
+=======================
+
+``clk_axi`` comes from a clock gate in ``fvit_clock_div`` that a phase flop
+opens on every other cycle of ``clk``. Its rising edges are rising edges of
+``clk`` (period 1666 ps, high for 416 ps), so no clock is asynchronous.
+``axi_clk`` is ``clk_axi`` forwarded through a buffer, and the AXI ports are
+timed against it at the boundary. The configuration registers live on ``clk``
+and are written from the AXI side, and the AXI side reads ``clk`` values
+directly, because every ``clk_axi`` edge is a ``clk`` edge.
+
+Every flop but the synchronizers has a synchronous reset or none, since no
+ASAP7 scan flop has an asynchronous one. Three resets are derived. Each
+asserts asynchronously and is released through a two-flop synchronizer on a
+running clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 34 30
+
+   * - Reset
+     - Asserted while
+     - Clears
+     - Clock
+   * - power-on
+     - ``rst_n`` and ``axi_rst_n`` are both low
+     - divider phase, CTRL, COSTS, THRESHOLD, MODEL_ADDR
+     - ``clk`` (``clk_axi`` is stopped)
+   * - main
+     - ``rst_n`` is low
+     - lanes, broadcast, dispatcher, collector, model load, counters, ERRORS
+     - ``clk``
+   * - AXI
+     - ``axi_rst_n`` is low
+     - AXI interface state only
+     - ``clk_axi``
+
+The configuration registers are on ``clk``, which runs during the power-on
+reset, so the synchronous clear takes effect even though ``clk_axi`` is
+stopped. When either reset input rises, the power-on reset ends and
+``clk_axi`` starts. The AXI synchronizer still holds its domain in reset for
+two ``clk_axi`` edges, so the AXI flops see reset on a running clock in either
+release order. Configuration survives a main or AXI reset alone. The lanes get
+their ``rst_n`` from a top flop driven by the main reset, one cycle later than
+the top, and the top sends no load word until that flop has released.
+
+``test_mode`` forces every derived reset inactive and holds the divider gate
+open. Every flop but the synchronizers is a scan flop. Scan shift runs at
+200 MHz with ``scan_en`` and ``test_mode`` high. Each lane has two chains of
+its own, stitched by location, and the top joins them into 16 chains, chain
+2k+j running through a top segment and then lane k chain j.
+
+Floorplan
+=========
+
+Lane outline
+------------
+
+The lane outline follows from its area at 62% starting utilization, counting
+synthesized cells and macros over the core. The figures are estimates until
+the first synthesis, after which the outline is derived again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x64``, 16.72 x 42.0
+     - 7
+     - 4,915.7
+   * - ``fakeram7_64x256``, 33.25 x 46.8
+     - 1
+     - 1,556.1
+   * - ``fakeram7_256x32``, 8.36 x 42.0
+     - 1
+     - 351.1
+   * - Macros
+     -
+     - 6,822.9
+   * - Cells, about 32,000 (estimate)
+     -
+     - about 4,500
+   * - Total
+     -
+     - about 11,320
+   * - Core at 62%
+     -
+     - about 18,260
+
+The slot shape in the L is 2:3 (a/3 by a/2), so the lane is about 110 um wide
+and 165 um tall (18,150 um2, 62.4%).
+
+Every macro has its pins on one 42 to 47 um edge, so a macro column is one
+macro wide with its pins facing logic or an escape channel. Four 42 um macros
+(168 um) do not fit a 165 um lane, so the lane has three columns and none of
+four:
+
+* pore-model SRAMs 0 to 2 against the far side edge, pins facing a 10 um
+  escape channel (126 um tall),
+* beside the channel the window-parameter SRAM at the edge away from the
+  spine, then pore-model SRAM 3 and the event SRAM, pins facing the logic
+  (130.8 um tall),
+* survivor SRAMs 0 to 2 against the opposite side edge, pins facing the logic
+  (126 um tall).
+
+The emission units sit at the window-parameter SRAM's pins and the ACS array
+between them and the survivors. The load, traceback and result logic sit in
+the band of about 34 um along the spine edge, which is the lane's pin edge.
+Signals cross the macros on M5 and M6.
+
+Die
+---
+
+The die is a 2:1 rectangle, 2a by a, less its northeast quarter, which holds
+the host DMA and PCIe controller. Each of the three remaining quarters holds
+three slots of a/3 by a/2, nine in all. The top logic takes the slot at the
+inner corner of the L (bottom row, third from the west). The other five
+bottom slots hold lanes at R0 with their pins on the north edge. The three
+northwest lanes are mirrored about X (MX) with their pins on the south edge.
+Lanes are never rotated.
+
+::
+
+    y=a   +---------+---------+---------+
+          | lane MX | lane MX | lane MX |      notch (host DMA, PCIe)
+    y=a/2 +=========+=========+=========+=========x=========+=========+   x clock pin
+          | lane R0 | lane R0 |   top   | lane R0 | lane R0 | lane R0 |
+    y=0   +---------+---------+---------+---------+---------+---------+
+          x=0                           x=a                          x=2a
+
+A spine runs east and west along y = a/2. It is 40 um wide between the two
+rows in the west half and 20 um wide along the notch edge in the east half. It
+carries the top's buses, repeaters and the clock trunk, and the top's launch
+and capture flops may stand in it, so it is top logic and not a plain channel.
+The height then fixes a (estimate):
+
+    a = 5 + 165 + 40 + 165 + 5 = 380 um
+
+with a 5 um margin at the north and south die edges. The die's bounding box is
+about 760 by 380 um, and the L covers about 216,600 um2. In each quarter three
+lanes with two 10 um channels take 350 of the 380 um, which leaves about 15 um
+at each end of a quarter for the die edge and the notch edge. Plain channels between lanes are 10 um,
+under the 12 um limit of the Ferrierite-VIT block specification, Clocks, modes
+and floorplan. The top slot spans the roughly 130 um between its two
+neighbouring lanes. Its logic stays near the spine and the corner, and
+decoupling cells fill the rest.
+
+The spines carry horizontal buses on M4 and M6, which carry no power straps
+there. Taking three quarters of the tracks as usable:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Spine
+     - Nets (estimate)
+     - M4 tracks (48 nm)
+     - M6 tracks (64 nm)
+     - Usable
+   * - east, 20 um
+     - about 330
+     - 416
+     - 312
+     - about 546
+   * - west, 40 um
+     - about 500
+     - 833
+     - 625
+     - about 1,090
+
+The notch-edge ports (about 220 nets) come down the notch edge to the spine
+through the margin beside the northwest lanes, so they stay off the east
+spine.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Edge
+   * - ``ev_*``
+     - west edge, at the spine
+   * - ``win_*``
+     - south edge, under the top slot
+   * - ``res_*``, ``s_axi_*``, ``axi_clk``
+     - vertical notch edge, just above the inner corner
+   * - ``clk``
+     - inner corner of the notch
+   * - lane ``clk``
+     - middle of the lane's spine edge
+   * - lane ``ld_*``, ``rs_*``, scan
+     - lane's spine edge
+
+Lanes route on M1 to M6 and the top on M1 to M7. The top crosses lanes only
+vertically, so horizontal buses use the spine. M8 and M9 carry power.
+
+Clock tree
+==========
+
+The clock enters at the inner corner, which is the middle of the spine, so the
+trunk runs about 0.8a (about 310 um) each way to the farthest lane clock pins.
+The trunk is balanced so that all eight lane clock pins see the same arrival.
+The lane's own tree then adds the same insertion in every copy, because every
+lane is the same hardened layout. SRAM clock pins hang on the lane's register
+tree. The top's ``clk`` flops get delay to match the lanes' mean register
+arrival, which keeps the whole clock within the 120 ps skew limit.
+
+Insertion delay is measured at the slow corner with the 5% late derate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Nominal (ps)
+     - Derated (ps)
+   * - Trunk, corner to lane clock pin (estimate)
+     - 270
+     - 283.5
+   * - Lane tree, pin to flop or SRAM clock pin (estimate)
+     - 320
+     - 336
+   * - Total against the 650 ps limit
+     - 590
+     - 619.5
+
+This leaves 30 ps under the limit.
+
+``clk_axi`` is rooted at the divider gate near the corner and must stay under
+450 ps. Its flops talk to the ``clk`` configuration and status flops, which
+sit at about 590 ps (estimate), so every path between the two clocks sees the difference
+in insertion as skew. We build the ``clk_axi`` tree to about 400 ps (420 ps
+derated), near its limit rather than as short as possible, so the offset is
+about 190 ps. The remaining hold margin on the paths from ``clk_axi`` to
+``clk`` (about 70 nets of write data and decode, estimate) is fixed with hold
+buffers.
+
+Link budget
+===========
+
+The top logic sits at the centroid of the lanes, so the longest top-to-lane
+link is about 340 um (estimate). Every link is one 833 ps cycle from a top
+flop to a lane flop or back. On-chip variation is 5% of the launch and capture
+clock paths that the two flops do not share, which is almost all of each
+(about 580 ps), plus 5% of the data path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - Period
+     - 833
+   * - Setup uncertainty
+     - 25
+   * - Skew between the top flop and the lane flop, at most
+     - 60
+   * - OCV on unshared clock paths, 5% of 2 x 580
+     - 58
+   * - OCV on the data path, 5% of 630
+     - 31.5
+   * - Left for the data path
+     - 658.5
+   * - Lane side (pin to flop with setup, or clock to pin)
+     - 150
+   * - Top side (flop, wire and repeaters)
+     - 480
+   * - Margin
+     - 28.5
+
+The per-lane port budget is therefore 150 ps on the lane side, measured from
+the lane's mean register clock arrival. The short links next to the top slot
+fight hold at the fast corner in every orientation. There the capture flop may
+see up to 60 ps of skew, 8 ps of hold uncertainty and about 35 ps of early
+derate on unshared clock paths of about 350 ps each (estimate), so a short
+link needs roughly 100 ps of data delay at FF. The lane inputs register at the
+edge, so that delay is added on the top side, and the budget's minimum delays
+are real numbers. Hold buffers must stay under 7% of cell area.
+
+The top's own ports use the budgets of the Ferrierite-VIT block
+specification, Interfaces, which the interface specification repeats per
+port.
+
+Power
+=====
+
+The lane grid has M1 and M2 rails, M5 straps and M6 straps, and its supply
+pins are the M6 straps. The top adds M8 and M9 over the whole die and reaches
+the lanes' M6 pins through stacked vias. Static IR drop, at most 3% per rail,
+is shared out because the drops of the two levels add: 1% inside a lane and
+2% at the top. At the slow corner's 0.63 V these are 6.3 mV and 12.6 mV.
+
+SRAMs count 3 mW each and 1.5 mW for the event SRAM, which gives 25.5 mW of
+SRAM power per lane. With about 10 mW of lane logic (estimate, to be replaced
+by the workload's activity) a lane draws about 56 mA over 18,150 um2, a
+current density J of about 3.1 uA/um2.
+
+Feed points
+-----------
+
+The top is fed at points on M9 that stand for the bumps above the block. It is
+not fed from every strap, which would show almost no drop. For a mesh fed at
+points on a square grid of pitch P, with each feed about 2 um across, the
+largest drop at the centre between four feeds is
+
+    drop = g J R P^2
+
+where R is the mesh's sheet resistance per direction and g grows slowly with
+P (0.49 at 50 um, 0.54 at 70 um, from a numerical solution of the sheet). We
+assume M8 and M9 straps 2 um wide every 10 um for each net, so each layer
+gives a fifth of its width to each net, and take 0.3 ohm per square for M8 and
+M9 (estimate), so R is about 1.5 ohm per square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed pitch (um)
+     - 50
+     - 60
+     - 70
+     - 80
+   * - Mesh drop (mV, estimate)
+     - 5.7
+     - 8.7
+     - 12.4
+     - 16.8
+
+The mesh alone reaches the 12.6 mV share at about 70 um. We place feed points
+no more than 50 um apart, so the mesh takes under half of the share and the
+rest covers the via stacks down to the lanes' M6 pins and the SRAM columns,
+which draw more than the average.
+
+Size
+====
+
+N = 8 is expected to give about 32,000 cells a lane and 25,000 at the top,
+about 281,000 in all. Cells are counted at the first synthesis, and N is then
+set within its range to come nearest the 280,000 of the Ferrierite-VIT block
+specification.
+
+Verification
+============
+
+This specification and the Tcl reference model under ``model/`` come before
+the RTL. The model writes test inputs and expected results into
+``tests/cases/``. The self-checking testbench in ``tb/`` is written from this
+specification by an engineer other than the RTL's author. Its workload run
+prints ``FIGURE alignment_cycles``, the cycles per alignment per lane counted
+from the first window accepted to the last result, times eight lanes, over the
+number of alignments, and ``FIGURE acs_cells``, N as read from the CONFIG
+register. The design review lists which run covers each finding.
