@@ -2,7 +2,7 @@
 package fvit_pkg;
 
   // ACS cells per lane (N); 96 / N cycles per event
-  localparam int ACS_CELLS = 8;
+  localparam int ACS_CELLS = 12;
 
   localparam int LANES = 8;
   localparam int POSITIONS = 96;
@@ -20,6 +20,8 @@ package fvit_pkg;
   localparam int POSITION_W = 7;
   localparam int WINDOW_INDEX_W = 8;
   localparam int TAG_W = 16;
+  localparam int GROUP_W = 5;
+  localparam int EVENT_INDEX_W = 8;
 
   // Load bus opcodes, ld_data[39:36]
   localparam logic [3:0] LD_EVENT = 4'h1;
