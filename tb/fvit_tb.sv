@@ -1,0 +1,1883 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of the Viterbi read filter
+module fvit_tb;
+
+  // Register map
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] COSTS = 12'h008;
+  localparam logic [11:0] THRESHOLD = 12'h00C;
+  localparam logic [11:0] CONFIG = 12'h010;
+  localparam logic [11:0] ERRORS = 12'h014;
+  localparam logic [11:0] CHUNKS = 12'h020;
+  localparam logic [11:0] WINDOWS = 12'h024;
+  localparam logic [11:0] FRAMING = 12'h028;
+  localparam logic [11:0] DROPPED = 12'h02C;
+  localparam logic [11:0] MODEL_ADDR = 12'h030;
+  localparam logic [11:0] MODEL_DATA = 12'h034;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int MAX_CHUNKS = 64;
+  localparam int MAX_WINDOWS = 512;
+  localparam int GENOME_BASES = 360;
+  localparam logic [16:0] EMPTY_SCORE = 17'h1FFFF;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n;
+  logic axi_rst_n;
+  logic ev_valid;
+  logic ev_ready;
+  logic ev_first;
+  logic [63:0] ev_data;
+  logic win_valid;
+  logic win_ready;
+  logic win_first;
+  logic [127:0] win_data;
+  logic res_valid;
+  logic res_ready;
+  logic [63:0] res_data;
+  logic axi_clk;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  fvit_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .ev_valid(ev_valid),
+    .ev_ready(ev_ready),
+    .ev_first(ev_first),
+    .ev_data(ev_data),
+    .win_valid(win_valid),
+    .win_ready(win_ready),
+    .win_first(win_first),
+    .win_data(win_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .axi_clk(axi_clk),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clock and cycle counts
+  real period_ns = 0.833;
+  real sample_ns = 0.2;
+  real axi_sample_ns = 1.0;
+  longint cycle = 0;
+  longint axi_cycle = 0;
+  longint cycle_limit = 200000;
+
+  // Inputs are driven at the falling edge of clk and outputs are sampled a
+  // quarter period before the rising edge, so no step races the design.
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    sample_ns = period_ns / 4.0;
+    axi_sample_ns = period_ns + sample_ns;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge axi_clk) axi_cycle <= axi_cycle + 1;
+
+  // Failures
+  int errors = 0;
+  int results_seen = 0;
+  string phase = "power-on";
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("BENCH FAIL at %0.3f ns, cycle %0d, %s: %s", $realtime, cycle, phase, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("%0d results checked in %0d cycles", results_seen, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("BENCH FAIL with %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (cycle == cycle_limit) begin
+      $display("BENCH FAIL watchdog after %0d cycles in %s", cycle, phase);
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // Test data
+  logic [15:0] pore [4096];
+  bit group_needed [1024];
+  bit group_loaded [1024];
+  logic [1:0] genome [GENOME_BASES];
+
+  int chunk_count = 0;
+  logic [15:0] chunk_tag [MAX_CHUNKS];
+  logic [15:0] chunk_events [MAX_CHUNKS][256];
+  int chunk_window_list [MAX_CHUNKS][$];
+  bit chunk_broken [MAX_CHUNKS];
+  logic [63:0] chunk_expected [MAX_CHUNKS];
+  logic [63:0] chunk_mask [MAX_CHUNKS];
+  bit chunk_taken [MAX_CHUNKS];
+
+  int window_count = 0;
+  logic [201:0] window_bases [MAX_WINDOWS];
+  logic [15:0] window_tag [MAX_WINDOWS];
+  logic [31:0] window_position [MAX_WINDOWS];
+  bit window_last [MAX_WINDOWS];
+  bit window_empty [MAX_WINDOWS];
+  int window_chunk [MAX_WINDOWS];
+  logic [23:0] window_costs [MAX_WINDOWS];
+  int window_score [MAX_WINDOWS];
+  int window_start [MAX_WINDOWS];
+
+  logic [23:0] costs_value = 24'h0;
+  logic [16:0] threshold_value = 17'h0;
+  int acs_cells = 8;
+
+  // Emission cost
+  function automatic int spread_gain(input logic [3:0] code);
+    case (code)
+      4'd0: return 1024;
+      4'd1: return 861;
+      4'd2: return 724;
+      4'd3: return 609;
+      4'd4: return 512;
+      4'd5: return 431;
+      4'd6: return 362;
+      4'd7: return 304;
+      4'd8: return 256;
+      4'd9: return 215;
+      4'd10: return 181;
+      4'd11: return 152;
+      4'd12: return 128;
+      4'd13: return 108;
+      4'd14: return 91;
+      default: return 76;
+    endcase
+  endfunction
+
+  function automatic int spread_offset(input logic [3:0] code);
+    case (code)
+      4'd0, 4'd1: return 0;
+      4'd2, 4'd3, 4'd4: return 1;
+      4'd5, 4'd6, 4'd7: return 2;
+      4'd8, 4'd9, 4'd10: return 3;
+      4'd11: return 4;
+      4'd12: return 4;
+      default: return 5;
+    endcase
+  endfunction
+
+  function automatic int emission(input logic [15:0] event_value, input logic [15:0] entry);
+    int centre;
+    int distance;
+    int scaled;
+    int square;
+    centre = int'(entry[15:4]) * 16;
+    distance = int'(event_value) - centre;
+    if (distance < 0) distance = -distance;
+    scaled = (distance * spread_gain(entry[3:0])) >> 12;
+    if (scaled > 255) scaled = 255;
+    square = (scaled * scaled) >> 8;
+    square = square + spread_offset(entry[3:0]);
+    return (square > 255) ? 255 : square;
+  endfunction
+
+  function automatic logic [11:0] kmer(input logic [201:0] bases, input int position);
+    logic [11:0] value;
+    value = 12'h0;
+    for (int i = 0; i < 6; i++) begin
+      value = {value[9:0], bases[2 * (position + i) +: 2]};
+    end
+    return value;
+  endfunction
+
+  // Reference alignment
+  int metric [96];
+  int next_metric [96];
+  logic [15:0] entry_of [96];
+  logic [1:0] decision [256][96];
+
+  task automatic align(input int w);
+    int c;
+    int stay;
+    int step;
+    int skip;
+    int minimum;
+    int total;
+    int best;
+    int choice;
+    int candidate;
+    int position;
+    int cost;
+
+    c = window_chunk[w];
+    stay = int'(window_costs[w][7:0]);
+    step = int'(window_costs[w][15:8]);
+    skip = int'(window_costs[w][23:16]);
+    for (int p = 0; p < 96; p++) begin
+      entry_of[p] = pore[kmer(window_bases[w], p)];
+      metric[p] = emission(chunk_events[c][0], entry_of[p]);
+    end
+
+    total = 0;
+    for (int m = 1; m < 256; m++) begin
+      minimum = metric[0];
+      for (int p = 1; p < 96; p++) begin
+        if (metric[p] < minimum) minimum = metric[p];
+      end
+      total += minimum;
+      for (int p = 0; p < 96; p++) begin
+        best = metric[p] + stay;
+        choice = 0;
+        if (p >= 1) begin
+          candidate = metric[p - 1] + step;
+          if (candidate < best) begin
+            best = candidate;
+            choice = 1;
+          end
+        end
+        if (p >= 2) begin
+          candidate = metric[p - 2] + skip;
+          if (candidate < best) begin
+            best = candidate;
+            choice = 2;
+          end
+        end
+        next_metric[p] = best + emission(chunk_events[c][m], entry_of[p]) - minimum;
+        decision[m][p] = 2'(choice);
+      end
+      for (int p = 0; p < 96; p++) metric[p] = next_metric[p];
+    end
+
+    position = 0;
+    for (int p = 1; p < 96; p++) begin
+      if (metric[p] < metric[position]) position = p;
+    end
+    cost = total + metric[position];
+    for (int m = 255; m >= 1; m--) position = position - int'(decision[m][position]);
+    window_score[w] = cost;
+    window_start[w] = position;
+  endtask
+
+  // Expected result of a chunk
+  task automatic expect_chunk(input int c);
+    logic [63:0] value;
+    int best;
+    int count;
+    int windows;
+    bit empty;
+
+    value = 64'h0;
+    value[15:0] = chunk_tag[c];
+    windows = chunk_window_list[c].size();
+    empty = (windows == 1) && window_empty[chunk_window_list[c][0]];
+    if (chunk_broken[c]) begin
+      value[18] = 1'b1;
+      chunk_mask[c] = 64'h0000_0000_00FF_FFFF;
+    end else if (empty) begin
+      value[17] = 1'b1;
+      value[40:24] = EMPTY_SCORE;
+      chunk_mask[c] = {8'hFF, 16'h0, 40'hFF_FFFF_FFFF};
+    end else begin
+      best = 0;
+      count = 0;
+      for (int i = 0; i < windows; i++) begin
+        int w;
+        w = chunk_window_list[c][i];
+        if (!window_empty[w]) begin
+          if (window_score[w] < window_score[chunk_window_list[c][best]]) best = i;
+          count++;
+        end
+      end
+      value[16] = (window_score[chunk_window_list[c][best]] <= int'(threshold_value));
+      value[40:24] = 17'(window_score[chunk_window_list[c][best]]);
+      value[47:41] = 7'(window_start[chunk_window_list[c][best]]);
+      value[55:48] = 8'(best);
+      value[63:56] = 8'(count);
+      chunk_mask[c] = 64'hFFFF_FFFF_FFFF_FFFF;
+    end
+    chunk_expected[c] = value;
+  endtask
+
+  function automatic string describe(input logic [63:0] value);
+    return $sformatf("tag %h match %b empty %b error %b score %0d start %0d index %0d windows %0d (%h)",
+                     value[15:0], value[16], value[17], value[18], value[40:24], value[47:41], value[55:48],
+                     value[63:56], value);
+  endfunction
+
+  // Generated traffic
+  function automatic logic [15:0] random_entry();
+    logic [11:0] mean;
+    logic [3:0] code;
+    mean = 12'($urandom_range(400, 3600));
+    code = 4'($urandom_range(1, 11));
+    return {mean, code};
+  endfunction
+
+  task automatic new_pore_table();
+    for (int k = 0; k < 4096; k++) pore[k] = random_entry();
+    for (int g = 0; g < 1024; g++) group_loaded[g] = 1'b0;
+  endtask
+
+  task automatic new_genome();
+    for (int i = 0; i < GENOME_BASES; i++) genome[i] = 2'($urandom_range(0, 3));
+  endtask
+
+  function automatic logic [15:0] unused_tag();
+    logic [15:0] tag;
+    bit used;
+    do begin
+      tag = 16'($urandom);
+      used = 1'b0;
+      for (int j = 0; j < chunk_count; j++) used |= (chunk_tag[j] == tag);
+      for (int w = 0; w < window_count; w++) used |= (window_tag[w] == tag);
+    end while (used);
+    return tag;
+  endfunction
+
+  function automatic int new_chunk();
+    int c;
+    c = chunk_count;
+    chunk_tag[c] = unused_tag();
+    chunk_count++;
+    chunk_window_list[c].delete();
+    chunk_broken[c] = 1'b0;
+    chunk_taken[c] = 1'b0;
+    return c;
+  endfunction
+
+  function automatic int new_window(input int c, input int offset);
+    int w;
+    w = window_count;
+    window_count++;
+    for (int i = 0; i < 101; i++) window_bases[w][2 * i +: 2] = genome[offset + i];
+    window_tag[w] = chunk_tag[c];
+    window_position[w] = $urandom;
+    window_last[w] = 1'b0;
+    window_empty[w] = 1'b0;
+    window_chunk[w] = c;
+    window_costs[w] = costs_value;
+    chunk_window_list[c].push_back(w);
+    for (int p = 0; p < 96; p++) group_needed[kmer(window_bases[w], p) >> 2] = 1'b1;
+    return w;
+  endfunction
+
+  function automatic int copy_window(input int c, input int source);
+    int w;
+    w = window_count;
+    window_count++;
+    window_bases[w] = window_bases[source];
+    window_tag[w] = chunk_tag[c];
+    window_position[w] = $urandom;
+    window_last[w] = 1'b0;
+    window_empty[w] = 1'b0;
+    window_chunk[w] = c;
+    window_costs[w] = costs_value;
+    chunk_window_list[c].push_back(w);
+    return w;
+  endfunction
+
+  function automatic int empty_window(input int c);
+    int w;
+    w = window_count;
+    window_count++;
+    for (int i = 0; i < 101; i++) window_bases[w][2 * i +: 2] = 2'($urandom_range(0, 3));
+    window_tag[w] = chunk_tag[c];
+    window_position[w] = $urandom;
+    window_last[w] = 1'b1;
+    window_empty[w] = 1'b1;
+    window_chunk[w] = c;
+    window_costs[w] = costs_value;
+    chunk_window_list[c].push_back(w);
+    return w;
+  endfunction
+
+  // Events walk along one window with stays and skips and spread noise
+  function automatic void simulate_events(input int c, input int w);
+    int position;
+    int draw;
+    int centre;
+    int sigma;
+    int value;
+    logic [15:0] entry;
+    position = $urandom_range(0, 12);
+    for (int m = 0; m < 256; m++) begin
+      entry = pore[kmer(window_bases[w], position)];
+      centre = int'(entry[15:4]) * 16;
+      sigma = 65536 / spread_gain(entry[3:0]);
+      value = centre + $urandom_range(0, 2 * sigma) - sigma;
+      if (value < 0) value = 0;
+      if (value > 65535) value = 65535;
+      chunk_events[c][m] = 16'(value);
+      draw = $urandom_range(0, 99);
+      if (draw >= 92) position += 2;
+      else if (draw >= 60) position += 1;
+      if (position > 95) position = 95;
+    end
+  endfunction
+
+  function automatic void random_events(input int c);
+    for (int m = 0; m < 256; m++) chunk_events[c][m] = 16'($urandom);
+  endfunction
+
+  // A chunk of windows cut from the genome, with events from one of them
+  function automatic int plan_chunk(input int windows, input int true_index);
+    int c;
+    int w;
+    int true_window;
+    c = new_chunk();
+    true_window = -1;
+    for (int i = 0; i < windows; i++) begin
+      w = new_window(c, $urandom_range(0, GENOME_BASES - 101));
+      if (i == true_index) true_window = w;
+    end
+    window_last[w] = 1'b1;
+    if (true_window >= 0) simulate_events(c, true_window);
+    else random_events(c);
+    return c;
+  endfunction
+
+  function automatic int plan_empty_chunk();
+    int c;
+    c = new_chunk();
+    random_events(c);
+    void'(empty_window(c));
+    return c;
+  endfunction
+
+  // Every alignment runs in this one process to keep the build small, because
+  // a compiled bench inlines a task at every call
+  int align_queue [$];
+  bit align_busy = 1'b0;
+
+  always begin
+    wait (align_busy);
+    while (align_queue.size() > 0) align(align_queue.pop_front());
+    align_busy = 1'b0;
+  end
+
+  task automatic align_queued();
+    align_busy = 1'b1;
+    wait (!align_busy);
+  endtask
+
+  task automatic align_chunk(input int c);
+    for (int i = 0; i < chunk_window_list[c].size(); i++) begin
+      if (!window_empty[chunk_window_list[c][i]]) align_queue.push_back(chunk_window_list[c][i]);
+    end
+    align_queued();
+    expect_chunk(c);
+  endtask
+
+  // Threshold at the median best score, so that about half the chunks match
+  task automatic pick_threshold(input int first, input int last);
+    int scores [$];
+    for (int c = first; c <= last; c++) begin
+      if (chunk_expected[c][18:17] == 2'b00) scores.push_back(int'(chunk_expected[c][40:24]));
+    end
+    scores.sort();
+    threshold_value = (scores.size() > 0) ? 17'(scores[scores.size() / 2]) : 17'd1000;
+    for (int c = first; c <= last; c++) expect_chunk(c);
+  endtask
+
+  // Result monitor
+  int result_order [$];
+  longint last_result_cycle = 0;
+  int stall_percent = 0;
+  bit res_block = 1'b0;
+  bit res_hold = 1'b0;
+  bit outputs_known = 1'b0;
+  int main_reset_age = 0;
+
+  initial begin
+    bit pending;
+    logic [63:0] pending_data;
+    pending = 1'b0;
+    pending_data = 64'h0;
+    res_ready = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (res_block || res_hold || rst_n !== 1'b1) res_ready = 1'b0;
+      else if (stall_percent > 0) res_ready = ($urandom_range(0, 99) >= stall_percent);
+      else res_ready = 1'b1;
+      #(sample_ns);
+
+      if (rst_n === 1'b0) begin
+        main_reset_age++;
+        if (main_reset_age >= 3 && (ev_ready !== 1'b0 || win_ready !== 1'b0 || res_valid !== 1'b0)) begin
+          fail($sformatf("ports not closed in main reset: ev_ready %b win_ready %b res_valid %b",
+                         ev_ready, win_ready, res_valid));
+        end
+        pending = 1'b0;
+      end else begin
+        main_reset_age = 0;
+        if (outputs_known && $isunknown({ev_ready, win_ready, res_valid})) begin
+          fail($sformatf("unknown stream control: ev_ready %b win_ready %b res_valid %b",
+                         ev_ready, win_ready, res_valid));
+        end
+        if (pending && (res_valid !== 1'b1 || res_data !== pending_data)) begin
+          fail($sformatf("result changed before it was taken: held %h, now valid %b data %h",
+                         pending_data, res_valid, res_data));
+        end
+        if (res_valid === 1'b1 && res_ready) check_result(res_data);
+        pending = (res_valid === 1'b1) && !res_ready;
+        pending_data = res_data;
+      end
+    end
+  end
+
+  task automatic check_result(input logic [63:0] value);
+    int c;
+    results_seen++;
+    last_result_cycle = cycle;
+    if (result_order.size() == 0) begin
+      fail($sformatf("result with no chunk outstanding: %s", describe(value)));
+      return;
+    end
+    c = result_order.pop_front();
+    if ((value & chunk_mask[c]) !== (chunk_expected[c] & chunk_mask[c])) begin
+      fail($sformatf("chunk %0d result: expected %s, seen %s", c, describe(chunk_expected[c]), describe(value)));
+    end
+  endtask
+
+  task automatic wait_results(input int count, input int limit);
+    longint start;
+    start = cycle;
+    while (results_seen < count && cycle - start < limit) @(negedge clk);
+    if (results_seen < count) begin
+      fail($sformatf("%0d results after %0d cycles, %0d expected", results_seen, limit, count));
+    end
+  endtask
+
+  // Event ingress driver
+  // Each item is a header (its chunk index), a data beat, an idle cycle or a
+  // marker that only counts. A beat counts as taken only with rst_n high,
+  // because a handshake in the cycle that asserts it reaches logic in reset.
+  localparam int DATA_BEAT = -1;
+  localparam int IDLE = -2;
+  localparam int MARK = -3;
+
+  int ev_item [$];
+  logic [63:0] ev_word [$];
+  int ev_marks = 0;
+  int ev_generation = 0;
+
+  initial begin
+    int item;
+    int generation;
+    ev_valid = 1'b0;
+    ev_first = 1'b0;
+    ev_data = 64'h0;
+    forever begin
+      @(negedge clk);
+      while (ev_item.size() > 0 && ev_item[0] == MARK) begin
+        void'(ev_item.pop_front());
+        void'(ev_word.pop_front());
+        ev_marks++;
+      end
+      if (ev_item.size() == 0 || ev_item[0] == IDLE) begin
+        ev_valid = 1'b0;
+        ev_first = 1'($urandom);
+        ev_data = {$urandom, $urandom};
+        if (ev_item.size() > 0) begin
+          void'(ev_item.pop_front());
+          void'(ev_word.pop_front());
+        end
+      end else begin
+        item = ev_item[0];
+        generation = ev_generation;
+        ev_valid = 1'b1;
+        ev_first = (item >= 0);
+        ev_data = ev_word[0];
+        #(sample_ns);
+        if (ev_ready === 1'b1 && rst_n === 1'b1) begin
+          if (item >= 0) begin
+            chunk_taken[item] = 1'b1;
+            result_order.push_back(item);
+          end
+          if (generation == ev_generation) begin
+            void'(ev_item.pop_front());
+            void'(ev_word.pop_front());
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void ev_push(input int item, input logic [63:0] word);
+    ev_item.push_back(item);
+    ev_word.push_back(word);
+  endfunction
+
+  function automatic void ev_gap(input int gap);
+    int cycles;
+    cycles = (gap < 0) ? $urandom_range(0, -gap) : gap;
+    for (int i = 0; i < cycles; i++) ev_push(IDLE, 64'h0);
+  endfunction
+
+  function automatic void queue_header(input int c);
+    ev_push(c, {$urandom, 16'($urandom), chunk_tag[c]});
+  endfunction
+
+  function automatic void queue_beats(input int c, input int first_beat, input int last_beat, input int gap);
+    for (int i = first_beat; i <= last_beat; i++) begin
+      ev_gap(gap);
+      ev_push(DATA_BEAT, {chunk_events[c][4 * i + 3], chunk_events[c][4 * i + 2], chunk_events[c][4 * i + 1],
+                          chunk_events[c][4 * i]});
+    end
+  endfunction
+
+  function automatic void queue_chunk(input int c, input int gap);
+    queue_header(c);
+    queue_beats(c, 0, 63, gap);
+  endfunction
+
+  function automatic void ev_flush();
+    ev_item.delete();
+    ev_word.delete();
+    ev_generation++;
+  endfunction
+
+  task automatic wait_events_sent();
+    wait (ev_item.size() == 0);
+  endtask
+
+  // Window driver, items are 2w + beat, idle cycles or markers
+  int win_item [$];
+  logic [127:0] win_word [$];
+  int win_marks = 0;
+  int win_generation = 0;
+  longint first_window_cycle = -1;
+
+  initial begin
+    int item;
+    int generation;
+    win_valid = 1'b0;
+    win_first = 1'b0;
+    win_data = 128'h0;
+    forever begin
+      @(negedge clk);
+      while (win_item.size() > 0 && win_item[0] == MARK) begin
+        void'(win_item.pop_front());
+        void'(win_word.pop_front());
+        win_marks++;
+      end
+      if (win_item.size() == 0 || win_item[0] == IDLE) begin
+        win_valid = 1'b0;
+        win_first = 1'($urandom);
+        win_data = {$urandom, $urandom, $urandom, $urandom};
+        if (win_item.size() > 0) begin
+          void'(win_item.pop_front());
+          void'(win_word.pop_front());
+        end
+      end else begin
+        item = win_item[0];
+        generation = win_generation;
+        win_valid = 1'b1;
+        win_first = (item % 2 == 0);
+        win_data = win_word[0];
+        #(sample_ns);
+        if (win_ready === 1'b1 && rst_n === 1'b1) begin
+          if (item % 2 == 0 && first_window_cycle < 0) first_window_cycle = cycle;
+          if (generation == win_generation) begin
+            void'(win_item.pop_front());
+            void'(win_word.pop_front());
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void win_push(input int item, input logic [127:0] word);
+    win_item.push_back(item);
+    win_word.push_back(word);
+  endfunction
+
+  function automatic void win_gap(input int gap);
+    int cycles;
+    cycles = (gap < 0) ? $urandom_range(0, -gap) : gap;
+    for (int i = 0; i < cycles; i++) win_push(IDLE, 128'h0);
+  endfunction
+
+  function automatic void queue_window_beat(input int w, input int beat);
+    logic [127:0] value;
+    if (beat == 0) begin
+      value = window_bases[w][127:0];
+    end else begin
+      value = {$urandom, $urandom, $urandom, $urandom};
+      value[73:0] = window_bases[w][201:128];
+      value[89:74] = window_tag[w];
+      value[121:90] = window_position[w];
+      value[122] = window_last[w];
+      value[123] = window_empty[w];
+    end
+    win_push(2 * w + beat, value);
+  endfunction
+
+  function automatic void queue_window(input int w, input int gap);
+    win_gap(gap);
+    queue_window_beat(w, 0);
+    if (gap < 0) win_gap(gap);
+    queue_window_beat(w, 1);
+  endfunction
+
+  function automatic void queue_chunk_windows(input int c, input int gap);
+    for (int i = 0; i < chunk_window_list[c].size(); i++) queue_window(chunk_window_list[c][i], gap);
+  endfunction
+
+  function automatic void win_flush();
+    win_item.delete();
+    win_word.delete();
+    win_generation++;
+  endfunction
+
+  task automatic wait_windows_sent();
+    wait (win_item.size() == 0);
+  endtask
+
+  // Whole chunks on both buses, windows free to run ahead of their headers
+  task automatic send_traffic(input int first, input int last, input int ev_spacing, input int win_spacing);
+    for (int c = first; c <= last; c++) begin
+      queue_chunk(c, ev_spacing);
+      queue_chunk_windows(c, win_spacing);
+    end
+    wait_events_sent();
+    wait_windows_sent();
+  endtask
+
+  // AXI4-Lite master, one access at a time in request order, with random
+  // bready and rready. A combined access presents a write and a read of the
+  // same register together.
+  localparam int AXI_WRITE = 0;
+  localparam int AXI_READ = 1;
+  localparam int AXI_BOTH = 2;
+  localparam int AXI_PAIR = 3;
+
+  int axi_kind [$];
+  logic [11:0] axi_address [$];
+  logic [31:0] axi_data [$];
+  logic [3:0] axi_strobe [$];
+  int axi_issued = 0;
+  int axi_done = 0;
+  logic [1:0] write_response_of [int];
+  logic [1:0] read_response_of [int];
+  logic [31:0] read_data_of [int];
+  int writes_open = 0;
+  int reads_open = 0;
+  longint write_taken_edge = 0;
+  longint read_taken_edge = 0;
+  int axi_reset_age = 0;
+
+  initial begin
+    int kind;
+    bit address_taken;
+    bit data_taken;
+    bit read_taken;
+    bit write_answered;
+    bit read_answered;
+    bit response_held;
+    bit data_held;
+    logic [1:0] held_write_response;
+    logic [1:0] held_read_response;
+    logic [31:0] held_data;
+    longint start;
+    response_held = 1'b0;
+    data_held = 1'b0;
+    held_write_response = 2'b00;
+    held_read_response = 2'b00;
+    held_data = 32'h0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = 12'h0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = 32'h0;
+    s_axi_wstrb = 4'h0;
+    s_axi_bready = 1'b1;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = 12'h0;
+    s_axi_rready = 1'b1;
+    forever begin
+      @(negedge axi_clk);
+      if (axi_rst_n === 1'b1 && axi_kind.size() > 0 && axi_kind[0] == AXI_PAIR) begin
+        write_pair(axi_address[0], axi_data[0]);
+        void'(axi_kind.pop_front());
+        void'(axi_address.pop_front());
+        void'(axi_data.pop_front());
+        void'(axi_strobe.pop_front());
+        axi_done++;
+      end else if (axi_rst_n === 1'b1 && axi_kind.size() > 0) begin
+        kind = axi_kind[0];
+        write_answered = (kind == AXI_READ);
+        read_answered = (kind == AXI_WRITE);
+        address_taken = write_answered;
+        data_taken = write_answered;
+        read_taken = read_answered;
+        s_axi_awvalid = !write_answered;
+        s_axi_wvalid = !write_answered;
+        s_axi_awaddr = axi_address[0];
+        s_axi_wdata = axi_data[0];
+        s_axi_wstrb = axi_strobe[0];
+        s_axi_arvalid = !read_answered;
+        s_axi_araddr = axi_address[0];
+        s_axi_bready = ($urandom_range(0, 3) != 0);
+        s_axi_rready = ($urandom_range(0, 3) != 0);
+        start = cycle;
+        while (!(write_answered && read_answered)) begin
+          #(axi_sample_ns);
+          if (response_held && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== held_write_response)) begin
+            fail("write response dropped or changed before it was taken");
+          end
+          if (data_held &&
+              (s_axi_rvalid !== 1'b1 || s_axi_rresp !== held_read_response || s_axi_rdata !== held_data)) begin
+            fail("read data dropped or changed before it was taken");
+          end
+          response_held = s_axi_bvalid === 1'b1 && !s_axi_bready;
+          data_held = s_axi_rvalid === 1'b1 && !s_axi_rready;
+          if (response_held) held_write_response = s_axi_bresp;
+          if (data_held) begin
+            held_read_response = s_axi_rresp;
+            held_data = s_axi_rdata;
+          end
+          if (s_axi_bvalid === 1'b1 && s_axi_bready && !write_answered) begin
+            if (!(address_taken && data_taken)) begin
+              fail($sformatf("write response to %h before the write was taken", axi_address[0]));
+            end
+            write_response_of[axi_done] = s_axi_bresp;
+            writes_open--;
+            write_answered = 1'b1;
+          end
+          if (s_axi_rvalid === 1'b1 && s_axi_rready && !read_answered) begin
+            if (!read_taken) fail($sformatf("read data for %h before the address was taken", axi_address[0]));
+            read_response_of[axi_done] = s_axi_rresp;
+            read_data_of[axi_done] = s_axi_rdata;
+            reads_open--;
+            read_answered = 1'b1;
+          end
+          if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+            address_taken = 1'b1;
+            writes_open++;
+          end
+          if (s_axi_wvalid && s_axi_wready === 1'b1) data_taken = 1'b1;
+          if ((s_axi_awvalid && s_axi_awready === 1'b1 || s_axi_wvalid && s_axi_wready === 1'b1) &&
+              address_taken && data_taken) begin
+            write_taken_edge = axi_cycle + 1;
+          end
+          if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+            read_taken = 1'b1;
+            reads_open++;
+            read_taken_edge = axi_cycle + 1;
+          end
+          if (!(write_answered && read_answered) && cycle - start > 4000) begin
+            fail($sformatf("access to %h not answered", axi_address[0]));
+            write_answered = 1'b1;
+            read_answered = 1'b1;
+          end
+          if (!(write_answered && read_answered)) begin
+            @(negedge axi_clk);
+            if (address_taken) s_axi_awvalid = 1'b0;
+            if (data_taken) s_axi_wvalid = 1'b0;
+            if (read_taken) s_axi_arvalid = 1'b0;
+            s_axi_bready = ($urandom_range(0, 3) != 0);
+            s_axi_rready = ($urandom_range(0, 3) != 0);
+          end
+        end
+        void'(axi_kind.pop_front());
+        void'(axi_address.pop_front());
+        void'(axi_data.pop_front());
+        void'(axi_strobe.pop_front());
+        axi_done++;
+      end
+    end
+  end
+
+  // Two writes to neighbouring registers, the second presented while the
+  // first response waits on a low bready for four cycles
+  task automatic write_pair(input logic [11:0] address, input logic [31:0] data);
+    int responses;
+    int waited;
+    bit second;
+    bit address_taken;
+    bit data_taken;
+    longint start;
+    responses = 0;
+    waited = 0;
+    second = 1'b0;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    start = cycle;
+    s_axi_bready = 1'b0;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    while (responses < 2 && cycle - start < 4000) begin
+      #(axi_sample_ns);
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        if (s_axi_bresp !== OKAY) fail($sformatf("pipelined write answered %b", s_axi_bresp));
+        responses++;
+        writes_open--;
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        address_taken = 1'b1;
+        writes_open++;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) data_taken = 1'b1;
+      @(negedge axi_clk);
+      if (address_taken) s_axi_awvalid = 1'b0;
+      if (data_taken) s_axi_wvalid = 1'b0;
+      if (address_taken && data_taken && !second) begin
+        second = 1'b1;
+        address_taken = 1'b0;
+        data_taken = 1'b0;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        s_axi_awaddr = address + 12'h4;
+      end
+      if (second) waited++;
+      s_axi_bready = (waited > 4);
+    end
+    if (responses < 2) fail($sformatf("%0d responses to a pipelined pair of writes", responses));
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+  endtask
+
+  task automatic axi_access(input int kind, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output int id);
+    id = axi_issued;
+    axi_issued++;
+    axi_kind.push_back(kind);
+    axi_address.push_back(address);
+    axi_data.push_back(data);
+    axi_strobe.push_back(strobe);
+    wait (axi_done > id);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    int id;
+    axi_access(AXI_WRITE, address, data, strobe, id);
+    response = write_response_of[id];
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int id;
+    axi_access(AXI_READ, address, 32'h0, 4'h0, id);
+    data = read_data_of[id];
+    response = read_response_of[id];
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    if (response !== OKAY) fail($sformatf("write %h to %h answered %b", data, address, response));
+  endtask
+
+  task automatic reg_write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    if (response !== expected) begin
+      fail($sformatf("write %h to %h answered %b, expected %b", data, address, response, expected));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== OKAY) fail($sformatf("read of %h answered %b", address, response));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+    end
+  endtask
+
+  // Spurious responses and the AXI reset
+  initial begin
+    forever begin
+      @(negedge axi_clk);
+      if (axi_rst_n === 1'b1 && outputs_known) begin
+        if (s_axi_bvalid === 1'b1 && writes_open == 0) fail("write response with no write outstanding");
+        if (s_axi_rvalid === 1'b1 && reads_open == 0) fail("read data with no read outstanding");
+      end
+      #(axi_sample_ns);
+      if (axi_rst_n === 1'b0) begin
+        axi_reset_age++;
+        if (axi_reset_age >= 2 &&
+            {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0) begin
+          fail($sformatf("AXI not closed in its reset: awready %b wready %b bvalid %b arready %b rvalid %b",
+                         s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+        end
+      end else begin
+        axi_reset_age = 0;
+        if (outputs_known &&
+            $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
+          fail("unknown AXI control output");
+        end
+      end
+    end
+  end
+
+  // Pore model load, one group of four entries at a time in ascending order
+  task automatic load_pore_model();
+    int next_address;
+    int loaded;
+    next_address = -1;
+    loaded = 0;
+    for (int g = 0; g < 1024; g++) begin
+      if (group_needed[g] && !group_loaded[g]) begin
+        if (next_address != 4 * g) reg_write(MODEL_ADDR, 32'(4 * g));
+        for (int i = 0; i < 4; i++) reg_write(MODEL_DATA, {16'h0, pore[4 * g + i]});
+        group_loaded[g] = 1'b1;
+        next_address = 4 * g + 4;
+        loaded++;
+      end
+    end
+    if (next_address >= 0) reg_expect(MODEL_ADDR, 32'(next_address % 4096), 32'h0000_0FFF);
+    $display("pore model: %0d groups written by %0d ns", loaded, int'($realtime));
+  endtask
+
+  task automatic wait_drained(input int limit);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    status = 32'h0;
+    while (status[0] !== 1'b1 && cycle - start < limit) reg_read(STATUS, status);
+    if (status[0] !== 1'b1) fail($sformatf("not drained after %0d cycles", limit));
+  endtask
+
+  task automatic set_costs(input logic [23:0] value);
+    reg_write(COSTS, {8'h0, value});
+    costs_value = value;
+  endtask
+
+  task automatic set_run(input bit run);
+    reg_write(CTRL, {31'h0, run});
+  endtask
+
+  task automatic clear_errors();
+    reg_write(ERRORS, 32'h1F);
+    reg_expect(ERRORS, 32'h0, 32'h1F);
+  endtask
+
+  task automatic expect_counters(input int chunks, input int windows, input int framing, input int dropped);
+    reg_expect(CHUNKS, 32'(chunks), 32'hFFFF_FFFF);
+    if (windows >= 0) reg_expect(WINDOWS, 32'(windows), 32'hFFFF_FFFF);
+    if (framing >= 0) reg_expect(FRAMING, 32'(framing), 32'h0000_FFFF);
+    if (dropped >= 0) reg_expect(DROPPED, 32'(dropped), 32'h0000_FFFF);
+  endtask
+
+  // Resets
+  task automatic power_on(input bit main_first);
+    longint edges;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    outputs_known = 1'b0;
+    repeat (12) @(negedge clk);
+    edges = axi_cycle;
+    repeat (8) @(negedge clk);
+    if (axi_cycle != edges) fail("axi_clk runs while both resets are asserted");
+    if (main_first) rst_n = 1'b1;
+    else axi_rst_n = 1'b1;
+    edges = axi_cycle;
+    repeat (6) @(negedge clk);
+    if (axi_cycle - edges < 2) fail("axi_clk does not start after one reset is released");
+    if (main_first) axi_rst_n = 1'b1;
+    else rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+    outputs_known = 1'b1;
+  endtask
+
+  task automatic assert_main_reset();
+    res_block = 1'b1;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
+    result_order.delete();
+  endtask
+
+  task automatic release_main_reset();
+    rst_n = 1'b1;
+    res_block = 1'b0;
+  endtask
+
+  task automatic expect_power_on_values();
+    reg_expect(CTRL, 32'h0, 32'h1);
+    reg_expect(COSTS, 32'h0, 32'h00FF_FFFF);
+    reg_expect(THRESHOLD, 32'h0, 32'h0001_FFFF);
+    reg_expect(MODEL_ADDR, 32'h0, 32'h0000_0FFF);
+    reg_expect(STATUS, 32'h1, 32'h3);
+  endtask
+
+  // Common set-up: pore model for the planned windows, costs, threshold, run
+  task automatic start_filter();
+    load_pore_model();
+    reg_write(COSTS, {8'h0, costs_value});
+    reg_write(THRESHOLD, {15'h0, threshold_value});
+    set_run(1'b1);
+  endtask
+
+  task automatic read_configuration();
+    logic [31:0] value;
+    reg_read(CONFIG, value);
+    acs_cells = int'(value[7:0]);
+    if (!(acs_cells inside {4, 6, 8, 12})) fail($sformatf("CONFIG reports %0d ACS cells", acs_cells));
+    if (value[15:8] !== 8'd8) fail($sformatf("CONFIG reports %0d lanes", value[15:8]));
+  endtask
+
+  // Reference model cases
+  logic [15:0] case_pore [4096];
+  logic [31:0] case_config [2];
+  logic [31:0] case_counts [2];
+  logic [63:0] case_events [MAX_CHUNKS * 65];
+  logic [127:0] case_windows [MAX_WINDOWS * 2];
+  logic [31:0] case_window_results [MAX_WINDOWS];
+  logic [63:0] case_results [MAX_CHUNKS];
+
+  // Reads one case into the plan and checks the bench's own reference against it
+  task automatic read_case(input string name, output int first, output int last);
+    string folder;
+    int chunks;
+    int windows;
+    int c;
+    int w;
+    folder = {"tests/cases/", name, "/"};
+    case_counts[0] = 32'hx;
+    case_counts[1] = 32'hx;
+    $readmemh({folder, "pore_model.hex"}, case_pore);
+    $readmemh({folder, "config.hex"}, case_config);
+    $readmemh({folder, "counts.hex"}, case_counts);
+    chunks = int'(case_counts[0]);
+    windows = int'(case_counts[1]);
+    first = chunk_count;
+    last = chunk_count - 1;
+    if ($isunknown(case_counts[0]) || chunks < 1 || chunk_count + chunks > MAX_CHUNKS ||
+        window_count + windows > MAX_WINDOWS) begin
+      fail($sformatf("case %s unreadable or too large", name));
+      return;
+    end
+    $readmemh({folder, "events.hex"}, case_events, 0, chunks * 65 - 1);
+    $readmemh({folder, "windows.hex"}, case_windows, 0, windows * 2 - 1);
+    $readmemh({folder, "window_results.hex"}, case_window_results, 0, windows - 1);
+    $readmemh({folder, "results.hex"}, case_results, 0, chunks - 1);
+
+    for (int k = 0; k < 4096; k++) pore[k] = case_pore[k];
+    for (int g = 0; g < 1024; g++) begin
+      group_loaded[g] = 1'b0;
+      group_needed[g] = 1'b0;
+    end
+    costs_value = case_config[0][23:0];
+    threshold_value = case_config[1][16:0];
+
+    for (int i = 0; i < chunks; i++) begin
+      c = new_chunk();
+      chunk_tag[c] = case_events[65 * i][15:0];
+      for (int beat = 0; beat < 64; beat++) begin
+        for (int j = 0; j < 4; j++) chunk_events[c][4 * beat + j] = case_events[65 * i + 1 + beat][16 * j +: 16];
+      end
+    end
+    last = chunk_count - 1;
+
+    c = first;
+    for (int i = 0; i < windows; i++) begin
+      w = window_count;
+      window_count++;
+      window_bases[w] = {case_windows[2 * i + 1][73:0], case_windows[2 * i]};
+      window_tag[w] = case_windows[2 * i + 1][89:74];
+      window_position[w] = case_windows[2 * i + 1][121:90];
+      window_last[w] = case_windows[2 * i + 1][122];
+      window_empty[w] = case_windows[2 * i + 1][123];
+      window_costs[w] = costs_value;
+      if (c > last || window_tag[w] !== chunk_tag[c]) fail($sformatf("case %s window %0d has no chunk", name, i));
+      window_chunk[w] = c;
+      chunk_window_list[c].push_back(w);
+      if (!window_empty[w]) begin
+        for (int p = 0; p < 96; p++) group_needed[kmer(window_bases[w], p) >> 2] = 1'b1;
+        align_queue.push_back(w);
+      end
+      if (window_last[w]) c++;
+    end
+
+    align_queued();
+    for (int i = 0; i < windows; i++) begin
+      w = window_count - windows + i;
+      if (!window_empty[w] && (window_score[w] != int'(case_window_results[i][16:0]) ||
+                               window_start[w] != int'(case_window_results[i][23:17]))) begin
+        fail($sformatf("case %s window %0d: bench reference gives score %0d start %0d, model %0d %0d", name, i,
+                       window_score[w], window_start[w], case_window_results[i][16:0], case_window_results[i][23:17]));
+      end
+    end
+
+    for (c = first; c <= last; c++) begin
+      expect_chunk(c);
+      if (chunk_expected[c] !== case_results[c - first]) begin
+        fail($sformatf("case %s chunk %0d: bench reference gives %s, model %s", name, c - first,
+                       describe(chunk_expected[c]), describe(case_results[c - first])));
+      end
+      chunk_expected[c] = case_results[c - first];
+      chunk_mask[c] = 64'hFFFF_FFFF_FFFF_FFFF;
+    end
+    $display("case %s: %0d chunks, %0d windows", name, chunks, windows);
+  endtask
+
+  // Runs
+  string test_name;
+  int seed = 1;
+
+  initial begin
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 16'h0;
+    for (int g = 0; g < 1024; g++) begin
+      group_needed[g] = 1'b0;
+      group_loaded[g] = 1'b0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload": test_workload();
+      "cases": test_cases();
+      "random": test_random();
+      "resets": test_resets();
+      "power_on": test_power_on();
+      "reload": test_reload();
+      "ahead": test_ahead();
+      "framing": test_framing();
+      "directed": test_directed();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Sustained traffic, eight chunks of eight windows. A multiple of eight
+  // windows gives every lane the same share, so the figure is not inflated by
+  // lanes that idle at the end.
+  task automatic test_workload();
+    int first;
+    int last;
+    int alignments;
+    real per_alignment;
+    cycle_limit = 100000;
+    new_pore_table();
+    new_genome();
+    costs_value = 24'h07_03_01;
+    first = chunk_count;
+    for (int i = 0; i < 8; i++) void'(plan_chunk(8, $urandom_range(0, 8)));
+    last = chunk_count - 1;
+    for (int c = first; c <= last; c++) align_chunk(c);
+    pick_threshold(first, last);
+    power_on(1'b1);
+    read_configuration();
+    $display("FIGURE acs_cells %0d", acs_cells);
+    start_filter();
+
+    phase = "workload traffic";
+    alignments = 64;
+    $display("FIGURE traffic_start_ns %0d", int'($realtime));
+    send_traffic(first, last, 0, 0);
+    wait_results(last - first + 1, 100000);
+    $display("FIGURE traffic_end_ns %0d", int'($realtime));
+
+    per_alignment = real'(last_result_cycle - first_window_cycle) * 8.0 / real'(alignments);
+    $display("FIGURE alignment_cycles %0d", int'(per_alignment + 0.5));
+    $display("%0d alignments in %0d cycles", alignments, last_result_cycle - first_window_cycle);
+    if (per_alignment > 24576.0 / real'(acs_cells) + 328.0) begin
+      fail($sformatf("%0.1f cycles per alignment, over the budget of %0d", per_alignment, 24576 / acs_cells + 328));
+    end
+    expect_counters(last - first + 1, alignments, 0, 0);
+    reg_expect(ERRORS, 32'h0, 32'h1F);
+  endtask
+
+  // The model's workload case is only read, to hold the bench's own
+  // reference to the model, because its 83 windows take a quarter of the time
+  // budget on the ports. Every other case runs, one after another through the
+  // drained state.
+  string case_names [$] = '{"equal_scores", "empty_chunk", "large_score", "large_metric", "random_0", "random_1",
+                            "random_2", "random_3"};
+
+  task automatic test_cases();
+    int first;
+    int last;
+    int expected_results;
+    cycle_limit = 260000;
+    read_case("workload", first, last);
+    power_on(1'b1);
+    read_configuration();
+    foreach (case_names[i]) begin
+      phase = {"case ", case_names[i]};
+      set_run(1'b0);
+      wait_drained(20000);
+      read_case(case_names[i], first, last);
+      if (last >= first) begin
+        start_filter();
+        expected_results = results_seen + last - first + 1;
+        send_traffic(first, last, 0, 0);
+        wait_results(expected_results, 12000 * (last - first + 1) + 20000);
+      end
+    end
+    phase = "cases end";
+    reg_expect(ERRORS, 32'h0, 32'h1F);
+    expect_counters(results_seen, -1, 0, 0);
+  endtask
+
+  // Random traffic with gaps on both buses and result backpressure
+  task automatic test_random();
+    int first;
+    int last;
+    int kind;
+    int windows;
+    int aligned;
+    int w;
+    cycle_limit = 120000;
+    new_pore_table();
+    new_genome();
+    costs_value = {8'($urandom_range(0, 40)), 8'($urandom_range(0, 12)), 8'($urandom_range(0, 12))};
+    first = chunk_count;
+    aligned = 0;
+    for (int i = 0; i < 12; i++) begin
+      kind = $urandom_range(0, 9);
+      if (kind == 0) begin
+        void'(plan_empty_chunk());
+      end else begin
+        windows = $urandom_range(1, 5);
+        last = plan_chunk(windows, $urandom_range(0, windows));
+        aligned += windows;
+        if (kind >= 7) begin
+          // the same bases twice, the copy placed last
+          window_last[chunk_window_list[last][windows - 1]] = 1'b0;
+          w = copy_window(last, chunk_window_list[last][$urandom_range(0, windows - 1)]);
+          window_last[w] = 1'b1;
+          aligned++;
+        end
+      end
+    end
+    last = chunk_count - 1;
+    for (int c = first; c <= last; c++) align_chunk(c);
+    pick_threshold(first, last);
+
+    power_on(1'b1);
+    start_filter();
+    phase = "random traffic";
+    stall_percent = 40;
+    fork
+      send_traffic(first, last, -5, -7);
+      begin
+        repeat (4000) @(negedge clk);
+        res_hold = 1'b1;
+        repeat (3000) @(negedge clk);
+        res_hold = 1'b0;
+      end
+    join
+    wait_results(last - first + 1, 60000);
+    stall_percent = 0;
+    expect_counters(last - first + 1, aligned, 0, 0);
+    reg_expect(ERRORS, 32'h0, 32'h1F);
+  endtask
+
+  // Each reset alone in mid-traffic, with an access in the first cycle after it
+  task automatic test_resets();
+    int first;
+    int last;
+    int chunk_after;
+    int id;
+    cycle_limit = 90000;
+    new_pore_table();
+    new_genome();
+    costs_value = 24'h06_02_01;
+    first = chunk_count;
+    for (int i = 0; i < 3; i++) void'(plan_chunk(3, 1));
+    last = chunk_count - 1;
+    for (int c = first; c <= last; c++) align_chunk(c);
+    pick_threshold(first, last);
+
+    // aligned with the costs written during rst_n
+    costs_value = 24'h09_03_02;
+    chunk_after = plan_chunk(4, 2);
+    align_chunk(chunk_after);
+    costs_value = 24'h06_02_01;
+
+    power_on(1'b1);
+    start_filter();
+
+    phase = "main reset in mid-traffic";
+    for (int c = first; c <= last; c++) begin
+      queue_chunk(c, 0);
+      queue_chunk_windows(c, 0);
+    end
+    repeat (1800) @(negedge clk);
+    assert_main_reset();
+    ev_flush();
+    win_flush();
+    repeat (4) @(negedge clk);
+    reg_expect(STATUS, 32'h2, 32'h2);
+    set_costs(24'h09_03_02);
+    reg_expect(COSTS, 32'h0009_0302, 32'h00FF_FFFF);
+    // the header and the first window beat wait on the buses through the release
+    queue_chunk(chunk_after, 0);
+    queue_chunk_windows(chunk_after, 0);
+    repeat (10) @(negedge clk);
+    release_main_reset();
+    wait_results(1, 12000);
+    reg_expect(STATUS, 32'h0, 32'h2);
+    expect_counters(1, 4, 0, 0);
+    reg_expect(ERRORS, 32'h0, 32'h1F);
+
+    phase = "AXI reset in mid-traffic";
+    first = chunk_count;
+    for (int i = 0; i < 2; i++) void'(plan_chunk(3, 0));
+    last = chunk_count - 1;
+    for (int c = first; c <= last; c++) align_chunk(c);
+    set_run(1'b0);
+    wait_drained(20000);
+    load_pore_model();
+    set_run(1'b1);
+    for (int c = first; c <= last; c++) begin
+      queue_chunk(c, 0);
+      queue_chunk_windows(c, 0);
+    end
+    repeat (600) @(negedge clk);
+    @(negedge axi_clk);
+    axi_rst_n = 1'b0;
+    repeat (12) @(negedge axi_clk);
+    // queued in reset, so the read goes out in the first AXI cycle after it
+    fork
+      axi_access(AXI_READ, COSTS, 32'h0, 4'h0, id);
+      begin
+        #(axi_sample_ns);
+        axi_rst_n = 1'b1;
+      end
+    join
+    if (read_response_of[id] !== OKAY || read_data_of[id][23:0] !== 24'h09_03_02) begin
+      fail($sformatf("first read after the AXI reset gives %h, response %b", read_data_of[id], read_response_of[id]));
+    end
+    reg_expect(THRESHOLD, {15'h0, threshold_value}, 32'h0001_FFFF);
+    reg_expect(CTRL, 32'h1, 32'h1);
+    wait_results(3, 15000);
+    expect_counters(3, 10, 0, 0);
+  endtask
+
+  // Power-on in both release orders, configuration and model writes in rst_n, registers
+  task automatic test_power_on();
+    logic [31:0] value;
+    logic [1:0] response;
+    int c;
+    int id;
+    longint edges;
+    cycle_limit = 60000;
+
+    phase = "power-on, rst_n released first";
+    power_on(1'b1);
+    expect_power_on_values();
+    read_configuration();
+
+    phase = "register access";
+    reg_write(COSTS, 32'hFFFF_FFFF);
+    reg_expect(COSTS, 32'h00FF_FFFF, 32'hFFFF_FFFF);
+    reg_write(THRESHOLD, 32'hFFFF_FFFF);
+    reg_expect(THRESHOLD, 32'h0001_FFFF, 32'hFFFF_FFFF);
+    reg_write(MODEL_ADDR, 32'hFFFF_F123);
+    reg_expect(MODEL_ADDR, 32'h0000_0123, 32'hFFFF_FFFF);
+    reg_write(COSTS, 32'h0012_3456);
+    axi_write(COSTS, 32'h00AB_CDEF, 4'h3, response);
+    if (response !== SLVERR) fail($sformatf("partial write answered %b", response));
+    reg_expect(COSTS, 32'h0012_3456, 32'h00FF_FFFF);
+    axi_write(12'h040, 32'h1, 4'hF, response);
+    if (response !== SLVERR) fail($sformatf("write to 040 answered %b", response));
+    axi_read(12'h044, value, response);
+    if (response !== SLVERR || value !== 32'h0) fail($sformatf("read of 044 gives %h, response %b", value, response));
+    axi_read(12'hFFC, value, response);
+    if (response !== SLVERR) fail($sformatf("read of FFC answered %b", response));
+
+    // a read and a write of one register together
+    reg_write(THRESHOLD, 32'h0000_0111);
+    axi_access(AXI_BOTH, THRESHOLD, 32'h0000_0222, 4'hF, id);
+    $display("read taken at AXI edge %0d, write at %0d", read_taken_edge, write_taken_edge);
+    if (write_response_of[id] !== OKAY || read_response_of[id] !== OKAY) fail("combined access not answered OKAY");
+    if (read_taken_edge <= write_taken_edge && read_data_of[id][16:0] !== 17'h111) begin
+      fail($sformatf("read with or ahead of the write gives %h, expected the old value 111", read_data_of[id]));
+    end
+    reg_expect(THRESHOLD, 32'h0000_0222, 32'h0001_FFFF);
+    axi_access(AXI_PAIR, COSTS, 32'h0001_2345, 4'hF, id);
+    reg_expect(COSTS, 32'h0001_2345, 32'h00FF_FFFF);
+    reg_expect(THRESHOLD, 32'h0001_2345, 32'h0001_FFFF);
+
+    // a refused model write and the sticky error flag
+    set_run(1'b1);
+    reg_expect(STATUS, 32'h0, 32'h1);
+    reg_write(MODEL_ADDR, 32'h0000_0040);
+    reg_write_expect(MODEL_DATA, 32'h0000_1234, SLVERR);
+    reg_expect(MODEL_ADDR, 32'h0000_0040, 32'h0000_0FFF);
+    reg_expect(ERRORS, 32'h10, 32'h1F);
+    reg_write(ERRORS, 32'h0);
+    reg_expect(ERRORS, 32'h10, 32'h1F);
+    reg_write(ERRORS, 32'h10);
+    reg_expect(ERRORS, 32'h0, 32'h1F);
+    set_run(1'b0);
+    reg_expect(STATUS, 32'h1, 32'h3);
+
+    phase = "configuration during rst_n";
+    reg_write(MODEL_ADDR, 32'h0000_0080);
+    assert_main_reset();
+    repeat (4) @(negedge clk);
+    reg_expect(STATUS, 32'h2, 32'h2);
+    reg_write(THRESHOLD, 32'h0000_4321);
+    set_costs(24'h05_04_03);
+    reg_write(CTRL, 32'h1);
+    reg_write_expect(MODEL_DATA, 32'h0000_5678, SLVERR);
+    reg_expect(MODEL_ADDR, 32'h0000_0080, 32'h0000_0FFF);
+    repeat (6) @(negedge clk);
+    release_main_reset();
+    repeat (4) @(negedge clk);
+    reg_expect(STATUS, 32'h0, 32'h2);
+    reg_expect(THRESHOLD, 32'h0000_4321, 32'h0001_FFFF);
+    reg_expect(COSTS, 32'h0005_0403, 32'h00FF_FFFF);
+    reg_expect(CTRL, 32'h1, 32'h1);
+    expect_counters(0, 0, 0, 0);
+
+    phase = "power-on, axi_rst_n released first";
+    reg_write(MODEL_ADDR, 32'h0000_0ABC);
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    power_on(1'b0);
+    expect_power_on_values();
+    reg_expect(CONFIG, {16'h0, 8'd8, 8'(acs_cells)}, 32'h0000_FFFF);
+
+    phase = "traffic after power-on";
+    new_pore_table();
+    new_genome();
+    costs_value = 24'h07_03_01;
+    c = plan_chunk(2, 0);
+    align_chunk(c);
+    threshold_value = 17'(window_score[chunk_window_list[c][0]]);
+    expect_chunk(c);
+    start_filter();
+    send_traffic(c, c, 0, 0);
+    wait_results(1, 12000);
+    expect_counters(1, 2, 0, 0);
+
+    // The divider gate is held open, so axi_clk follows every clk edge
+    phase = "test mode";
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (2) @(negedge clk);
+    edges = axi_cycle;
+    repeat (8) @(negedge clk);
+    if (axi_cycle - edges != 8) fail($sformatf("%0d axi_clk edges in 8 cycles of test mode", axi_cycle - edges));
+    test_mode = 1'b0;
+  endtask
+
+  // Pore-model reload through the drained state, run bit cleared inside a chunk
+  task automatic test_reload();
+    int first;
+    int second;
+    int later;
+    cycle_limit = 90000;
+    new_pore_table();
+    new_genome();
+    costs_value = 24'h08_02_01;
+    first = plan_chunk(4, 1);
+    second = plan_chunk(4, 1);
+    align_chunk(first);
+    align_chunk(second);
+    pick_threshold(first, second);
+    later = plan_chunk(3, 0);
+    power_on(1'b1);
+    start_filter();
+
+    // Both chunks are open with no window sent yet, so every credit is home
+    phase = "run bit cleared in mid-chunk";
+    queue_chunk(first, 0);
+    queue_header(second);
+    queue_beats(second, 0, 19, 0);
+    wait_events_sent();
+    set_run(1'b0);
+    reg_expect(STATUS, 32'h0, 32'h1);
+    reg_write_expect(MODEL_DATA, 32'h0000_1111, SLVERR);
+    reg_expect(ERRORS, 32'h10, 32'h1F);
+    queue_beats(second, 20, 63, 0);
+    queue_chunk_windows(first, 0);
+    queue_chunk_windows(second, 0);
+
+    // a new header waits while the run bit is clear
+    queue_header(later);
+    wait_drained(30000);
+    phase = "reload";
+    for (int k = 0; k < 4096; k++) pore[k] = random_entry();
+    for (int g = 0; g < 1024; g++) group_loaded[g] = 1'b0;
+    load_pore_model();
+    if (chunk_taken[later]) fail("header taken while the run bit was clear");
+    clear_errors();
+    set_run(1'b1);
+    wait_results(2, 20000);
+
+    phase = "traffic after reload";
+    align_chunk(later);
+    queue_beats(later, 0, 63, 0);
+    queue_chunk_windows(later, 0);
+    wait_results(3, 12000);
+    expect_counters(3, 11, 0, 0);
+    reg_expect(ERRORS, 32'h0, 32'h1F);
+  endtask
+
+  // Windows into idle lanes, windows ahead of their headers, and a header followed by a pause
+  task automatic test_ahead();
+    int burst;
+    int first;
+    int last;
+    cycle_limit = 70000;
+    new_pore_table();
+    new_genome();
+    costs_value = 24'h07_02_01;
+    burst = plan_chunk(16, 5);
+    first = chunk_count;
+    for (int i = 0; i < 3; i++) void'(plan_chunk(2, 1));
+    last = chunk_count - 1;
+    for (int c = burst; c <= last; c++) align_chunk(c);
+    pick_threshold(burst, last);
+    power_on(1'b1);
+    start_filter();
+
+    phase = "burst of windows into idle lanes";
+    send_traffic(burst, burst, 0, 0);
+    wait_results(1, 15000);
+
+    phase = "windows ahead with both event slots full";
+    queue_chunk(first, 0);
+    queue_chunk(first + 1, 0);
+    queue_header(last);
+    ev_gap(200);
+    queue_beats(last, 0, 63, 0);
+    for (int c = first; c <= last; c++) queue_chunk_windows(c, 0);
+    wait_results(4, 15000);
+    expect_counters(4, 22, 0, 0);
+    reg_expect(ERRORS, 32'h0, 32'h1F);
+  endtask
+
+  // Framing: resets inside a chunk and a window, a truncated chunk, lost last windows
+  task automatic test_framing();
+    logic [31:0] value;
+    cycle_limit = 110000;
+    new_pore_table();
+    new_genome();
+    costs_value = 24'h06_02_01;
+    threshold_value = 17'd3000;
+    for (int i = 0; i < 8; i++) void'(plan_chunk(2, 0));
+    for (int c = 0; c < 8; c++) align_chunk(c);
+    chunk_broken[2] = 1'b1;
+    chunk_broken[4] = 1'b1;
+    chunk_broken[6] = 1'b1;
+    for (int c = 0; c < 8; c++) expect_chunk(c);
+    power_on(1'b1);
+    start_filter();
+
+    // The sources go on with the cut chunk and window through the reset
+    phase = "rst_n inside a chunk and inside a window";
+    queue_header(0);
+    queue_beats(0, 0, 29, 0);
+    ev_push(MARK, 64'h0);
+    queue_beats(0, 30, 63, 0);
+    queue_chunk(1, 0);
+    queue_window(chunk_window_list[0][0], 0);
+    queue_window_beat(chunk_window_list[0][1], 0);
+    win_push(MARK, 128'h0);
+    wait (ev_marks == 1 && win_marks == 1);
+    assert_main_reset();
+    queue_window_beat(chunk_window_list[0][1], 1);
+    queue_chunk_windows(1, 0);
+    repeat (16) @(negedge clk);
+    release_main_reset();
+    wait_results(1, 12000);
+    reg_read(ERRORS, value);
+    if (value[1:0] !== 2'b11) begin
+      fail($sformatf("ERRORS %h after the cut chunk and window, framing flags expected", value));
+    end
+    reg_read(FRAMING, value);
+    $display("FRAMING counts %0d after the reset", value[15:0]);
+    if (value[15:0] < 2 || value[15:0] > 35) fail($sformatf("FRAMING counts %0d", value[15:0]));
+    reg_expect(DROPPED, 32'h0, 32'hFFFF);
+    clear_errors();
+
+    phase = "truncated chunk";
+    queue_header(2);
+    queue_beats(2, 0, 29, 0);
+    queue_chunk(3, 0);
+    queue_chunk_windows(2, 0);
+    queue_chunk_windows(3, 0);
+    wait_results(3, 15000);
+    reg_expect(ERRORS, 32'h9, 32'h1F);
+    clear_errors();
+
+    phase = "lost last window, next header first";
+    queue_chunk(4, 0);
+    queue_chunk(5, 0);
+    queue_window(chunk_window_list[4][0], 0);
+    queue_window_beat(chunk_window_list[4][1], 1);
+    wait (chunk_taken[5]);
+    queue_chunk_windows(5, 0);
+    wait_results(5, 15000);
+    reg_expect(ERRORS, 32'hA, 32'h1F);
+    clear_errors();
+
+    phase = "lost last window, next windows first";
+    queue_chunk(6, 0);
+    ev_gap(400);
+    queue_chunk(7, 0);
+    queue_window(chunk_window_list[6][0], 0);
+    queue_window_beat(chunk_window_list[6][1], 1);
+    queue_chunk_windows(7, 0);
+    wait_results(7, 15000);
+    reg_expect(ERRORS, 32'hA, 32'h1F);
+    reg_expect(DROPPED, 32'h0, 32'hFFFF);
+    reg_expect(CHUNKS, 32'd7, 32'hFFFF_FFFF);
+  endtask
+
+  // Slow events, costs changed between windows, equal scores, an empty chunk, an unknown tag
+  task automatic test_directed();
+    int slow;
+    int costly;
+    int twins;
+    int empty;
+    int plain;
+    int final_chunk;
+    int w;
+    int stranger;
+    int aligned;
+    cycle_limit = 120000;
+    new_pore_table();
+    new_genome();
+    costs_value = 24'h06_02_01;
+    slow = plan_chunk(3, 0);
+
+    costs_value = 24'h28_28_28;
+    costly = plan_chunk(1, 0);
+    costs_value = 24'h06_02_01;
+    w = copy_window(costly, chunk_window_list[costly][0]);
+    window_last[chunk_window_list[costly][0]] = 1'b0;
+    window_last[w] = 1'b1;
+
+    twins = plan_chunk(3, 1);
+    window_last[chunk_window_list[twins][2]] = 1'b0;
+    w = copy_window(twins, chunk_window_list[twins][1]);
+    window_last[w] = 1'b1;
+
+    empty = plan_empty_chunk();
+    plain = plan_chunk(2, 0);
+    stranger = new_window(plain, 10);
+    void'(chunk_window_list[plain].pop_back());
+    window_last[stranger] = 1'b1;
+    window_tag[stranger] = unused_tag();
+    final_chunk = plan_chunk(2, 1);
+    aligned = 0;
+    for (int c = slow; c <= final_chunk; c++) begin
+      align_chunk(c);
+      if (chunk_expected[c][17] == 1'b0) aligned += chunk_window_list[c].size();
+    end
+    pick_threshold(slow, final_chunk);
+    power_on(1'b1);
+    read_configuration();
+    start_filter();
+
+    // Beats come at half the rate at which the recurrence reads them
+    phase = "wide event gaps";
+    queue_chunk(slow, 8 * 96 / acs_cells);
+    wait (chunk_taken[slow]);
+    queue_chunk_windows(slow, 0);
+    wait_results(1, 20000);
+
+    // Window 0 goes into an idle lane before the costs change
+    phase = "costs changed between windows";
+    set_costs(window_costs[chunk_window_list[costly][0]]);
+    queue_chunk(costly, 0);
+    queue_window(chunk_window_list[costly][0], 0);
+    win_gap(200);
+    wait_windows_sent();
+    set_costs(window_costs[chunk_window_list[costly][1]]);
+    queue_window(chunk_window_list[costly][1], 0);
+    wait_results(2, 12000);
+    if (window_score[chunk_window_list[costly][0]] <= window_score[chunk_window_list[costly][1]]) begin
+      fail("cost change case does not separate the windows");
+    end
+
+    phase = "equal scores, empty chunk, unknown tag";
+    queue_chunk(twins, 0);
+    queue_chunk(empty, 0);
+    queue_chunk(plain, 0);
+    ev_gap(300);
+    queue_chunk(final_chunk, 0);
+    queue_chunk_windows(twins, 0);
+    queue_chunk_windows(empty, 0);
+    queue_chunk_windows(plain, 0);
+    queue_window(stranger, 0);
+    queue_chunk_windows(final_chunk, 0);
+    wait_results(6, 15000);
+    if (window_score[chunk_window_list[twins][1]] != window_score[chunk_window_list[twins][3]]) begin
+      fail("equal-score windows differ");
+    end
+    reg_expect(ERRORS, 32'h4, 32'h1F);
+    expect_counters(6, aligned, 0, 1);
+  endtask
+
+endmodule
