@@ -1,0 +1,148 @@
+# The project's own checks, for what sign-off does not measure: make checks
+
+include tools/simulation.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 4
+CHECK_TARGETS := check-flat-timing check-clock-tree check-cell-mix check-utilization check-ir-levels \
+  check-known-outputs check-scan-shift
+
+.PHONY: checks $(CHECK_TARGETS) check-placed-views check-cell-models
+
+# Every check runs even when one before it fails
+checks:
+	@failed=0; \
+	for check in $(CHECK_TARGETS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || { failed=$$((failed + 1)); echo "checks: $$check FAILED"; }; \
+	done; \
+	test $$failed -eq 0
+
+$(CHECK_TARGETS) check-placed-views: THREADS = $(CHECK_THREADS)
+
+# Placed netlists and estimated parasitics
+# Written from each level's placed DEF, scan chains included. The flow's own
+# rules are not followed from here, so a check never rebuilds a layout, and a
+# missing DEF fails.
+check-placed-views:
+	@mkdir -p $(CHECKS)/placed/logs
+	for level in fvit_lane fvit_top; do \
+	  LEVEL=$$level DEF_FILE=$(BUILD)/$$level/4_place.def OUTPUT_DIR=$(CHECKS)/placed LANE_VIEWS=$(LANE_VIEWS) \
+	    $(PNR) -log $(CHECKS)/placed/logs/$$level.log scripts/placed_parasitics.tcl > /dev/null || exit 1; \
+	done
+
+# Flat timing
+# Until both levels are routed, FLAT_SOURCE=placed times the placed layouts
+# with estimated parasitics and ideal clocks. FLAT_SOURCE=final reads the final
+# netlists and extracted SPEF that sign-off leaves, with the tree propagated.
+FLAT_SOURCE ?= placed
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+
+ifeq ($(FLAT_SOURCE),placed)
+FLAT_NETLIST_fvit_lane ?= $(CHECKS)/placed/fvit_lane.v
+FLAT_NETLIST_fvit_top ?= $(CHECKS)/placed/fvit_top.v
+flat_spef = $(CHECKS)/placed/$(1).spef
+FLAT_TREE_BUILT := 0
+else
+FLAT_NETLIST_fvit_lane ?= $(BUILD)/signoff/fvit_lane/layout/final.v
+FLAT_NETLIST_fvit_top ?= $(BUILD)/signoff/fvit_top/layout/final.v
+flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+FLAT_TREE_BUILT := 1
+endif
+
+# $(call flat_run,SCRIPT,MODE,CORNER,OUTPUT_DIR)
+flat_run = MODE=$(2) CORNER=$(3) OUTPUT_DIR=$(4) CLOCK_TREE_BUILT=$(FLAT_TREE_BUILT) \
+  LANE_NETLIST=$(FLAT_NETLIST_fvit_lane) TOP_NETLIST=$(FLAT_NETLIST_fvit_top) \
+  LANE_SPEF=$(call flat_spef,fvit_lane,$(3)) TOP_SPEF=$(call flat_spef,fvit_top,$(3)) \
+  SDC_FILE=constraints/fvit_top.$(2).sdc \
+  $(PNR) -log $(4)/$(basename $(notdir $(1))).log $(1) > /dev/null
+
+check-flat-timing: $(if $(filter placed,$(FLAT_SOURCE)),check-placed-views)
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  mkdir -p $(CHECKS)/flat/$(mode)_$(corner); \
+	  $(call flat_run,scripts/flat_timing.tcl,$(mode),$(corner),$(CHECKS)/flat/$(mode)_$(corner)) || failed=$$((failed + 1)); \
+	  grep -E '^(PASS|OPEN|FAIL) ' $(CHECKS)/flat/$(mode)_$(corner)/flat_timing.log;)) \
+	test $$failed -eq 0
+
+# Clock tree, flat at the slow corner in the functional mode
+# It needs the routed levels, so it fails with FLAT_SOURCE=placed.
+check-clock-tree: $(if $(filter placed,$(FLAT_SOURCE)),check-placed-views)
+	@mkdir -p $(CHECKS)/clock_tree
+	@$(call flat_run,scripts/check_clock_tree.tcl,func,SS,$(CHECKS)/clock_tree); \
+	  status=$$?; grep -E '^(PASS|OPEN|FAIL) ' $(CHECKS)/clock_tree/check_clock_tree.log; exit $$status
+
+# Hold buffers and SLVT, from each level's last DEF
+# Timing repair names its hold buffers hold1, hold2 and so on, and they are found by that name.
+CELL_MIX_DEF_fvit_lane ?= $(BUILD)/fvit_lane/4_place.def
+CELL_MIX_DEF_fvit_top ?= $(BUILD)/fvit_top/4_place.def
+HOLD_BUFFER_PATTERN ?= hold*
+
+check-cell-mix:
+	@mkdir -p $(CHECKS)
+	@LANE_DEF=$(CELL_MIX_DEF_fvit_lane) TOP_DEF=$(CELL_MIX_DEF_fvit_top) LANE_VIEWS=$(LANE_VIEWS) \
+	  HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
+	  $(PNR) -log $(CHECKS)/cell_mix.log scripts/check_cell_mix.tcl > /dev/null; \
+	  status=$$?; grep -E '^(PASS|OPEN|FAIL) ' $(CHECKS)/cell_mix.log; exit $$status
+
+# Lane utilization at the floorplan
+check-utilization:
+	@mkdir -p $(CHECKS)
+	@NETLIST=$(BUILD)/fvit_lane/1_synth.v DEF_FILE=$(BUILD)/fvit_lane/2_floorplan.def \
+	  $(PNR) -log $(CHECKS)/utilization.log scripts/check_utilization.tcl > /dev/null; \
+	  status=$$?; grep -E '^(PASS|OPEN|FAIL) ' $(CHECKS)/utilization.log; exit $$status
+
+# IR drop of both levels together, from their sign-off reports
+check-ir-levels:
+	@tclsh scripts/check_ir_levels.tcl $(BUILD)/signoff/fvit_lane/report.json $(BUILD)/signoff/fvit_top/report.json
+
+# Kit cell models
+# The kit has Verilog models of its RVT cells only. The LVT and SLVT cells
+# behave alike, so copies under their names are made at run time.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)
+CELL_MODEL_COPIES := $(foreach vt,L SL,$(patsubst $(CELL_MODEL_DIR)/%.v,$(CHECKS)/cells/%_$(vt).v,$(CELL_MODELS)))
+MACRO_MODELS := $(wildcard macros/*.v)
+
+check-cell-models: $(CELL_MODEL_COPIES)
+
+# The user primitives are left out of the copies, since the originals define them once
+$(CHECKS)/cells/%_L.v $(CHECKS)/cells/%_SL.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	for vt in L SL; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $< \
+	    | awk '/^[ \t]*primitive/ {skip = 1} !skip {print} /^[ \t]*endprimitive/ {skip = 0}' > $(@D)/$*_$$vt.v; \
+	done
+
+# Four-state run after reset, on the RTL and on the top's synthesized netlist with the lanes as RTL
+KNOWN_BENCH := tests/fvit_known_outputs_tb.sv
+
+check-known-outputs: check-cell-models
+	@mkdir -p $(CHECKS)/known_outputs
+	@failed=0; \
+	$(SIM_RUN) fvit_known_outputs_tb $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(KNOWN_BENCH) \
+	  > $(CHECKS)/known_outputs/rtl.log 2>&1; \
+	tclsh scripts/run_result.tcl known_outputs/rtl $$? $(CHECKS)/known_outputs/rtl.log || failed=1; \
+	$(SIM_RUN) fvit_known_outputs_tb $(filter-out rtl/fvit_top.sv,$(RTL)) $(MACRO_MODELS) $(CELL_MODELS) \
+	  $(CELL_MODEL_COPIES) $(BUILD)/fvit_top/1_synth.v $(KNOWN_BENCH) > $(CHECKS)/known_outputs/netlist.log 2>&1; \
+	tclsh scripts/run_result.tcl known_outputs/netlist $$? $(CHECKS)/known_outputs/netlist.log || failed=1; \
+	test $$failed -eq 0
+
+# Scan shift through every chain of each level's stitched netlist
+SCAN_BENCH := tests/fvit_scan_shift_tb.sv
+SCAN_NETLIST_fvit_lane ?= $(CHECKS)/placed/fvit_lane.v
+SCAN_NETLIST_fvit_top ?= $(CHECKS)/placed/fvit_top.v
+scan_flops = $$(grep -c '^ *SDF[HL]x' $(1))
+
+check-scan-shift: check-placed-views check-cell-models
+	@mkdir -p $(CHECKS)/scan_shift
+	@failed=0; \
+	$(SIM_RUN) fvit_scan_shift_tb $(MACRO_MODELS) $(CELL_MODELS) $(CELL_MODEL_COPIES) $(SCAN_NETLIST_fvit_lane) \
+	  $(SCAN_BENCH) +scan_flops=$(call scan_flops,$(SCAN_NETLIST_fvit_lane)) > $(CHECKS)/scan_shift/fvit_lane.log 2>&1; \
+	tclsh scripts/run_result.tcl scan_shift/fvit_lane $$? $(CHECKS)/scan_shift/fvit_lane.log || failed=1; \
+	$(SIM_RUN) fvit_scan_shift_tb $(MACRO_MODELS) $(CELL_MODELS) $(CELL_MODEL_COPIES) $(SCAN_NETLIST_fvit_lane) \
+	  $(SCAN_NETLIST_fvit_top) $(SCAN_BENCH) +define+TOP_LEVEL \
+	  +scan_flops=$$(($(call scan_flops,$(SCAN_NETLIST_fvit_top)) + 8 * $(call scan_flops,$(SCAN_NETLIST_fvit_lane)))) \
+	  > $(CHECKS)/scan_shift/fvit_top.log 2>&1; \
+	tclsh scripts/run_result.tcl scan_shift/fvit_top $$? $(CHECKS)/scan_shift/fvit_top.log || failed=1; \
+	test $$failed -eq 0
