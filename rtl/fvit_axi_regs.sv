@@ -202,8 +202,10 @@ module fvit_axi_regs
   assign s_axi_rresp = read_response;
 
   // Apply on clk. request_valid holds for two clk cycles, and axi_phase is low
-  // in the first of them only.
-  assign apply = request_valid && !axi_phase;
+  // in the first of them only. clk_axi is stopped through power-on, so the
+  // request flops are not reset until it runs: the AXI reset, which asserts
+  // with power-on and releases two clk_axi edges later, blocks their value.
+  assign apply = request_valid && !axi_phase && axi_reset_n;
 
   always_ff @(posedge clk) begin
     drained_flop <= drained;
