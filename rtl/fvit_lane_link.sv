@@ -20,18 +20,39 @@ module fvit_lane_link (
     lane_rst_n <= reset_n;
   end
 
-  // Load bus launch
+  // Load word stage
+  // The launch flops below may be placed far toward their lane, so the
+  // dispatch and broadcast logic ends in this stage beside the top and the
+  // launch flop takes it over a plain wire.
+  logic staged_valid;
+  logic [39:0] staged_word;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ld_valid <= 1'b0;
+      staged_valid <= 1'b0;
     end else begin
-      ld_valid <= load_valid;
+      staged_valid <= load_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_valid) begin
-      ld_data <= load_word;
+      staged_word <= load_word;
+    end
+  end
+
+  // Load bus launch
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ld_valid <= 1'b0;
+    end else begin
+      ld_valid <= staged_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (staged_valid) begin
+      ld_data <= staged_word;
     end
   end
 
