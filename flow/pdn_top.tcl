@@ -1,0 +1,45 @@
+# Top power grid
+set flow_dir [file dirname [info script]]
+set results $::env(RESULTS_DIR)
+source $flow_dir/libraries.tcl
+
+read_db $results/2_floorplan.odb
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps
+# The top has no M4 or M6 straps at all, which keeps both layers free for
+# the buses in the spines. M5 straps take the rails up to M7, and M7 to M9
+# cover the whole die; the supply pins are the M9 straps. Cut pitches keep
+# the via arrays above M5 at the spacing that the rule deck wants.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 24.0 -offset 6.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 24.0 -offset 6.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Lanes
+# Their supply pins are M6 straps; the top lands M7 on them.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells {fvit_lane} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $results/3_pdn.odb
+write_def $results/3_pdn.def
