@@ -16,6 +16,7 @@ pictures: $(BUILD)/fvit_lane/4_place.png $(BUILD)/fvit_top/4_place.png
 
 # The CI entry, make ci, is in ci.mk
 -include ci.mk
+-include scripts/checks.mk
 
 # Sources
 # Every level reads all of rtl/; the package comes first. The top takes the
