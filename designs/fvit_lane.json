@@ -11,7 +11,17 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=random",
+      "+test=resets",
+      "+test=power_on",
+      "+test=reload",
+      "+test=ahead",
+      "+test=framing",
+      "+test=directed"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/fvit_model.tcl",

@@ -476,7 +476,7 @@ module fvit_tb;
   endfunction
 
   // A chunk of windows cut from the genome, with events from one of them
-  function automatic int plan_chunk(input int windows, input int true_index);
+  function automatic int make_chunk(input int windows, input int true_index);
     int c;
     int w;
     int true_window;
@@ -522,6 +522,28 @@ module fvit_tb;
     end
     align_queued();
     expect_chunk(c);
+  endtask
+
+  // Chunks are planned in one process too, which keeps the genome, event
+  // and k-mer loops out of every call site
+  int plan_windows;
+  int plan_true_index;
+  int plan_result;
+  int planned;
+  bit plan_busy = 1'b0;
+
+  always begin
+    wait (plan_busy);
+    plan_result = make_chunk(plan_windows, plan_true_index);
+    plan_busy = 1'b0;
+  end
+
+  task automatic plan_chunk(input int windows, input int true_index, output int c);
+    plan_windows = windows;
+    plan_true_index = true_index;
+    plan_busy = 1'b1;
+    wait (!plan_busy);
+    c = plan_result;
   endtask
 
   // Threshold at the median best score, so that about half the chunks match
@@ -808,10 +830,18 @@ module fvit_tb;
   localparam int AXI_BOTH = 2;
   localparam int AXI_PAIR = 3;
 
-  int axi_kind [$];
-  logic [11:0] axi_address [$];
-  logic [31:0] axi_data [$];
-  logic [3:0] axi_strobe [$];
+  typedef struct packed {
+    int kind;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    bit checked;
+    logic [1:0] response;
+    logic [31:0] expected;
+    logic [31:0] mask;
+  } axi_request_t;
+
+  axi_request_t axi_queue [$];
   int axi_issued = 0;
   int axi_done = 0;
   logic [1:0] write_response_of [int];
@@ -852,15 +882,11 @@ module fvit_tb;
     s_axi_rready = 1'b1;
     forever begin
       @(negedge axi_clk);
-      if (axi_rst_n === 1'b1 && axi_kind.size() > 0 && axi_kind[0] == AXI_PAIR) begin
-        write_pair(axi_address[0], axi_data[0]);
-        void'(axi_kind.pop_front());
-        void'(axi_address.pop_front());
-        void'(axi_data.pop_front());
-        void'(axi_strobe.pop_front());
-        axi_done++;
-      end else if (axi_rst_n === 1'b1 && axi_kind.size() > 0) begin
-        kind = axi_kind[0];
+      if (axi_rst_n === 1'b1 && axi_queue.size() > 0 && axi_queue[0].kind == AXI_PAIR) begin
+        write_pair(axi_queue[0].address, axi_queue[0].data);
+        axi_retire();
+      end else if (axi_rst_n === 1'b1 && axi_queue.size() > 0) begin
+        kind = axi_queue[0].kind;
         write_answered = (kind == AXI_READ);
         read_answered = (kind == AXI_WRITE);
         address_taken = write_answered;
@@ -868,11 +894,11 @@ module fvit_tb;
         read_taken = read_answered;
         s_axi_awvalid = !write_answered;
         s_axi_wvalid = !write_answered;
-        s_axi_awaddr = axi_address[0];
-        s_axi_wdata = axi_data[0];
-        s_axi_wstrb = axi_strobe[0];
+        s_axi_awaddr = axi_queue[0].address;
+        s_axi_wdata = axi_queue[0].data;
+        s_axi_wstrb = axi_queue[0].strobe;
         s_axi_arvalid = !read_answered;
-        s_axi_araddr = axi_address[0];
+        s_axi_araddr = axi_queue[0].address;
         s_axi_bready = ($urandom_range(0, 3) != 0);
         s_axi_rready = ($urandom_range(0, 3) != 0);
         start = cycle;
@@ -894,14 +920,14 @@ module fvit_tb;
           end
           if (s_axi_bvalid === 1'b1 && s_axi_bready && !write_answered) begin
             if (!(address_taken && data_taken)) begin
-              fail($sformatf("write response to %h before the write was taken", axi_address[0]));
+              fail($sformatf("write response to %h before the write was taken", axi_queue[0].address));
             end
             write_response_of[axi_done] = s_axi_bresp;
             writes_open--;
             write_answered = 1'b1;
           end
           if (s_axi_rvalid === 1'b1 && s_axi_rready && !read_answered) begin
-            if (!read_taken) fail($sformatf("read data for %h before the address was taken", axi_address[0]));
+            if (!read_taken) fail($sformatf("read data for %h before the address was taken", axi_queue[0].address));
             read_response_of[axi_done] = s_axi_rresp;
             read_data_of[axi_done] = s_axi_rdata;
             reads_open--;
@@ -922,7 +948,7 @@ module fvit_tb;
             read_taken_edge = axi_cycle + 1;
           end
           if (!(write_answered && read_answered) && cycle - start > 4000) begin
-            fail($sformatf("access to %h not answered", axi_address[0]));
+            fail($sformatf("access to %h not answered", axi_queue[0].address));
             write_answered = 1'b1;
             read_answered = 1'b1;
           end
@@ -935,11 +961,7 @@ module fvit_tb;
             s_axi_rready = ($urandom_range(0, 3) != 0);
           end
         end
-        void'(axi_kind.pop_front());
-        void'(axi_address.pop_front());
-        void'(axi_data.pop_front());
-        void'(axi_strobe.pop_front());
-        axi_done++;
+        axi_retire();
       end
     end
   end
@@ -996,57 +1018,81 @@ module fvit_tb;
     s_axi_wvalid = 1'b0;
   endtask
 
+  // Checks the access at the head of the queue against its expected answers
+  function automatic void axi_retire();
+    axi_request_t request;
+    int id;
+    request = axi_queue[0];
+    id = axi_done;
+    if (request.checked && request.kind == AXI_WRITE && write_response_of[id] !== request.response) begin
+      fail($sformatf("write %h to %h answered %b, expected %b", request.data, request.address, write_response_of[id],
+                     request.response));
+    end
+    if (request.checked && request.kind == AXI_READ && read_response_of[id] !== request.response) begin
+      fail($sformatf("read of %h answered %b", request.address, read_response_of[id]));
+    end
+    if (request.checked && request.kind == AXI_READ &&
+        (read_data_of[id] & request.mask) !== (request.expected & request.mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", request.address, read_data_of[id],
+                     request.expected, request.mask));
+    end
+    void'(axi_queue.pop_front());
+    axi_done++;
+  endfunction
+
+  // Register accesses are queued by a function and checked by the master, so
+  // that a call site inlines no more than the queue writes and one wait
+  function automatic int axi_post(input int kind, input logic [11:0] address, input logic [31:0] data,
+                                  input logic [3:0] strobe, input bit checked, input logic [1:0] response,
+                                  input logic [31:0] expected, input logic [31:0] mask);
+    axi_queue.push_back('{kind, address, data, strobe, checked, response, expected, mask});
+    axi_issued++;
+    return axi_issued - 1;
+  endfunction
+
+  task automatic axi_wait(input int id);
+    wait (axi_done > id);
+  endtask
+
   task automatic axi_access(input int kind, input logic [11:0] address, input logic [31:0] data,
                             input logic [3:0] strobe, output int id);
-    id = axi_issued;
-    axi_issued++;
-    axi_kind.push_back(kind);
-    axi_address.push_back(address);
-    axi_data.push_back(data);
-    axi_strobe.push_back(strobe);
-    wait (axi_done > id);
+    id = axi_post(kind, address, data, strobe, 1'b0, OKAY, 32'h0, 32'h0);
+    axi_wait(id);
   endtask
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response);
     int id;
-    axi_access(AXI_WRITE, address, data, strobe, id);
+    id = axi_post(AXI_WRITE, address, data, strobe, 1'b0, OKAY, 32'h0, 32'h0);
+    axi_wait(id);
     response = write_response_of[id];
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     int id;
-    axi_access(AXI_READ, address, 32'h0, 4'h0, id);
+    id = axi_post(AXI_READ, address, 32'h0, 4'h0, 1'b0, OKAY, 32'h0, 32'h0);
+    axi_wait(id);
     data = read_data_of[id];
     response = read_response_of[id];
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
-    logic [1:0] response;
-    axi_write(address, data, 4'hF, response);
-    if (response !== OKAY) fail($sformatf("write %h to %h answered %b", data, address, response));
+    axi_wait(axi_post(AXI_WRITE, address, data, 4'hF, 1'b1, OKAY, 32'h0, 32'h0));
   endtask
 
   task automatic reg_write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected);
-    logic [1:0] response;
-    axi_write(address, data, 4'hF, response);
-    if (response !== expected) begin
-      fail($sformatf("write %h to %h answered %b, expected %b", data, address, response, expected));
-    end
+    axi_wait(axi_post(AXI_WRITE, address, data, 4'hF, 1'b1, expected, 32'h0, 32'h0));
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
-    logic [1:0] response;
-    axi_read(address, data, response);
-    if (response !== OKAY) fail($sformatf("read of %h answered %b", address, response));
+    int id;
+    id = axi_post(AXI_READ, address, 32'h0, 4'h0, 1'b1, OKAY, 32'h0, 32'h0);
+    axi_wait(id);
+    data = read_data_of[id];
   endtask
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
-    logic [31:0] data;
-    reg_read(address, data);
-    if ((data & mask) !== (expected & mask)) begin
-      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
-    end
+    axi_wait(axi_post(AXI_READ, address, 32'h0, 4'h0, 1'b1, OKAY, expected, mask));
   endtask
 
   // Spurious responses and the AXI reset
@@ -1324,7 +1370,7 @@ module fvit_tb;
     new_genome();
     costs_value = 24'h07_03_01;
     first = chunk_count;
-    for (int i = 0; i < 8; i++) void'(plan_chunk(8, $urandom_range(0, 8)));
+    for (int i = 0; i < 8; i++) plan_chunk(8, $urandom_range(0, 8), planned);
     last = chunk_count - 1;
     for (int c = first; c <= last; c++) align_chunk(c);
     pick_threshold(first, last);
@@ -1402,7 +1448,7 @@ module fvit_tb;
         void'(plan_empty_chunk());
       end else begin
         windows = $urandom_range(1, 5);
-        last = plan_chunk(windows, $urandom_range(0, windows));
+        plan_chunk(windows, $urandom_range(0, windows), last);
         aligned += windows;
         if (kind >= 7) begin
           // the same bases twice, the copy placed last
@@ -1447,14 +1493,14 @@ module fvit_tb;
     new_genome();
     costs_value = 24'h06_02_01;
     first = chunk_count;
-    for (int i = 0; i < 3; i++) void'(plan_chunk(3, 1));
+    for (int i = 0; i < 3; i++) plan_chunk(3, 1, planned);
     last = chunk_count - 1;
     for (int c = first; c <= last; c++) align_chunk(c);
     pick_threshold(first, last);
 
     // aligned with the costs written during rst_n
     costs_value = 24'h09_03_02;
-    chunk_after = plan_chunk(4, 2);
+    plan_chunk(4, 2, chunk_after);
     align_chunk(chunk_after);
     costs_value = 24'h06_02_01;
 
@@ -1486,7 +1532,7 @@ module fvit_tb;
 
     phase = "AXI reset in mid-traffic";
     first = chunk_count;
-    for (int i = 0; i < 2; i++) void'(plan_chunk(3, 0));
+    for (int i = 0; i < 2; i++) plan_chunk(3, 0, planned);
     last = chunk_count - 1;
     for (int c = first; c <= last; c++) align_chunk(c);
     set_run(1'b0);
@@ -1498,9 +1544,29 @@ module fvit_tb;
       queue_chunk_windows(c, 0);
     end
     repeat (600) @(negedge clk);
+
+    // The reset lands on a write response held by a low bready, and a read
+    // address is offered all through it. The pins are driven here, with the
+    // master idle.
     @(negedge axi_clk);
+    s_axi_bready = 1'b0;
+    s_axi_awaddr = THRESHOLD;
+    s_axi_wdata = {15'h0, threshold_value};
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    writes_open++;
+    for (int i = 0; i < 8 && s_axi_bvalid !== 1'b1; i++) @(negedge axi_clk);
+    if (s_axi_bvalid !== 1'b1) fail("write before the AXI reset not answered");
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    repeat (2) @(negedge axi_clk);
     axi_rst_n = 1'b0;
+    writes_open--;
+    s_axi_araddr = COSTS;
+    s_axi_arvalid = 1'b1;
     repeat (12) @(negedge axi_clk);
+    s_axi_arvalid = 1'b0;
     // queued in reset, so the read goes out in the first AXI cycle after it
     fork
       axi_access(AXI_READ, COSTS, 32'h0, 4'h0, id);
@@ -1609,7 +1675,7 @@ module fvit_tb;
     new_pore_table();
     new_genome();
     costs_value = 24'h07_03_01;
-    c = plan_chunk(2, 0);
+    plan_chunk(2, 0, c);
     align_chunk(c);
     threshold_value = 17'(window_score[chunk_window_list[c][0]]);
     expect_chunk(c);
@@ -1638,12 +1704,12 @@ module fvit_tb;
     new_pore_table();
     new_genome();
     costs_value = 24'h08_02_01;
-    first = plan_chunk(4, 1);
-    second = plan_chunk(4, 1);
+    plan_chunk(4, 1, first);
+    plan_chunk(4, 1, second);
     align_chunk(first);
     align_chunk(second);
     pick_threshold(first, second);
-    later = plan_chunk(3, 0);
+    plan_chunk(3, 0, later);
     power_on(1'b1);
     start_filter();
 
@@ -1691,9 +1757,9 @@ module fvit_tb;
     new_pore_table();
     new_genome();
     costs_value = 24'h07_02_01;
-    burst = plan_chunk(16, 5);
+    plan_chunk(16, 5, burst);
     first = chunk_count;
-    for (int i = 0; i < 3; i++) void'(plan_chunk(2, 1));
+    for (int i = 0; i < 3; i++) plan_chunk(2, 1, planned);
     last = chunk_count - 1;
     for (int c = burst; c <= last; c++) align_chunk(c);
     pick_threshold(burst, last);
@@ -1724,7 +1790,7 @@ module fvit_tb;
     new_genome();
     costs_value = 24'h06_02_01;
     threshold_value = 17'd3000;
-    for (int i = 0; i < 8; i++) void'(plan_chunk(2, 0));
+    for (int i = 0; i < 8; i++) plan_chunk(2, 0, planned);
     for (int c = 0; c < 8; c++) align_chunk(c);
     chunk_broken[2] = 1'b1;
     chunk_broken[4] = 1'b1;
@@ -1809,27 +1875,27 @@ module fvit_tb;
     new_pore_table();
     new_genome();
     costs_value = 24'h06_02_01;
-    slow = plan_chunk(3, 0);
+    plan_chunk(3, 0, slow);
 
     costs_value = 24'h28_28_28;
-    costly = plan_chunk(1, 0);
+    plan_chunk(1, 0, costly);
     costs_value = 24'h06_02_01;
     w = copy_window(costly, chunk_window_list[costly][0]);
     window_last[chunk_window_list[costly][0]] = 1'b0;
     window_last[w] = 1'b1;
 
-    twins = plan_chunk(3, 1);
+    plan_chunk(3, 1, twins);
     window_last[chunk_window_list[twins][2]] = 1'b0;
     w = copy_window(twins, chunk_window_list[twins][1]);
     window_last[w] = 1'b1;
 
     empty = plan_empty_chunk();
-    plain = plan_chunk(2, 0);
+    plan_chunk(2, 0, plain);
     stranger = new_window(plain, 10);
     void'(chunk_window_list[plain].pop_back());
     window_last[stranger] = 1'b1;
     window_tag[stranger] = unused_tag();
-    final_chunk = plan_chunk(2, 1);
+    plan_chunk(2, 1, final_chunk);
     aligned = 0;
     for (int c = slow; c <= final_chunk; c++) begin
       align_chunk(c);
