@@ -5,14 +5,27 @@ BUILD ?= build
 
 include tools/tools.mk
 
-.PHONY: all ci place pictures FORCE
+.PHONY: all ci place cts route eco final gds pictures signoff FORCE
 .DELETE_ON_ERROR:
 
-all: place pictures
+LEVELS := fvit_lane fvit_top
 
-place: $(BUILD)/fvit_lane/4_place.odb $(BUILD)/fvit_top/4_place.odb
+all: gds pictures
 
-pictures: $(BUILD)/fvit_lane/4_place.png $(BUILD)/fvit_top/4_place.png
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.odb)
+cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_cts.odb)
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_route.odb)
+eco: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_eco.odb)
+final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.png $(BUILD)/$(level)/final.png)
+
+# Sign-off of every level, lane first, then the project's own checks
+signoff: gds
+	signoff run signoff/fvit_lane.toml
+	signoff run signoff/fvit_top.toml
+	$(MAKE) checks FLAT_SOURCE=final
 
 # The CI entry, make ci, is in ci.mk
 -include ci.mk
@@ -79,17 +92,63 @@ $(BUILD)/$(1)/4_place.png: $(BUILD)/$(1)/4_place.stamp flow/picture.tcl | $(BUIL
 	  $$(PICTURE) flow/picture.tcl \
 	  > $(BUILD)/$(1)/logs/4_place_picture.log 2>&1
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place
+# Clock tree, routing and the ECO are timed at SS for setup and FF for hold,
+# the scan shift mode at FF for hold
+$(BUILD)/$(1)/5_cts.stamp: $(BUILD)/$(1)/4_place.stamp FORCE
+	$$(call stamp,$$< flow/cts.tcl flow/modes.tcl constraints/$(1).shift.sdc $(if $(filter fvit_top,$(1)),flow/clock_trunk.tcl flow/clock_delays.tcl) $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
+
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp | $(BUILD)/$(1)/4_place.odb
+	$$(call run_stage,$(1),cts,5_cts,CORNERS="SS FF" SHIFT_SDC_FILE=constraints/$(1).shift.sdc)
+
+$(BUILD)/$(1)/6_route.stamp: $(BUILD)/$(1)/5_cts.stamp FORCE
+	$$(call stamp,$$< flow/route.tcl flow/modes.tcl constraints/$(1).shift.sdc $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
+
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp | $(BUILD)/$(1)/5_cts.odb
+	$$(call run_stage,$(1),route,6_route,CORNERS="SS FF" SHIFT_SDC_FILE=constraints/$(1).shift.sdc)
+
+$(BUILD)/$(1)/7_eco.stamp: $(BUILD)/$(1)/6_route.stamp FORCE
+	$$(call stamp,$$< flow/eco.tcl flow/modes.tcl constraints/$(1).shift.sdc $(if $(filter fvit_top,$(1)),flow/trunk_balance.tcl flow/clock_delays.tcl) $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
+
+$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.stamp | $(BUILD)/$(1)/6_route.odb
+	$$(call run_stage,$(1),eco,7_eco,CORNERS="SS FF" SHIFT_SDC_FILE=constraints/$(1).shift.sdc)
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/7_eco.stamp FORCE
+	$$(call stamp,$$< flow/final.tcl $$(FLOW_COMMON))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp | $(BUILD)/$(1)/7_eco.odb
+	$$(call run_stage,$(1),final,final)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+
+# GDS, merged from the final DEF and the cells' layouts by KLayout
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.stamp flow/gds.py $(if $(filter fvit_top,$(1)),$(BUILD)/fvit_lane/final.gds) \
+  | $(BUILD)/$(1)/final.odb
+	DEF_FILE=$(BUILD)/$(1)/final.def GDS_FILE=$$@ \
+	  $(if $(filter fvit_top,$(1)),EXTRA_LEFS=$(abspath $(LANE_VIEWS)/fvit_lane.lef) EXTRA_GDS=$(abspath $(BUILD)/fvit_lane/final.gds)) \
+	  klayout -zz -r flow/gds.py > $(BUILD)/$(1)/logs/final_gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/logs/final_gds.log; exit 1; }
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.stamp flow/picture.tcl | $(BUILD)/$(1)/final.odb
+	DEF_FILE=$(BUILD)/$(1)/final.def IMAGE_FILE=$$@ $(if $(filter fvit_top,$(1)),LANE_VIEWS=$(LANE_VIEWS)) \
+	  $$(PICTURE) flow/picture.tcl \
+	  > $(BUILD)/$(1)/logs/final_picture.log 2>&1
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
 $(1)-place: $(BUILD)/$(1)/4_place.odb
+$(1)-cts: $(BUILD)/$(1)/5_cts.odb
+$(1)-route: $(BUILD)/$(1)/6_route.odb
+$(1)-eco: $(BUILD)/$(1)/7_eco.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds
 endef
 
-# $(call run_stage,LEVEL,SCRIPT,CHECKPOINT)
+# $(call run_stage,LEVEL,SCRIPT,CHECKPOINT[,SETTINGS])
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
-	RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) DESIGN=$(1) \
+	RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) DESIGN=$(1) $(4) \
 	  $(if $(filter fvit_top,$(1)),LANE_VIEWS=$(LANE_VIEWS)) \
 	  $(PNR) -log $(BUILD)/$(1)/logs/$(3).log flow/$(2).tcl > /dev/null \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
@@ -97,11 +156,11 @@ endef
 
 $(foreach level,fvit_lane fvit_top,$(eval $(call level_rules,$(level))))
 
-# Lane views for the top
-$(BUILD)/fvit_lane/views.stamp: $(BUILD)/fvit_lane/4_place.stamp FORCE
+# Lane views for the top, from the routed lane, one corner a session
+$(BUILD)/fvit_lane/views.stamp: $(BUILD)/fvit_lane/final.stamp FORCE
 	$(call stamp,$< flow/views_lane.tcl $(FLOW_COMMON) $(fvit_lane_SDC) $(SDC_COMMON))
 
-$(LANE_VIEWS)/fvit_lane.lef: $(BUILD)/fvit_lane/views.stamp | $(BUILD)/fvit_lane/4_place.odb
+$(LANE_VIEWS)/fvit_lane.lef: $(BUILD)/fvit_lane/views.stamp | $(BUILD)/fvit_lane/final.odb
 	@mkdir -p $(LANE_VIEWS)
 	for corner in SS TT FF; do \
 	  CORNER=$$corner RESULTS_DIR=$(BUILD)/fvit_lane SDC_FILE=$(fvit_lane_SDC) \

@@ -31,9 +31,9 @@ ci:
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml -j $(CI_THREADS) --only $(CI_FUNCTION)
 
-# The flow at full size, as far as it goes
+# The flow at full size at every level, through detailed routing, the ECO and fill
 ci-flow:
-	$(MAKE) place
+	$(MAKE) final
 
 # Placement legality, macros and supply connections of the placed DEF
 $(addprefix ci-layout-,$(LEVELS)): ci-layout-%:

@@ -19,9 +19,11 @@ set outside [at_mean_arrival clk]
 
 # Every port
 # The chains and the top's segments shift at 200 MHz, and 40% of the period (2000 ps) is left to the other side.
+# Every input still comes from a top flop, as in the functional mode, so the minimum stays at 20 ps. With 0 the
+# hold buffers on the inputs would take the functional mode's setup slack on the same paths.
 set lane_inputs [get_ports {ld_valid ld_data[*] rst_n scan_in[*]}]
 set_input_delay {*}$outside -max 2000 $lane_inputs
-set_input_delay {*}$outside -min 0 $lane_inputs
+set_input_delay {*}$outside -min 20 $lane_inputs
 
 set lane_outputs [get_ports {ld_credit rs_valid rs_data[*] scan_out[*]}]
 set_output_delay {*}$outside -max 2000 $lane_outputs

@@ -80,6 +80,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # reset pins on the south edge under the top slot, results, AXI and axi_clk
 # on the notch's vertical edge above a 20 um routing margin, and clk at the
 # inner corner.
+#
+# Every row is put on the tracks of its layer (M4 and M5 share a 48 nm
+# pitch from 12 nm), and every pin stands 0.1 um back from its edge. The
+# router blocks all that lies outside the L, and pins centred on the edge
+# left several hundred violations against it at every edge.
 proc ports {patterns} {
   set found {}
   foreach pattern $patterns {
@@ -92,6 +97,10 @@ proc ports {patterns} {
   return $found
 }
 
+proc on_track {value} {
+  return [expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}]
+}
+
 proc pin_row {names layer x y dx dy} {
   foreach name $names {
     place_pin -pin_name $name -layer $layer -location [list $x $y]
@@ -101,18 +110,20 @@ proc pin_row {names layer x y dx dy} {
 }
 
 set step 0.48
+set inset 0.142
 set events [ports {ev_*}]
-pin_row $events M4 0 [expr {$half - $step * [llength $events] / 2}] 0 $step
+pin_row $events M4 $inset [on_track [expr {$half - $step * [llength $events] / 2}]] 0 $step
 
 set slot_west [expr {$edge + 2 * $pitch}]
 set slot_east [expr {2 * $a - $edge - $lane_width - 2 * $pitch - $channel}]
 set south [concat [ports {win_*}] [ports {rst_n axi_rst_n test_mode scan_en scan_in* scan_out*}]]
-pin_row $south M5 [expr {($slot_west + $slot_east - $step * [llength $south]) / 2}] 0 $step 0
+pin_row $south M5 [on_track [expr {($slot_west + $slot_east - $step * [llength $south]) / 2}]] $inset $step 0
 
+set notch_x [expr {$a - $inset}]
 set notch [ports {res_* axi_clk s_axi_*}]
-pin_row $notch M4 $a [expr {$half + 20.0}] 0 $step
+pin_row $notch M4 $notch_x [on_track [expr {$half + 20.0}]] 0 $step
 
-place_pin -pin_name clk -layer M4 -location [list $a [expr {$half + 1.0}]]
+place_pin -pin_name clk -layer M4 -location [list $notch_x [on_track [expr {$half + 1.0}]]]
 
 source $flow_dir/scan_swap.tcl
 

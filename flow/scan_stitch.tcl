@@ -122,6 +122,22 @@ if {$::env(DESIGN) eq "fvit_lane"} {
     lappend targets [list $x $chain $lane_pin $net]
   }
 
+  # Divided-clock registers
+  # In shift the divider gate is open, but the AXI registers are clocked
+  # about 170 ps before the other top registers and the lanes. Each segment
+  # takes its AXI registers first, so that a chain crosses from the early
+  # branch to the late one once, and hold repair mends one link a chain
+  # instead of one at every crossing.
+  set divided_net ""
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_clock_div* [$inst getName]]} {
+      set divided_net [[$inst findITerm GCLK] getNet]
+    }
+  }
+  if {$divided_net eq ""} {
+    error "scan stitch: no divider gate"
+  }
+
   set flops [by_x $flops]
   set count [llength $flops]
   set slice 0
@@ -129,12 +145,31 @@ if {$::env(DESIGN) eq "fvit_lane"} {
     lassign $target x chain lane_pin port_net
     set part [lrange $flops [expr {$slice * $count / $chains}] [expr {($slice + 1) * $count / $chains - 1}]]
     incr slice
-    set order [serpentine $part]
+    set early {}
+    set late {}
+    foreach inst $part {
+      if {[[$inst findITerm CLK] getNet] eq $divided_net} {
+        lappend early $inst
+      } else {
+        lappend late $inst
+      }
+    }
+    set order [serpentine $late]
     lassign [[lindex $order 0] getLocation] first_x first_y
     lassign [[lindex $order end] getLocation] last_x last_y
     lassign [$lane_pin getAvgXY] found pin_x pin_y
     if {abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y)} {
       set order [lreverse $order]
+    }
+    if {[llength $early] > 0} {
+      set early [serpentine $early]
+      lassign [[lindex $order 0] getLocation] first_x first_y
+      lassign [[lindex $early 0] getLocation] early_x early_y
+      lassign [[lindex $early end] getLocation] early_end_x early_end_y
+      if {abs($early_x - $first_x) + abs($early_y - $first_y) < abs($early_end_x - $first_x) + abs($early_end_y - $first_y)} {
+        set early [lreverse $early]
+      }
+      set order [concat $early $order]
     }
 
     $lane_pin disconnect
@@ -149,6 +184,6 @@ if {$::env(DESIGN) eq "fvit_lane"} {
       $lane_out connect $out_net
     }
     drive_scan_out [$block findBTerm "scan_out\[$chain\]"] $out_net
-    puts "scan stitch: chain $chain has [llength $order] top flops, then [$lane getName]"
+    puts "scan stitch: chain $chain has [llength $order] top flops ([llength $early] on the divided clock), then [$lane getName]"
   }
 }

@@ -74,8 +74,8 @@ check-clock-tree: $(if $(filter placed,$(FLAT_SOURCE)),check-placed-views)
 
 # Hold buffers and SLVT, from each level's last DEF
 # Timing repair names its hold buffers hold1, hold2 and so on, and they are found by that name.
-CELL_MIX_DEF_fvit_lane ?= $(BUILD)/fvit_lane/4_place.def
-CELL_MIX_DEF_fvit_top ?= $(BUILD)/fvit_top/4_place.def
+CELL_MIX_DEF_fvit_lane ?= $(BUILD)/fvit_lane/final.def
+CELL_MIX_DEF_fvit_top ?= $(BUILD)/fvit_top/final.def
 HOLD_BUFFER_PATTERN ?= hold*
 
 check-cell-mix:

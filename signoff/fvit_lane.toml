@@ -4,7 +4,7 @@ design = "designs/fvit_lane.json"
 
 [files]
 synth = "build/fvit_lane/1_synth.v"
-def = "build/fvit_lane/4_place.def"
+def = "build/fvit_lane/final.def"
 gds = "build/fvit_lane/final.gds"
 
 # Modes
@@ -58,11 +58,12 @@ output_ns = [0.0, 0.658]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Scan shift at 200 MHz leaves 40% of the period to the other side of every port
+# Scan shift at 200 MHz leaves 40% of the period to the other side of every port. The inputs keep the
+# functional minimum, since a top flop drives each of them in both modes.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.020, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

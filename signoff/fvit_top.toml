@@ -4,7 +4,7 @@ design = "designs/fvit_top.json"
 
 [files]
 synth = "build/fvit_top/1_synth.v"
-def = "build/fvit_top/4_place.def"
+def = "build/fvit_top/final.def"
 gds = "build/fvit_top/final.gds"
 
 # Modes

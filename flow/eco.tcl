@@ -1,0 +1,75 @@
+# Timing ECO on the routed database
+set flow_dir [file dirname [info script]]
+set results $::env(RESULTS_DIR)
+set level $::env(DESIGN)
+source $flow_dir/libraries.tcl
+
+read_db $results/6_route.odb
+set ::clock_tree_built 1
+source $flow_dir/modes.tcl
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# Extracted timing before
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: before, setup %.2f ps, hold %.2f ps" $setup_before $hold_before]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Repair and reroute
+# Only a routed database that misses is touched, since every round costs a
+# detailed route. The top always takes one round for the clock trunk.
+# Unchanged cells are locked so that only new and resized cells move in
+# legalization.
+if {$level eq "fvit_top" || $setup_before < 0 || $hold_before < 0} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  if {$level eq "fvit_top"} {
+    source $flow_dir/trunk_balance.tcl
+  }
+  repair_design
+  repair_timing -setup -setup_margin 2
+  repair_timing -hold -hold_margin 2 -max_buffer_percent 2
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $results/7_eco_drc.rpt -verbose 1
+  check_antennas -report_file $results/7_antenna.rpt
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  puts [format "eco: after, setup %.2f ps, hold %.2f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  if {$level eq "fvit_top"} {
+    foreach pin [get_pins u_lane*/clk] {
+      puts [format "eco: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+  }
+}
+
+# Reports
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 > $results/7_eco_timing.rpt
+report_checks -path_delay min -group_path_count 5 >> $results/7_eco_timing.rpt
+
+write_db $results/7_eco.odb
+write_def $results/7_eco.def

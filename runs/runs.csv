@@ -1,0 +1,14 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),sign-off setup (ps),sign-off hold (ps),record
+lane-1,fvit_lane,final,4.2,0,8.4,0,0,13373,3.0,-10.8,lane-1.rst
+lane-2,fvit_lane,final,6.1,0,6.0,0,0,13356,12.6,3.7,lane-2.rst
+top-1,fvit_top,clock tree,,,,,,,,,top-trunk.rst
+top-2,fvit_top,clock tree,14.9,0,10.3,,,160829,,,top-trunk.rst
+top-3,fvit_top,clock tree,14.7,0,10.5,,,160825,,,top-trunk.rst
+top-4,fvit_top,detailed route (stopped),49.0,0,11.0,0,566,,,,top-route-pins.rst
+top-5,fvit_top,detailed route,63.5,0,10.1,0,522,,,,top-route-pins.rst
+top-6,fvit_top,placement (stopped),-663.9,-100778,,,,,,,top-place-stages.rst
+top-7,fvit_top,detailed route (stopped),24.7,0,9.8,0,232,,,,top-route-pins.rst
+top-8,fvit_top,final,4.8,0,6.7,0,0,160994,-8.2,8.3,top-route-pins.rst
+top-9,fvit_top,final,8.6,0,3.3,0,0,160956,,,top-place-stages.rst
+top-10,fvit_top,final,25.3,0,9.9,0,0,160960,18.2,9.6,top-trunk.rst
+top-11,fvit_top,final,19.8,0,9.6,0,0,160955,16.8,9.2,top-trunk.rst
