@@ -9,8 +9,8 @@ Ferrierite-VIT specification holds the result. A second reading of the plan
 gave the cases in the second table.
 
 The last column names the testbench run or flow run that covers each finding.
-None of these runs has been made yet. Testbench runs are named by their
-``+test`` value.
+Testbench runs are named by their ``+test`` value, and every one of them
+passes on the RTL. Layout runs are named by their record in ``runs/``.
 
 Plan review
 ===========
@@ -31,7 +31,7 @@ Plan review
      - high
      - An unmatched window is held with ``win_ready`` low until the next
        header, and is dropped only if it still matches nothing then.
-     - ``seed_ahead``
+     - ``ahead``
    * - R2
      - At N = 12 with event beats 40 cycles apart, a window loaded at the
        header overtakes the broadcast at word 15 and reads the previous
@@ -39,7 +39,7 @@ Plan review
      - high
      - Each event slot keeps a written count, and emission never reads past
        it.
-     - ``gaps``, four-state run
+     - ``directed`` (event beats at half the recurrence's rate), four-state run
    * - R3
      - With the subtract of n at write-back, the 96-way minimum has one cycle
        between the last group of one event and group 0 of the next. A bubble
@@ -47,8 +47,8 @@ Plan review
      - high
      - Metrics are stored before n is subtracted, and the subtract happens
        as the next event reads them, which leaves about 13 - L cycles.
-     - ``random`` and ``workload`` against the model at N = 8, and at N = 4
-       and 12 with ``ACS_CELLS`` changed. Placed timing of the lane.
+     - ``cases``, ``random`` and ``workload`` against the model at N = 12.
+       Sign-off timing of the routed lane (runs/lane-2.rst), +12.6 ps setup.
    * - R4
      - Both resets asserted clear the divider phase and stop ``clk_axi``, so
        synchronous resets on it never act, and an AXI synchronizer released
@@ -57,7 +57,7 @@ Plan review
      - Three derived resets. Power-on clears the divider and configuration on
        ``clk``, and the AXI reset ends two ``clk_axi`` edges after the clock
        restarts.
-     - ``power_on`` (both release orders), four-state run
+     - ``power_on`` (both release orders), four-state run after reset
    * - R5
      - A THRESHOLD write during ``rst_n`` answers OKAY and is lost, a model
        write reaches lanes in reset, and the first chunk after reset runs
@@ -65,7 +65,7 @@ Plan review
      - high
      - Configuration is cleared only at power-on. Model writes during the
        main reset end with SLVERR and no effect.
-     - ``config``, ``reset``
+     - ``power_on`` (writes during ``rst_n``), ``resets``
    * - R6
      - With 16 credits refilled from ``win_*`` the block is never idle, so the
        first of the model writes stalls forever. In a gap a window sees a
@@ -80,13 +80,13 @@ Plan review
      - high
      - ``ev_first`` and ``win_first`` mark first beats, and receivers
        resynchronize on them and count framing errors.
-     - ``framing``, ``reset``
+     - ``framing``, ``resets``
    * - R8
      - The lane ports carry only the two buses, so transition costs had no
        way in, and direct wires would let costs change in mid-alignment.
      - high
      - Every window carries a cost word in WIN_HEAD, latched with the window.
-     - ``costs``
+     - ``directed`` (costs changed between two identical windows)
    * - R9
      - With four windows per chunk, event slots held through traceback and
        the collector idle each lane for about 256 cycles, and the figure
@@ -94,33 +94,33 @@ Plan review
      - medium
      - The slot is freed when every window has reported DONE, the collector
        has four entries, and dispatch prefers lanes with two credits.
-     - ``workload`` (``FIGURE alignment_cycles``)
+     - ``workload``, ``FIGURE alignment_cycles`` 2,364 at N = 12 (316 beyond the recurrence, at most 328)
    * - R10
      - At start-up a second window reaches an idle lane while the loader
        still reads the first one's bases, so parameters mix.
      - medium
      - Two raw-window buffers, one per credit.
-     - ``burst``
+     - ``ahead`` (sixteen windows into idle lanes)
    * - R11
      - Two identical windows of one chunk on a busy and an idle lane give a
        result index that follows arrival order.
      - medium
      - The collector compares (score, window index) as one key, lowest
        index winning.
-     - ``ties``
+     - ``directed`` (identical windows at indices 1 and 3)
    * - R12
      - The pins of every macro lie on one 42 um edge, so columns are one
        macro wide, and four in a column (168 um) exceed a 165 um lane.
      - high
      - Three macro columns with a 10 um escape channel and no column of four.
-     - lane floorplan and placement, floorplan target script
+     - lane floorplan and routing (runs/lane-1.rst, zero overflow and zero router violations), floorplan target script
    * - R13
      - A 10 um east spine has about 273 usable M4 and M6 tracks for about 330
        nets, plus 220 notch-edge port nets.
      - high
      - East spine 20 um, west spine 40 um, no straps on their M4 and M6, and
        the notch ports on the vertical notch edge.
-     - top global route and congestion map
+     - top global and detailed route (runs/top-route-pins.rst), zero overflow
    * - R14
      - OCV taken as 5% of the period ignored about 580 ps of unshared clock
        path on each side and left the far link 46 ps short. The insertion
@@ -128,13 +128,13 @@ Plan review
      - medium
      - OCV on unshared clock and data paths, 480 ps top side and 150 ps lane
        side, insertion 270 + 320 ps (620 ps derated).
-     - flat timing of the longest links at SS, insertion delay script
+     - flat timing of the links at SS, and the insertion check: 601 ps at the latest clock pin (runs/top-trunk.rst)
    * - R15
      - The IR feed pitch was not stated, and feeding from every strap shows
        almost no drop.
      - medium
      - Feed points on M9 no more than 50 um apart, derived from the 2% share.
-     - sign-off IR drop at the top
+     - sign-off IR drop at the top, whole run pending
 
 Second reading
 ==============
@@ -153,13 +153,13 @@ Second reading
        late, aligns against the old chunk's events.
      - Held for the plan, fixed in the specification. SLOT_OPEN zeroes the
        count before any word or window of the new chunk.
-     - ``seed_ahead`` (200-cycle pause after the header)
+     - ``ahead`` (200-cycle pause after the header)
    * - 2
      - A saturating 12-bit metric loses path cost, so a window whose paths
        all cost 12,800 can score 4,095 and match.
      - Held for the plan, fixed in the specification. Metric widths cover the
        largest spread over 256 events (130,305), so no metric saturates.
-     - ``costs`` with the model's largest-metric case
+     - ``cases`` with the model's largest-score and largest-metric cases
    * - 3
      - A chunk cut short by a segmenter reset, or one whose ``last`` window
        is lost, never closes. Lanes wait forever and only ``rst_n`` recovers.
@@ -176,9 +176,12 @@ Second reading
    * - 5
      - Configuration flops on ``clk_axi`` never see an edge while the
        power-on reset holds, so they power up random.
-     - Already handled. The configuration registers are on ``clk``, which
-       runs during the power-on reset.
-     - ``power_on``, four-state run
+     - Already handled for the configuration, which is on ``clk`` and runs
+       during the power-on reset. The four-state run of the synthesized top
+       then showed that the request flops on ``clk_axi``, unreset while the
+       clock is stopped, could still write CTRL, so configuration writes now
+       wait for the AXI reset to release.
+     - ``power_on``, four-state run after reset on the RTL and the netlist
 
 Settled while writing the specification
 =======================================
