@@ -49,48 +49,8 @@ value, so the traffic in flight is not disturbed.
 Catches by run, after the change: ``ahead`` 17, ``power_on`` 13, ``directed``
 4, ``framing`` 4, ``resets`` 3 and ``random`` 1.
 
-The survivors that remain are all inside lanes. For most of them we think no
-sequence at the top's ports can show them, for the reasons below, but no
-proof was run and the check's own analysis left them undecided.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Reason
-   * - ``fvit_traceback.sv:100``, ``next[0]`` stuck at 1
-     - The decision stored for position 0 is always stay, since step and
-       skip have no source there, so an extra one-hot bit at position 0
-       adds nothing to the move.
-   * - ``fvit_lane_ctrl.sv:95``, ``phase == IDLE`` read as DRAIN in
-       ``loader_start``
-     - It changes when a load may start while a loaded window waits for its
-       recurrence. We found no case in which that moves a result or a
-       credit.
-   * - ``fvit_lane_ctrl.sv:93``, ``loader_busy`` stuck at 0 in
-       ``begin_recurrence``
-     - A load that is still running in IDLE always fills the buffer that the
-       next recurrence waits for, so ``loaded[run_buffer]`` is low whenever
-       the loader is busy.
-   * - ``fvit_acs_array.sv:236``, ``compare_valid`` stuck at 1 in
-       ``survivor_write`` (two lanes, one in each draw)
-     - The compare stage's group follows the issue counter, which is back at
-       group 0 whenever no group is issued, so the extra write condition
-       never holds outside a valid compare.
-   * - ``fvit_lane_rx.sv:192``, ``is_model`` inverted at a holding gate
-     - The load bus keeps its last word while ``ld_valid`` is low, and
-       MODEL words come from single AXI writes, many cycles apart, so the
-       idle cycle after each word captures the same entry.
-   * - ``fvit_lane_rx.sv:172``, ``bases_word == 6`` stuck at 1
-     - The loader reads one base a cycle and reaches the bases of word w
-       about 16w cycles after it starts, while the top sends the window's
-       words at least every other cycle.
-   * - ``fvit_lane_ctrl.sv:274``, ``fetch_arrival[1]`` stuck at 1 in the
-       event queue
-     - The queue then reloads a word from the event SRAM's read data in
-       every cycle without a pop. The read data holds the last word read,
-       through writes too, and that word is already in the tail whenever
-       the queue is full.
+The seven survivors that remained were all inside lanes. They are taken up
+under Survivors below.
 
 Mutants at the lane
 -------------------
@@ -128,28 +88,153 @@ runs the same nine runs as the top (``designs/fvit_lane.json``):
      - 14
 
 Catches by run, after the change: ``power_on`` 31, ``resets`` 6, ``framing``
-3, ``random`` 2, ``directed`` 2, ``ahead`` 1 and ``cases`` 1. The survivors
-are listed below.
+3, ``random`` 2, ``directed`` 2, ``ahead`` 1 and ``cases`` 1. Its four
+survivors are taken up below as well.
+
+Survivors
+---------
+
+We went through the eleven survivors of both levels again and asked, for each
+one, what sequence at the top's ports would show it. Four can be shown, and a
+run now fails on each of them. The other seven cannot change a port, for the
+reasons in the second table below. We give a reason for each, but no proof was
+run, and the check's own analysis left all of them undecided.
+
+The four that are now caught:
+
+- ``fvit_emission.sv:121`` (lane). Bit 1 of ``pair_high`` stuck at 0 takes
+  128 off the product of emission unit 7. The clipped distance only moves when
+  the product lies less than 128 above a multiple of 4,096, which random
+  events seldom hit. ``directed`` now sends a chunk of eight windows whose
+  bases are all A, so every position reads k-mer 0, with every event 4,058
+  above that entry's mean at spread code 9. The product is then 22 above a
+  multiple of 4,096. The reference gives an emission of 180 at every position,
+  and the mutated lane gives 178 at positions 7, 19, 31 and so on, so its window
+  wins the chunk with a lower score (45,823 against 46,335).
+- ``fvit_traceback.sv:95`` (lane). The skip bit of position 23 stuck at 0.
+  ``directed`` now starts with a window whose events match the k-mer at
+  position 21 for 128 events and the one at 23 for the rest, with a skip cost
+  of 1 and a step cost of 20. The best path skips from 21 to 23 once and
+  starts at 21, and the mutant reports 23. It is the first window after reset,
+  so lane 0 aligns it.
+- ``fvit_lane_ctrl.sv:95`` (top, lane 2). The mutant drops the rule that no
+  load starts in IDLE while the window to run is already loaded. A lane that
+  takes its second window while the first is still loading then loads the
+  second one during the first recurrence, and each parameter word it writes
+  takes the SRAM port from an emission read. In lane 2 that is eight reads, in
+  groups 1 and 5 of events 2 to 12. In the old ``ahead`` burst the windows
+  shared the load bus with the chunk's events, so every second window arrived
+  after the first load had ended. The burst now follows its events. Its events
+  follow window 2, which lane 2 aligns, on a path that skips at every event up
+  to position 94, so the path is in each early group while it is read.
+- ``fvit_lane_rx.sv:192`` (top, lane 3). With ``is_model`` inverted, holding
+  register 1 takes any word other than MODEL whose bits 17:16 are 01, and no
+  MODEL word. It still held the right entry, because the load bus keeps its
+  last word and the idle cycle after each MODEL word loaded it. ``reload`` now
+  writes one group of the new table in two halves, entries 0 and 1 before the
+  first traffic and entries 2 and 3 after it, which the interface allows
+  (groups of four in ascending order). Eight chunks of one all-C window each
+  then use entry 12'h555 of that group in every lane. The mutated lane returns
+  a score of 65,535 where 255 is expected.
+
+Both levels were run again with ``--only mutants`` and the same draw. The
+top's figures before are from a rerun with the old bench, and the lane's are
+those recorded above, with the same RTL and bench:
+
+.. code-block:: text
+
+   fvit_top   PASS  mutants      2 of 2 items passed, 859 s
+              all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+              control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   fvit_lane  PASS  mutants      2 of 2 items passed, 291 s
+              all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+              control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - Before
+     - After
+     - Bar
+   * - Top, all modules
+     - 26 of 30
+     - 27 of 30
+     - 26
+   * - Top, control logic
+     - 16 of 20
+     - 17 of 20
+     - 14
+   * - Lane, all modules
+     - 27 of 30
+     - 29 of 30
+     - 26
+   * - Lane, control logic
+     - 19 of 20
+     - 19 of 20
+     - 14
+
+Catches by run, after the change, at the top: ``resets`` 16, ``power_on`` 13,
+``ahead`` 8, ``workload`` 2, ``directed`` 2, ``reload`` 1, ``random`` 1 and
+``framing`` 1. At the lane: ``power_on`` 31, ``directed`` 7, ``resets`` 6,
+``ahead`` 2, ``random`` 1 and ``framing`` 1. Each mutant is credited to one of
+the runs that fail on it, and these counts moved a lot between our two runs
+of the check, so they only show which runs catch something. The seven survivors that remain:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason
-   * - ``fvit_emission.sv:121``, a bit of ``pair_high`` stuck at 0 in one
-       emission unit's product
-     - Not analysed further.
+   * - ``fvit_traceback.sv:100``, ``next[0]`` stuck at 1 (top, lane 5)
+     - Position 0 has no step or skip source, so the ACS array always stores
+       stay there. An extra one-hot bit at position 0 adds that stay to the
+       move, and it feeds no other position, because a move only lowers the
+       position.
+   * - ``fvit_lane_ctrl.sv:93``, ``loader_busy`` stuck at 0 in
+       ``begin_recurrence`` (top, lane 1)
+     - A load starts in IDLE only while ``loaded[run_buffer]`` is low, and a
+       load started in TRACEBACK is for the other buffer, which becomes
+       ``run_buffer`` when the traceback ends. So whenever the loader is busy
+       in IDLE, it is loading the buffer that the next recurrence waits for,
+       and ``loader_done`` sets ``loaded`` on the edge that clears ``busy``.
+   * - ``fvit_acs_array.sv:236``, ``compare_valid`` stuck at 1 in
+       ``survivor_write`` (top, lanes 3 and 5)
+     - The issue counter stops only at group 0, so the compare stage sees the
+       last group only with ``compare_valid`` high. The exception is a main
+       reset that lands while the counter is one group short of the last. The
+       counter has no reset, so it then rests at the last group, and the stage
+       writes the survivor row of a stale event in every idle cycle. Each of
+       rows 1 to 255 is written again by the next recurrence before its
+       traceback reads it, and the stale writes stop about ten cycles after
+       that recurrence starts.
+   * - ``fvit_lane_rx.sv:172``, ``bases_word == 6`` stuck at 1 in
+       ``buffer_full`` (top, lane 3)
+     - The loader may then start after bases word 0. The dispatcher sends a
+       window's words only after both beats are in, at least every other
+       cycle, since event words take every other cycle at most. Word w is
+       therefore in the buffer 2w cycles after word 0, and the loader reads
+       base 16w at the earliest 16w + 1 cycles after its start.
+   * - ``fvit_lane_ctrl.sv:274``, ``fetch_arrival[1]`` stuck at 1 in the
+       event queue (top, lane 7)
+     - The tail then takes the event SRAM's read data in every cycle without
+       a pop. Our SRAM model keeps its read data through writes and idle
+       cycles, and with two words queued no read is granted, so the read data
+       is the tail's own word. The macro's read data after a write cycle is
+       undefined, so on silicon this mutant would corrupt the tail, but
+       no test at the ports can show it with the model.
    * - ``fvit_result_tx.sv:33``, bit 22 of the reset value of ``rs_data``
-     - The top takes ``rs_data`` only with ``rs_valid``, so the word before
-       the first result never reaches a top port.
-   * - ``fvit_traceback.sv:95``, the skip bit of one position's move stuck at
-       0
-     - It shows only when the best path of a window aligned in lane 0 skips
-       from that one position. A directed window could force it, and none
-       does yet.
+       (lane)
+     - The top uses ``rs_data`` only together with ``rs_valid`` (the
+       collector and the dispatcher both qualify it), so the word before the
+       first message never reaches a port.
    * - ``fvit_window_loader.sv:60``, ``start`` inverted as the condition that
-       loads ``loading_buffer``
-     - Not analysed further.
+       loads ``loading_buffer`` (lane)
+     - ``loading_buffer`` then follows the loader's buffer input in every
+       cycle but the one that starts a load, so it is wrong only when a load
+       starts in the cycle after that input changed. The input changes only
+       on ``loader_done``, and no load can start in the next cycle. The other
+       buffer is then either loaded and waiting to run, or the one being run.
 
 Coverage
 --------
@@ -158,22 +243,47 @@ Coverage
    :header-rows: 1
 
    * - Level
-     - Lines
-     - Branches
+     - Lines before
+     - Lines after
+     - Branches before
+     - Branches after
    * - Top
-     - 99.5% (1,108 of 1,114)
-     - 98.7% (451 of 457)
+     - 1,108 of 1,114
+     - 1,110 of 1,114 (99.6%)
+     - 451 of 457
+     - 454 of 457 (99.3%)
    * - Lane
-     - 99.5% (1,108 of 1,114)
-     - 98.7% (451 of 457)
+     - 1,108 of 1,114
+     - 1,110 of 1,114 (99.6%)
+     - 451 of 457
+     - 454 of 457 (99.3%)
 
 The check counts every RTL module at both levels, and with the same runs the
-figures are the same. Nothing is excluded. The branches not reached are the
-saturation of FRAMING (65,535 framing errors) and of the collector's window
-count (256 windows in one chunk), a window tag that matches both open chunks,
-the dispatch state machine's default item, and two cases of the lane's event
-queue in which a word arrives in the same cycle as a pop while the queue holds
-one or two words.
+figures are the same. Nothing is excluded. The new ``directed`` cases reach
+the tag that matches both open chunks (``fvit_dispatch.sv:160``) and the
+event word that arrives with a pop while one word is queued
+(``fvit_lane_ctrl.sv:265``). ``workload`` now ends with a chunk of 256
+windows, whose result gives 255 as its window count
+(``fvit_collector.sv:258``), as the interface description asks. It adds
+about 4 s to the run. These three branches are still not reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Why no run reaches it
+   * - ``fvit_axi_regs.sv:304``, FRAMING saturates
+     - FRAMING counts each run of discarded beats once, so it needs 65,535
+       runs of at least two cycles each. That is over 130,000 cycles, 7 s or
+       more at the bench's speed, on top of the 20 s that the runs take now.
+       We have not worked out how cheaply the framing rules of the two buses
+       let a run step the counter, and no run tries it yet.
+   * - ``fvit_dispatch.sv:224``, default state
+     - The state register holds seven states in three bits, and the eighth
+       code cannot be reached from reset.
+   * - ``fvit_lane_ctrl.sv:270``, a word arrives with two queued
+     - A read is granted only with fewer than two words queued, and only one
+       read is in flight, so no word can arrive while two are queued.
 
 Build and run time
 ------------------
@@ -207,6 +317,12 @@ same as before.
 The run time did not change, and the spread is the load of the shared
 machine. In the sign-off bench check the nine runs took 10.9 s of wall time
 together (``cases`` 4.0 s), well under the 40 s budget.
+
+The directed cases for the survivors and the chunk of 256 windows lengthen
+the runs. In the sign-off bench check the nine runs now take 20.3 s of wall
+time together (``cases`` 6.7 s, ``workload`` 5.6 s), still inside the 40 s
+budget. One after another with the README build they took about 30 s on the
+shared machine.
 
 Gate-level simulation
 ---------------------

@@ -348,7 +348,7 @@ module fvit_tb;
       value[40:24] = 17'(window_score[chunk_window_list[c][best]]);
       value[47:41] = 7'(window_start[chunk_window_list[c][best]]);
       value[55:48] = 8'(best);
-      value[63:56] = 8'(count);
+      value[63:56] = (count > 255) ? 8'hFF : 8'(count);
       chunk_mask[c] = 64'hFFFF_FFFF_FFFF_FFFF;
     end
     chunk_expected[c] = value;
@@ -1365,7 +1365,7 @@ module fvit_tb;
     int last;
     int alignments;
     real per_alignment;
-    cycle_limit = 100000;
+    cycle_limit = 200000;
     new_pore_table();
     new_genome();
     costs_value = 24'h07_03_01;
@@ -1394,6 +1394,19 @@ module fvit_tb;
     end
     expect_counters(last - first + 1, alignments, 0, 0);
     reg_expect(ERRORS, 32'h0, 32'h1F);
+
+    // The window count of a result has eight bits and reads 255 for 256 windows
+    phase = "chunk of 256 windows";
+    plan_chunk(256, 200, planned);
+    align_chunk(planned);
+    set_run(1'b0);
+    wait_drained(5000);
+    load_pore_model();
+    set_run(1'b1);
+    queue_chunk(planned, 0);
+    queue_chunk_windows(planned, 0);
+    wait_results(last - first + 2, 90000);
+    expect_counters(last - first + 2, alignments + 256, 0, 0);
   endtask
 
   // The model's workload case is only read, to hold the bench's own
@@ -1700,6 +1713,9 @@ module fvit_tb;
     int first;
     int second;
     int later;
+    int single;
+    int c;
+    int w;
     cycle_limit = 90000;
     new_pore_table();
     new_genome();
@@ -1710,8 +1726,32 @@ module fvit_tb;
     align_chunk(second);
     pick_threshold(first, second);
     plan_chunk(3, 0, later);
+
+    // Eight chunks of one window of k-mer CCCCCC (12'h555) alone, which go to eight lanes
+    single = chunk_count;
+    for (int i = 0; i < 8; i++) begin
+      c = new_chunk();
+      w = copy_window(c, chunk_window_list[later][0]);
+      window_bases[w] = {101{2'b01}};
+      window_last[w] = 1'b1;
+      for (int m = 0; m < 256; m++) chunk_events[c][m] = 16'd24000;
+    end
+    group_needed[12'h155] = 1'b1;
     power_on(1'b1);
-    start_filter();
+    load_pore_model();
+
+    // The new table is drawn now. Its group 12'h155 is written in two halves,
+    // entries 0 and 1 here and entries 2 and 3 after the first traffic, which
+    // the rule of ascending groups of four allows.
+    for (int k = 0; k < 4096; k++) pore[k] = random_entry();
+    for (int g = 0; g < 1024; g++) group_loaded[g] = 1'b0;
+    pore[12'h555] = {12'd1500, 4'd1};
+    reg_write(MODEL_ADDR, 32'h554);
+    reg_write(MODEL_DATA, {16'h0, pore[12'h554]});
+    reg_write(MODEL_DATA, {16'h0, pore[12'h555]});
+    reg_write(COSTS, {8'h0, costs_value});
+    reg_write(THRESHOLD, {15'h0, threshold_value});
+    set_run(1'b1);
 
     // Both chunks are open with no window sent yet, so every credit is home
     phase = "run bit cleared in mid-chunk";
@@ -1731,8 +1771,10 @@ module fvit_tb;
     queue_header(later);
     wait_drained(30000);
     phase = "reload";
-    for (int k = 0; k < 4096; k++) pore[k] = random_entry();
-    for (int g = 0; g < 1024; g++) group_loaded[g] = 1'b0;
+    reg_write(MODEL_ADDR, 32'h556);
+    reg_write(MODEL_DATA, {16'h0, pore[12'h556]});
+    reg_write(MODEL_DATA, {16'h0, pore[12'h557]});
+    group_loaded[12'h155] = 1'b1;
     load_pore_model();
     if (chunk_taken[later]) fail("header taken while the run bit was clear");
     clear_errors();
@@ -1744,7 +1786,15 @@ module fvit_tb;
     queue_beats(later, 0, 63, 0);
     queue_chunk_windows(later, 0);
     wait_results(3, 12000);
-    expect_counters(3, 11, 0, 0);
+
+    phase = "group written in two halves";
+    for (c = single; c < single + 8; c++) begin
+      align_chunk(c);
+      queue_chunk(c, 0);
+    end
+    for (c = single; c < single + 8; c++) queue_chunk_windows(c, 0);
+    wait_results(11, 20000);
+    expect_counters(11, 19, 0, 0);
     reg_expect(ERRORS, 32'h0, 32'h1F);
   endtask
 
@@ -1753,11 +1803,23 @@ module fvit_tb;
     int burst;
     int first;
     int last;
+    int w;
+    logic [15:0] entry;
     cycle_limit = 70000;
     new_pore_table();
     new_genome();
     costs_value = 24'h07_02_01;
-    plan_chunk(16, 5, burst);
+
+    // The events follow window 2, which lane 2 aligns while its second window
+    // loads, and a load must not take the parameter port from the recurrence.
+    // The path skips at every event from position 0 to 94 and then stays, so
+    // it passes through each of the early groups.
+    plan_chunk(16, 2, burst);
+    w = chunk_window_list[burst][2];
+    for (int m = 0; m < 256; m++) begin
+      entry = pore[kmer(window_bases[w], (m < 48) ? 2 * m : 94)];
+      chunk_events[burst][m] = {entry[15:4], 4'h0};
+    end
     first = chunk_count;
     for (int i = 0; i < 3; i++) plan_chunk(2, 1, planned);
     last = chunk_count - 1;
@@ -1766,8 +1828,12 @@ module fvit_tb;
     power_on(1'b1);
     start_filter();
 
+    // The events go first, so that the windows follow one another closely and
+    // every lane takes its second window while the first one is loading
     phase = "burst of windows into idle lanes";
-    send_traffic(burst, burst, 0, 0);
+    queue_chunk(burst, 0);
+    wait_events_sent();
+    queue_chunk_windows(burst, 0);
     wait_results(1, 15000);
 
     phase = "windows ahead with both event slots full";
@@ -1871,9 +1937,40 @@ module fvit_tb;
     int w;
     int stranger;
     int aligned;
+    int skipper;
+    int uniform;
+    logic [15:0] entry_before;
+    logic [15:0] entry_after;
     cycle_limit = 120000;
     new_pore_table();
     new_genome();
+
+    // An event 4,058 above a mean with spread code 9 scales to 22 above a multiple of 4,096,
+    // so a product that comes out short by more than 22 changes the emission
+    pore[0] = {12'd2000, 4'd9};
+
+    // The best path stays at 21 and skips to 23 halfway
+    costs_value = 24'h01_14_01;
+    skipper = new_chunk();
+    w = new_window(skipper, 40);
+    window_last[w] = 1'b1;
+    entry_before = pore[kmer(window_bases[w], 21)];
+    entry_after = pore[kmer(window_bases[w], 23)];
+    for (int m = 0; m < 256; m++) begin
+      chunk_events[skipper][m] = (m < 128) ? {entry_before[15:4], 4'h0} : {entry_after[15:4], 4'h0};
+    end
+
+    // Eight windows of k-mer 0 alone, one per lane, under the same read tag as the chunk before
+    uniform = new_chunk();
+    chunk_tag[uniform] = chunk_tag[skipper];
+    for (int i = 0; i < 8; i++) begin
+      w = copy_window(uniform, chunk_window_list[skipper][0]);
+      window_bases[w] = '0;
+    end
+    window_last[w] = 1'b1;
+    group_needed[0] = 1'b1;
+    for (int m = 0; m < 256; m++) chunk_events[uniform][m] = 16'd36058;
+
     costs_value = 24'h06_02_01;
     plan_chunk(3, 0, slow);
 
@@ -1897,21 +1994,42 @@ module fvit_tb;
     window_tag[stranger] = unused_tag();
     plan_chunk(2, 1, final_chunk);
     aligned = 0;
-    for (int c = slow; c <= final_chunk; c++) begin
+    for (int c = skipper; c <= final_chunk; c++) begin
       align_chunk(c);
       if (chunk_expected[c][17] == 1'b0) aligned += chunk_window_list[c].size();
     end
-    pick_threshold(slow, final_chunk);
+    if (window_start[chunk_window_list[skipper][0]] != 21) fail("skip case does not start at position 21");
+    pick_threshold(skipper, final_chunk);
     power_on(1'b1);
     read_configuration();
+    costs_value = 24'h01_14_01;
     start_filter();
 
-    // Beats come at half the rate at which the recurrence reads them
+    // The windows wait until both headers are taken, so the skip window matches
+    // both open chunks and must go to the older one. Being the first window
+    // after reset, it goes to lane 0.
+    phase = "skip in the best path, uniform windows, one tag twice";
+    queue_chunk(skipper, 0);
+    queue_chunk(uniform, 0);
+    wait (chunk_taken[uniform]);
+    queue_chunk_windows(skipper, 0);
+    queue_chunk_windows(uniform, 0);
+    wait_results(2, 15000);
+    set_costs(24'h06_02_01);
+
+    // Beats come at half the rate at which the recurrence reads them, then
+    // at about that rate with a few cycles of jitter, so that a word arrives
+    // now and then in the cycle in which the recurrence is done with the last
     phase = "wide event gaps";
-    queue_chunk(slow, 8 * 96 / acs_cells);
+    queue_header(slow);
+    queue_beats(slow, 0, 31, 8 * 96 / acs_cells);
+    for (int i = 32; i < 64; i++) begin
+      ev_gap(4 * 96 / acs_cells - 4);
+      queue_beats(slow, i, i, -6);
+    end
     wait (chunk_taken[slow]);
     queue_chunk_windows(slow, 0);
-    wait_results(1, 20000);
+    wait_results(3, 20000);
 
     // Window 0 goes into an idle lane before the costs change
     phase = "costs changed between windows";
@@ -1922,7 +2040,7 @@ module fvit_tb;
     wait_windows_sent();
     set_costs(window_costs[chunk_window_list[costly][1]]);
     queue_window(chunk_window_list[costly][1], 0);
-    wait_results(2, 12000);
+    wait_results(4, 12000);
     if (window_score[chunk_window_list[costly][0]] <= window_score[chunk_window_list[costly][1]]) begin
       fail("cost change case does not separate the windows");
     end
@@ -1938,12 +2056,12 @@ module fvit_tb;
     queue_chunk_windows(plain, 0);
     queue_window(stranger, 0);
     queue_chunk_windows(final_chunk, 0);
-    wait_results(6, 15000);
+    wait_results(8, 15000);
     if (window_score[chunk_window_list[twins][1]] != window_score[chunk_window_list[twins][3]]) begin
       fail("equal-score windows differ");
     end
     reg_expect(ERRORS, 32'h4, 32'h1F);
-    expect_counters(6, aligned, 0, 1);
+    expect_counters(8, aligned, 0, 1);
   endtask
 
 endmodule
