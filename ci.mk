@@ -4,7 +4,7 @@
 include tools/equiv.mk
 
 LEVELS := fvit_lane fvit_top
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 CI_THREADS ?= 4
 
 CI_CHECKS := $(foreach level,$(LEVELS),function-$(level)) flow \
@@ -27,7 +27,7 @@ ci:
 	test $$failed -eq 0
 
 # Testbench on the RTL
-# Mutants join CI_FUNCTION once the bench passes.
+# Mutants run since the bench first passed, coverage since RTL freeze.
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml -j $(CI_THREADS) --only $(CI_FUNCTION)
 
