@@ -22,10 +22,21 @@ gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.png $(BUILD)/$(level)/final.png)
 
 # Sign-off of every level, lane first, then the project's own checks
-signoff: gds
-	signoff run signoff/fvit_lane.toml
-	signoff run signoff/fvit_top.toml
-	$(MAKE) checks FLAT_SOURCE=final
+# Each step runs even when one before it fails, and the target fails at the
+# end if any of them did.
+SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) checks
+
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step FLAT_SOURCE=final || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
+	done; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	test $$failed -eq 0
+
+.PHONY: $(addprefix signoff-,$(LEVELS))
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
+	signoff run signoff/$*.toml
 
 # The CI entry, make ci, is in ci.mk
 -include ci.mk
@@ -171,3 +182,8 @@ $(BUILD)/fvit_top/1_synth.stamp: $(BUILD)/fvit_lane/views.stamp
 $(BUILD)/fvit_top/1_synth.v: $(LANE_VIEWS)/fvit_lane.lef
 
 FORCE:
+
+# README pictures: the routed levels, scaled down and committed
+doc-images: $(BUILD)/fvit_top/final.png $(BUILD)/fvit_lane/final.png
+	convert $(BUILD)/fvit_top/final.png -resize 800x -colors 64 doc/images/fvit_top.png
+	convert $(BUILD)/fvit_lane/final.png -resize 400x -colors 64 doc/images/fvit_lane.png

@@ -7,15 +7,16 @@ L around the host DMA and PCIe controller. It contains eight copies of the
 hardened lane ``fvit_lane`` and the top logic. The chip sees one clock input,
 two reset inputs, the three streams, an AXI4-Lite register port with its own
 forwarded clock, and the scan ports. Port lists, beat formats, registers and
-port budgets are in the Ferrierite-VIT interface specification. Figures marked
-*estimate* will be replaced by measured figures from the first full layout.
+port budgets are in the Ferrierite-VIT interface specification. Measured
+figures come from the first full layout (top-11 with lane-2), whose records
+are under ``runs/``.
 
 Placement in the chip
 =====================
 
-The block's bounding box is about 760 by 380 um (estimate), less its
-northeast quarter of about 380 by 190 um, which is left to the host DMA and
-PCIe controller.
+The block's bounding box is 807.3 by 403.65 um, less its northeast quarter of
+403.65 by 201.825 um, which is left to the host DMA and PCIe controller. The
+L covers 244,400 um2.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +36,9 @@ PCIe controller.
 The block routes signals on M1 to M7. M8 and M9 carry its power grid over the
 whole outline, and the chip must feed it on M9 at points no more than 50 um
 apart. We derived the top's 2% share of the static IR drop for that pitch, and
-feeding it more sparsely will break the budget. The block's own drop must stay within 3% per rail at 0.63 V, shared
-as 1% inside the lanes and 2% at the top.
+feeding it more sparsely will break the budget. The block's own drop must
+stay within 3% per rail at 0.63 V, shared as 1% inside the lanes and 2% at the
+top. The measured drop is not yet available.
 
 Clocking
 ========
@@ -48,10 +50,32 @@ and meet the 750 ps budgets against it. No path in the block is asynchronous.
 
 Insertion delay from the ``clk`` pin to every flop and SRAM clock pin is at
 most 650 ps at the slow corner, to match the neighbouring blocks, and at most
-450 ps on the divided clock. The planned split is 270 ps of trunk and 320 ps
-inside a lane, 620 ps with the late derate (estimate). Skew stays within 60 ps
-inside a lane and 120 ps across the lanes and top. The hand-off will list
-the measured insertion at every lane clock pin and SRAM.
+450 ps on the divided clock. Skew stays within 60 ps inside a lane and 120 ps
+across the lanes and top. The first full layout measures, with the late derate
+and the extracted parasitics of both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Limit (ps)
+     - Measured (ps)
+   * - Lane clock pins
+     -
+     - 312 to 325
+   * - Latest flop or SRAM clock pin on ``clk``
+     - 650
+     - 601.0
+   * - Latest flop on the divided clock
+     - 450
+     - 429.2
+   * - Skew within each lane
+     - 60
+     - 39.9
+   * - Skew across the lanes and top
+     - 120
+     - 54.5
 
 Reset sequence
 ==============
@@ -129,8 +153,9 @@ Hand-off views
 ==============
 
 ``make`` builds the views from a clean checkout under ``build/``, which is
-never committed. The flow's later stages, which write the final views, are
-not in place yet, so the paths below are the planned ones.
+never committed. The flow writes the GDS and netlist of both levels and the
+lane's LEF and Liberty views. The top's LEF and Liberty views and the SPEF
+files of both levels are not written yet, so their paths are the planned ones.
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +190,8 @@ lanes.
 Lane abstracts
 --------------
 
-The lane is a 110 by 165 um block (estimate) with its signal and clock pins
-on one long edge, the spine edge, and its clock pin at the middle of that
+The lane is a 115.236 by 171.72 um block with its signal and clock pins on
+one 115.236 um edge, the spine edge, and its clock pin at the middle of that
 edge. Its supply pins are its M6 power straps, which the top reaches from M8
 and M9 through stacked vias. It uses M1 to M6, so the top may cross it on M7,
 vertically only. Lanes are placed at R0 in the bottom row and mirrored about

@@ -349,7 +349,7 @@ with ``wstrb`` other than 4'hF ends with SLVERR and has no effect.
      - CONFIG
      - RO
      -
-     - [7:0] ACS_CELLS, [15:8] lanes (8)
+     - [7:0] ACS_CELLS (12), [15:8] lanes (8)
    * - 0x014
      - ERRORS
      - RW1C

@@ -14,9 +14,9 @@ instances ``u_lane0`` to ``u_lane7``) and the top logic around them
 This document is the design specification that the RTL, the reference model,
 the constraints and the flow start from. The requirements it answers are in the
 Ferrierite-VIT block specification. Ports, bus beats and registers as the host
-sees them are in the Ferrierite-VIT interface specification. Figures marked
-*estimate* rest on planned cell counts or assumed values and will be replaced
-by measured figures after the first synthesis and layout.
+sees them are in the Ferrierite-VIT interface specification. A figure measured
+in the first full pass names the run that produced it, whose record is under
+``runs/``. Figures still marked *estimate* rest on assumed values.
 
 Names
 =====
@@ -38,7 +38,7 @@ keep them.
    * - Modes
      - ``func``, ``shift`` (200 MHz, 5 ns)
    * - Size parameter
-     - ``ACS_CELLS`` (N) in ``fvit_pkg``, planned 8, a divisor of 96 from 4 to 12
+     - ``ACS_CELLS`` (N) in ``fvit_pkg``, 12, a divisor of 96 from 4 to 12
    * - Lane SRAM instances
      - ``u_pore_model0`` to ``u_pore_model3``, ``u_window_params``,
        ``u_survivor0`` to ``u_survivor2``, ``u_events``
@@ -79,15 +79,17 @@ Normalization
 
 Group 0 of event m issues one cycle after the last group of event m-1. If the
 ACS subtracted n[m] at write-back, the whole 96-way minimum, its merge and the
-subtract would have one 833 ps cycle, and a bubble per event would push the
-alignment to about 3,600 cycles. We therefore store each metric before n is
+subtract would have one 833 ps cycle, and a bubble per event would add 256
+cycles to every alignment. We therefore store each metric before n is
 subtracted::
 
     S[m][p] = a[m][p] + n[m]
 
 and subtract n[m] as event m+1 reads the metric. The minimum over the stored
-values of event m-1 then has the rest of event m, about 13 - L cycles for an
-ACS latency of L at N = 8. This is the same arithmetic in a different order,
+values of event m-1 then has the rest of event m. At N = 12 an event takes 8
+cycles, the ACS pipeline has four stages (read, add, compare, select), and the
+reduction uses the rest of the event with no cycle to spare, so an added stage
+in either would break N = 12. This is the same arithmetic in a different order,
 so metrics, survivors and ties are identical to the recurrence above. The
 reference model must compute it the same way and check its score against a
 plain dynamic programme without normalization.
@@ -493,30 +495,43 @@ Cycle budget
 ------------
 
 The Ferrierite-VIT block specification, Function, allows 3,400 cycles per
-alignment at N = 8, traceback included. At N = 8 an event takes 96 / 8 = 12
-cycles.
+alignment at N = 8, traceback included. For any N the limit is that
+alignment_cycles - 24,576 / N is at most 328 (24,576 being 256 events times 96
+positions), which gives the same 3,400 at N = 8 and 2,376 at N = 12.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Phase
-     - Cycles at N = 8
-   * - Recurrence, 256 events of 12 cycles
+     - N = 8, planned
+     - N = 12, measured
+   * - Recurrence, 256 events of 96/N cycles
      - 3,072
+     - 2,048
    * - Traceback, 256 reads
      - 256
-   * - Pipeline fill, final minimum and result (estimate)
-     - about 16
-   * - Total (estimate)
-     - about 3,344
+     - 256
+   * - Pipeline fill, final minimum and result
+     - about 16 (estimate)
+     - 24
+   * - One lane in steady state
+     - about 3,344 (estimate)
+     - 2,328
+   * - Workload run, eight lanes
+     -
+     - 2,364
 
 The window load is hidden under the previous traceback. The 328 cycles left
 after the recurrence are less than one stall per event (256 cycles) plus the
-traceback, so the recurrence must never stall in steady state. The workload
-run of the testbench measures the figure. Its limit, for any N, is that
-alignment_cycles - 24,576 / N is at most 328 (24,576 being 256 events times 96
-positions).
+traceback, so the recurrence must never stall in steady state.
+
+At N = 12 a simulation of one lane alone returns its results 2,328 cycles
+apart, and the fill is what remains after the recurrence and the traceback.
+The workload run of the testbench on the frozen RTL prints
+``FIGURE alignment_cycles 2364``, 316 cycles beyond the recurrence against the
+328 allowed (``runs/size.rst``). Because it counts from the first window
+accepted, it also holds the ramp-up before every lane is busy.
 
 The recurrence loop (read the stored metric, subtract n, three adds, compare,
 add the emission, write back) must close within 96/N cycles, so the ACS
@@ -654,9 +669,12 @@ Floorplan
 Lane outline
 ------------
 
-The lane outline follows from its area at 62% starting utilization, counting
-synthesized cells and macros over the core. The figures are estimates until
-the first synthesis, after which the outline is derived again.
+The lane outline follows from the frozen lane netlist at 62% starting
+utilization, counting synthesized cells and macros over the core, in the
+ratio 2:3. The floorplan script takes the core width in whole sites
+(0.054 um) from the square root of area / 0.62 / 1.5, the core height in whole
+rows (0.27 um) from 1.5 times that width, and adds a 1.08 um margin on every
+side.
 
 .. list-table::
    :header-rows: 1
@@ -675,37 +693,43 @@ the first synthesis, after which the outline is derived again.
      - 1
      - 351.1
    * - Macros
-     -
+     - 9
      - 6,822.9
-   * - Cells, about 32,000 (estimate)
-     -
-     - about 4,500
+   * - Standard cells
+     - 32,930
+     - 5,075.2
    * - Total
      -
-     - about 11,320
-   * - Core at 62%
+     - 11,898.1
+   * - Core, 2,094 sites by 628 rows (113.076 x 169.56 um)
      -
-     - about 18,260
+     - 19,173.2 (62.1%)
+   * - Die, 115.236 x 171.72 um
+     -
+     - 19,788.3
 
-The slot shape in the L is 2:3 (a/3 by a/2), so the lane is about 110 um wide
-and 165 um tall (18,150 um2, 62.4%).
+For example, the square root of 11,898.1 / 0.62 / 1.5 is 113.1 um, which is
+2,094 whole sites (113.076 um). Then 1.5 x 113.076 = 169.61 um is 628 whole
+rows (169.56 um). Synthesis reports 11,752.3 um2 for the same netlist because
+its Liberty gives the macros 6,677.2 um2, while the outline counts their LEF
+outlines.
 
 Every macro has its pins on one 42 to 47 um edge, so a macro column is one
 macro wide with its pins facing logic or an escape channel. Four 42 um macros
-(168 um) do not fit a 165 um lane, so the lane has three columns and none of
-four:
+and the 1.08 um gaps between them (171.24 um) do not fit the 169.56 um core, so
+the lane has three columns and none of four:
 
 * pore-model SRAMs 0 to 2 against the far side edge, pins facing a 10 um
-  escape channel (126 um tall),
+  escape channel (128.16 um tall),
 * beside the channel the window-parameter SRAM at the edge away from the
   spine, then pore-model SRAM 3 and the event SRAM, pins facing the logic
-  (130.8 um tall),
+  (132.96 um tall),
 * survivor SRAMs 0 to 2 against the opposite side edge, pins facing the logic
-  (126 um tall).
+  (128.16 um tall).
 
 The emission units sit at the window-parameter SRAM's pins and the ACS array
 between them and the survivors. The load, traceback and result logic sit in
-the band of about 34 um along the spine edge, which is the lane's pin edge.
+the band of about 37 um along the spine edge, which is the lane's pin edge.
 Signals cross the macros on M5 and M6.
 
 Die
@@ -713,7 +737,7 @@ Die
 
 The die is a 2:1 rectangle, 2a by a, less its northeast quarter, which holds
 the host DMA and PCIe controller. Each of the three remaining quarters holds
-three slots of a/3 by a/2, nine in all. The top logic takes the slot at the
+three slots in a row, nine in all. The top logic takes the slot at the
 inner corner of the L (bottom row, third from the west). The other five
 bottom slots hold lanes at R0 with their pins on the north edge. The three
 northwest lanes are mirrored about X (MX) with their pins on the south edge.
@@ -732,18 +756,22 @@ A spine runs east and west along y = a/2. It is 40 um wide between the two
 rows in the west half and 20 um wide along the notch edge in the east half. It
 carries the top's buses, repeaters and the clock trunk, and the top's launch
 and capture flops may stand in it, so it is top logic and not a plain channel.
-The height then fixes a (estimate):
+The lane height, the west spine and a 10 um margin at the north and south die
+edges then fix a, which is rounded up to whole rows of 0.27 um::
 
-    a = 5 + 165 + 40 + 165 + 5 = 380 um
+    a = 10 + 171.72 + 40 + 171.72 + 10 = 403.44, rounded up to 403.65 um
 
-with a 5 um margin at the north and south die edges. The die's bounding box is
-about 760 by 380 um, and the L covers about 216,600 um2. In each quarter three
-lanes with two 10 um channels take 350 of the 380 um, which leaves about 15 um
-at each end of a quarter for the die edge and the notch edge. Plain channels between lanes are 10 um,
-under the 12 um limit of the Ferrierite-VIT block specification, Clocks, modes
-and floorplan. The top slot spans the roughly 130 um between its two
-neighbouring lanes. Its logic stays near the spine and the corner, and
-decoupling cells fill the rest.
+The rounding widens the west spine to 40.21 um. The east spine, from the top of
+the bottom lanes to the notch edge at a/2 = 201.825 um, is 20.1 um. The die's
+bounding box is 807.3 by 403.65 um and the L covers 244,400 um2. In each
+quarter three lanes with two 10 um channels take 365.7 of the 403.65 um. The
+outer lanes stand 10 um from the west and east die edges, which leaves 27.9 um
+at x = a, beside the notch edge in the northwest quarter and beside the top
+slot in the bottom row. Plain channels between lanes are 10 um, under the
+12 um limit of the Ferrierite-VIT block specification, Clocks, modes and
+floorplan. The top slot is the 181.1 um between lanes 1 and 2, across the inner
+corner. Its logic stays near the spine and the corner, and decoupling cells
+fill the rest.
 
 The spines carry horizontal buses on M4 and M6, which carry no power straps
 there. Taking three quarters of the tracks as usable:
@@ -800,43 +828,68 @@ vertically, so horizontal buses use the spine. M8 and M9 carry power.
 Clock tree
 ==========
 
-The clock enters at the inner corner, which is the middle of the spine, so the
-trunk runs about 0.8a (about 310 um) each way to the farthest lane clock pins.
-The trunk is balanced so that all eight lane clock pins see the same arrival.
-The lane's own tree then adds the same insertion in every copy, because every
-lane is the same hardened layout. SRAM clock pins hang on the lane's register
-tree. The top's ``clk`` flops get delay to match the lanes' mean register
-arrival, which keeps the whole clock within the 120 ps skew limit.
+The clock enters at the inner corner, which is the middle of the spine. The
+trunk is one root buffer there and a chain of four equal buffers (BUFx16f,
+72 um apart) to each lane clock pin along the spine, over up to 360 um. Chains
+to the near lanes overshoot and come back, so every chain has the same steps.
+The ECO stage then evens out the lane pins on extracted wires by padding the
+early ones. The lane's own tree adds the same insertion in every copy, because
+every lane is the same hardened layout. SRAM clock pins hang on the lane's
+register tree. The top's ``clk`` flops have a branch of their own that follows
+the lanes' register arrival, which keeps the whole clock within the 120 ps skew
+limit.
 
-Insertion delay is measured at the slow corner with the 5% late derate:
+Insertion delay is measured at the slow corner with the 5% late derate. The
+measured column is the project's clock tree check on top-11, with sign-off's
+parasitics of both levels (``runs/top-trunk.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Part
-     - Nominal (ps)
-     - Derated (ps)
-   * - Trunk, corner to lane clock pin (estimate)
+     - Planned, nominal (ps)
+     - Planned, derated (ps)
+     - Measured (ps)
+   * - Trunk, corner to lane clock pin
      - 270
      - 283.5
-   * - Lane tree, pin to flop or SRAM clock pin (estimate)
+     - 312 to 325
+   * - Lane tree, pin to flop or SRAM clock pin
      - 320
      - 336
-   * - Total against the 650 ps limit
+     - about 275
+   * - Latest ``clk`` pin, at most 650
      - 590
      - 619.5
+     - 601.0
+   * - Latest ``clk_axi`` pin, at most 450
+     - 400
+     - 420
+     - 429.2
+   * - Skew within a lane, at most 60
+     -
+     -
+     - 39.9
+   * - Skew across the die, at most 120
+     -
+     -
+     - 54.5
 
-This leaves 30 ps under the limit.
+The trunk took about 40 ps more than its share and the lane tree about 60 ps
+less, so the sum still fits. The BUFx16f chains brought the latest lane pin
+46 ps earlier than BUFx12f chains had. The trunk is judged on the routed
+database only, because the clock tree stage's estimates ranked the two the
+wrong way round.
 
-``clk_axi`` is rooted at the divider gate near the corner and must stay under
-450 ps. Its flops talk to the ``clk`` configuration and status flops, which
-sit at about 590 ps (estimate), so every path between the two clocks sees the difference
-in insertion as skew. We build the ``clk_axi`` tree to about 400 ps (420 ps
-derated), near its limit rather than as short as possible, so the offset is
-about 190 ps. The remaining hold margin on the paths from ``clk_axi`` to
-``clk`` (about 70 nets of write data and decode, estimate) is fixed with hold
-buffers.
+``clk_axi`` is rooted at the divider gate near the corner. Its flops talk to
+the ``clk`` configuration and status flops, so every path between the two
+clocks sees the difference in insertion as skew. We therefore build the
+``clk_axi`` tree near its limit rather than as short as possible. In top-11
+the top's ``clk`` registers sit at 558 to 578 ps and the ``clk_axi`` registers
+at 426 to 429 ps, so the offset is about 140 ps. The remaining hold margin on
+the paths from ``clk_axi`` to ``clk`` (about 70 nets of write data and decode,
+estimate) is fixed with hold buffers.
 
 Link budget
 ===========
@@ -881,6 +934,37 @@ link needs roughly 100 ps of data delay at FF. The lane inputs register at the
 edge, so that delay is added on the top side, and the budget's minimum delays
 are real numbers. Hold buffers must stay under 7% of cell area.
 
+The first pass closed both levels with room. The slack rows are the worst of
+sign-off's ``slack`` group over both modes and all three corners on lane-2
+(``runs/lane-2.rst``) and top-11 (``runs/top-trunk.rst``). The shares come
+from the project's cell mix check on the same layouts, and the top's column
+count the top's own cells without the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Lane
+     - Top
+   * - Setup slack (ps)
+     - 0 or more
+     - 12.6
+     - 16.8
+   * - Hold slack (ps)
+     - 0 or more
+     - 3.7
+     - 9.2
+   * - Hold buffers, share of cell area
+     - under 7%
+     - 3.55%
+     - 5.45%
+   * - SLVT cells, share of cells
+     - at most 35%
+     - 4.4%
+     - 16.2%
+
 The top's own ports use the budgets of the Ferrierite-VIT block
 specification, Interfaces, which the interface specification repeats per
 port.
@@ -896,8 +980,8 @@ is shared out because the drops of the two levels add: 1% inside a lane and
 
 SRAMs count 3 mW each and 1.5 mW for the event SRAM, which gives 25.5 mW of
 SRAM power per lane. With about 10 mW of lane logic (estimate, to be replaced
-by the workload's activity) a lane draws about 56 mA over 18,150 um2, a
-current density J of about 3.1 uA/um2.
+by the workload's activity) a lane draws about 56 mA over its 19,788 um2, a
+current density J of about 2.85 uA/um2.
 
 Feed points
 -----------
@@ -924,23 +1008,65 @@ M9 (estimate), so R is about 1.5 ohm per square.
      - 70
      - 80
    * - Mesh drop (mV, estimate)
-     - 5.7
-     - 8.7
-     - 12.4
-     - 16.8
+     - 5.2
+     - 8.0
+     - 11.4
+     - 15.4
 
-The mesh alone reaches the 12.6 mV share at about 70 um. We place feed points
+The mesh alone reaches the 12.6 mV share at about 73 um. We place feed points
 no more than 50 um apart, so the mesh takes under half of the share and the
 rest covers the via stacks down to the lanes' M6 pins and the SRAM columns,
 which draw more than the average.
 
+The measured drop of each level, and of both together, is still pending,
+because sign-off of the final layouts has not finished.
+
 Size
 ====
 
-N = 8 is expected to give about 32,000 cells a lane and 25,000 at the top,
-about 281,000 in all. Cells are counted at the first synthesis, and N is then
-set within its range to come nearest the 280,000 of the Ferrierite-VIT block
-specification.
+We counted cells at the first synthesis and set N within its range to come
+nearest the 280,000 cells of the Ferrierite-VIT block specification. In trial
+synthesis N = 8 fell 25% short and N = 12 came within 3%, so ``ACS_CELLS`` is
+12 (``runs/size.rst``). The counts below are from the flow's synthesis of the
+frozen RTL with every register kept. A lane's count includes its nine SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Planned at N = 8 (estimate)
+     - Frozen RTL at N = 12
+   * - Cells a lane
+     - about 32,000
+     - 32,939
+   * - Registers a lane
+     -
+     - 9,230
+   * - Cells at the top
+     - about 25,000
+     - 9,295
+   * - Registers at the top
+     -
+     - 2,212
+   * - Cells in all
+     - about 281,000
+     - 272,807
+
+The top stays far below its estimate. It holds only the register port, the
+chunk broadcast, the dispatcher, the four-entry collector and the lane links,
+and we neither pad it nor move lane function into it. ``runs/size.rst`` gives
+8,266 top cells (271,778 in all) from the synthesis before the load word stage
+of the lane links was added. That stage adds 328 registers.
+
+RTL freeze
+==========
+
+The RTL (``rtl/`` and ``macros/``) is frozen at commit 32b65c3, "Stage each
+lane's load word beside the top before its launch flop". The lane outline and
+the layouts lane-2 and top-11 are built from it. A later RTL change needs a
+reason from a report, a review or a failing test, and the reason is recorded
+under ``runs/`` with the change.
 
 Verification
 ============

@@ -31,8 +31,10 @@ Trial synthesis of the lane at two sizes, with the top's units counted apart
 N = 12 comes within 3% of the specification's 280,000, and N = 8 falls 25%
 short, so ``ACS_CELLS`` is 12 (commit "Lane RTL: ACS array, emission, loader,
 traceback and control"). The flow's own synthesis of that RTL, with every
-register kept, gave 32,939 cells a lane (9,230 registers, 11,752 um2) and
-8,266 at the top, 271,778 in all.
+register kept, gave 32,939 cells a lane (9,230 registers) and 8,266 at the
+top, 271,778 in all. Staging each lane's load word beside the top added 328
+flops there, so the frozen RTL gives 9,295 cells at the top and 272,807 in
+all.
 
 The top stays far below the specification's estimate of 25,000 cells. It holds
 only the register port, the chunk broadcast, the dispatcher, the four-entry
