@@ -118,7 +118,7 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp | $(BUILD)/$(1)/5_cts.odb
 	$$(call run_stage,$(1),route,6_route,CORNERS="SS FF" SHIFT_SDC_FILE=constraints/$(1).shift.sdc)
 
 $(BUILD)/$(1)/7_eco.stamp: $(BUILD)/$(1)/6_route.stamp FORCE
-	$$(call stamp,$$< flow/eco.tcl flow/modes.tcl constraints/$(1).shift.sdc $(if $(filter fvit_top,$(1)),flow/trunk_balance.tcl flow/clock_delays.tcl) $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
+	$$(call stamp,$$< flow/eco.tcl flow/modes.tcl constraints/$(1).shift.sdc $(if $(filter fvit_top,$(1)),flow/trunk_balance.tcl flow/port_hold.tcl flow/clock_delays.tcl) $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.stamp | $(BUILD)/$(1)/6_route.odb
 	$$(call run_stage,$(1),eco,7_eco,CORNERS="SS FF" SHIFT_SDC_FILE=constraints/$(1).shift.sdc)
@@ -187,3 +187,11 @@ FORCE:
 doc-images: $(BUILD)/fvit_top/final.png $(BUILD)/fvit_lane/final.png
 	convert $(BUILD)/fvit_top/final.png -resize 800x -colors 64 doc/images/fvit_top.png
 	convert $(BUILD)/fvit_lane/final.png -resize 400x -colors 64 doc/images/fvit_lane.png
+
+# Reference model: its hand-worked self-test, and the generated test cases
+.PHONY: model cases doc-images
+model:
+	tclsh model/test_model.tcl
+
+cases:
+	tclsh model/gen_cases.tcl tests/cases

@@ -48,10 +48,17 @@ $(addprefix ci-floorplan-,$(LEVELS)): ci-floorplan-%:
 	LEVEL=$* DEF_FILE=$(BUILD)/$*/4_place.def $(if $(filter fvit_top,$*),LANE_VIEWS=$(LANE_VIEWS)) \
 	  openroad -no_splash -threads $(CI_THREADS) -exit scripts/check_floorplan.tcl
 
-# Setup and hold at placement against signoff/pending
+# Setup and hold of the final database against signoff/pending
+# Clocks are propagated and the wires extracted, in both modes at the corners
+# that the flow repairs.
+$(addprefix ci-slack-,$(LEVELS)): THREADS = $(CI_THREADS)
 $(addprefix ci-slack-,$(LEVELS)): ci-slack-%:
-	LEVEL=$* DEF_FILE=$(BUILD)/$*/4_place.def $(if $(filter fvit_top,$*),LANE_VIEWS=$(LANE_VIEWS)) SDC_FILE=constraints/$*.func.sdc \
-	  openroad -no_splash -threads $(CI_THREADS) -exit scripts/check_slack.tcl
+	@mkdir -p $(BUILD)/ci
+	LEVEL=$* DB_FILE=$(BUILD)/$*/final.odb CORNERS="SS FF" \
+	  SDC_FILE=constraints/$*.func.sdc SHIFT_SDC_FILE=constraints/$*.shift.sdc \
+	  $(if $(filter fvit_top,$*),LANE_VIEWS=$(LANE_VIEWS)) \
+	  $(PNR) -log $(BUILD)/ci/slack_$*.log scripts/check_slack.tcl > /dev/null; \
+	  status=$$?; grep -E '^(PASS|OPEN|FAIL) ' $(BUILD)/ci/slack_$*.log; exit $$status
 
 # Equivalence of the last netlist with the RTL
 $(addprefix ci-equiv-,$(LEVELS)): ci-equiv-%:

@@ -20,6 +20,8 @@ proc to_um {value} {
   return [ord::dbu_to_microns $value]
 }
 
+# Yosys refuses a netlist in which a net and an instance share a name, so
+# the trunk's nets take the prefix clknet_.
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -80,7 +82,7 @@ foreach pin [concat $lane_pins [list $divider_pin] $top_pins] {
 # Root
 # The root buffer stands just inside the corner and drives the first buffer
 # of every chain, the divider gate and the top's own branch.
-set root_net [new_net clk_trunk_root]
+set root_net [new_net clknet_trunk_root]
 set root_x [expr {$root_x - 3.0}]
 new_buffer $root_master clk_trunk_root $root_x $root_y $clock_net $root_net
 
@@ -127,7 +129,7 @@ foreach path $paths {
   set net $root_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
     lassign [along $waypoints [expr {$stage * $step}]] x y
-    set output [new_net clk_trunk_${lane}_$stage]
+    set output [new_net clknet_trunk_${lane}_$stage]
     new_buffer $trunk_master clk_trunk_${lane}_$stage $x $y $net $output
     set net $output
   }
@@ -144,8 +146,8 @@ set divider_net [new_net clk_divider_in]
 new_buffer $trunk_master clk_divider_pad $root_x [expr {$root_y - 3.0}] $root_net $divider_net
 $divider_pin connect $divider_net
 
-set tap_net [new_net clk_top_tap]
-set top_input [new_net clk_top_pad]
+set tap_net [new_net clknet_top_tap]
+set top_input [new_net clknet_top_pad]
 new_buffer $trunk_master clk_top_pad [expr {$root_x - 6.0}] [expr {$root_y + 2.0}] $root_net $top_input
 new_buffer $trunk_master clk_top_tap [expr {$root_x - 9.0}] [expr {$root_y + 2.0}] $top_input $tap_net
 foreach pin $top_pins {

@@ -35,6 +35,10 @@ if {$level eq "fvit_top" || $setup_before < 0 || $hold_before < 0} {
   }
   repair_design
   repair_timing -setup -setup_margin 2
+  if {$level eq "fvit_top"} {
+    source $flow_dir/port_hold.tcl
+    source $flow_dir/modes.tcl
+  }
   repair_timing -hold -hold_margin 2 -max_buffer_percent 2
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -12,3 +12,4 @@ top-8,fvit_top,final,4.8,0,6.7,0,0,160994,-8.2,8.3,top-route-pins.rst
 top-9,fvit_top,final,8.6,0,3.3,0,0,160956,,,top-place-stages.rst
 top-10,fvit_top,final,25.3,0,9.9,0,0,160960,18.2,9.6,top-trunk.rst
 top-11,fvit_top,final,19.8,0,9.6,0,0,160955,16.8,9.2,top-trunk.rst
+top-12,fvit_top,final,19.8,0,9.6,0,0,160958,16.8,9.2,top-port-hold.rst

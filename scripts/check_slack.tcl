@@ -1,35 +1,28 @@
-# Setup slack of a placed level at the slow corner, held to signoff/pending (LEVEL, DEF_FILE and SDC_FILE)
+# Setup and hold of a routed level, held to signoff/pending (LEVEL, DB_FILE, SDC_FILE, SHIFT_SDC_FILE)
 
 set level $::env(LEVEL)
+set flow_dir [file join [file dirname [info script]] .. flow]
+source [file join [file dirname [info script]] pending.tcl]
+source $flow_dir/libraries.tcl
 
-source [file join [file dirname [info script]] .. flow libraries.tcl]
-read_def $::env(DEF_FILE)
-read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+# Routed database, propagated clocks and extracted wires
+read_db $::env(DB_FILE)
+set ::clock_tree_built 1
+source $flow_dir/modes.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_parasitic_annotation
 
-# Hold is left out: clocks are still ideal here, and hold is repaired after the tree is built.
-set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-report_checks -path_delay max -group_path_count 5 -format end
-
-# Pending row
-# A known miss stands in signoff/pending as "placed_setup/LEVEL  figure and reason".
-set pending ""
-set file [open [file join [file dirname [info script]] .. signoff pending]]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^(\S+)} $line -> key] && $key eq "placed_setup/$level"} {
-    set pending $line
+# Worst slack of every scene
+# The functional mode is timed at SS and FF, the shift mode at FF, as the
+# flow repairs them. Each scene gives one setup and one hold item.
+foreach scene [sta::scenes] {
+  set name [$scene name]
+  set mode [sta::scene_mode_name $scene]
+  set corner [expr {$name eq "shift_FF" ? "FF" : $name}]
+  foreach {check path_delay} {setup max hold min} {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $path_delay]]
+    report_checks -path_delay $path_delay -scenes $name -group_path_count 5 -format end
+    check_result routed_$check/$level/$mode/$corner [expr {$slack >= 0}] [format "worst slack %.1f ps" $slack]
   }
 }
-close $file
-
-puts [format "worst setup slack of %s at placement: %.1f ps" $level $slack]
-if {$slack < 0 && $pending eq ""} {
-  puts "FAIL negative slack that signoff/pending does not list"
-  exit 1
-}
-if {$slack >= 0 && $pending ne ""} {
-  puts "FAIL signoff/pending lists a miss that is met now: $pending"
-  exit 1
-}
-puts [expr {$slack < 0 ? "PASS listed in signoff/pending" : "PASS"}]
+check_finish routed_slack/$level

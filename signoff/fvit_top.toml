@@ -43,25 +43,28 @@ lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
 model = ["macros/fakeram7_256x32.v"]
 
 # Scan
+# Stitching puts a segment of top flops ahead of each lane's scan inputs, which the RTL wires straight to scan_in.
+# A lane reads them only while scan_en is high, so they are held at 0 for the comparison.
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane0/scan_in[0]" = 0, "u_lane0/scan_in[1]" = 0, "u_lane1/scan_in[0]" = 0, "u_lane1/scan_in[1]" = 0, "u_lane2/scan_in[0]" = 0, "u_lane2/scan_in[1]" = 0, "u_lane3/scan_in[0]" = 0, "u_lane3/scan_in[1]" = 0, "u_lane4/scan_in[0]" = 0, "u_lane4/scan_in[1]" = 0, "u_lane5/scan_in[0]" = 0, "u_lane5/scan_in[1]" = 0, "u_lane6/scan_in[0]" = 0, "u_lane6/scan_in[1]" = 0, "u_lane7/scan_in[0]" = 0, "u_lane7/scan_in[1]" = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
 # Resets
-# test_mode holds every derived reset off in scan shift, so the reset scheme is judged in the functional mode only.
+# test_mode holds every derived reset off in scan shift, and sign-off searches that mode for no crossing, so the
+# reset scheme is judged in the functional mode only.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through two-flop synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode forces the synchronized resets inactive during scan shift"
+# AXI write data
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[31]", "s_axi_wdata[30]", "s_axi_wdata[29]", "s_axi_wdata[28]", "s_axi_wdata[27]", "s_axi_wdata[26]", "s_axi_wdata[25]", "s_axi_wdata[24]"]
+reason = "no register takes bits 31:24 of a write; the widest, COSTS, has 24 bits"
 
 # Design rules, as the SDC sets them
 [timing]

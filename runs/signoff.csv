@@ -1,0 +1,17 @@
+name,figure,value
+fvit_lane,bench_acs_cells,12
+fvit_lane,bench_alignment_cycles,2364
+fvit_lane,bench_traffic_end_ns,23406
+fvit_lane,bench_traffic_start_ns,7656
+fvit_lane,cell_area_um2,6447.1
+fvit_lane,core_area_um2,19173.2
+fvit_lane,die_area_um2,19788.3
+fvit_lane,excepted_endpoints,0
+fvit_lane,exceptions,2
+fvit_lane,hold_slack_ns,0.003686
+fvit_lane,period_ns,0.833
+fvit_lane,power_mw,85.0916
+fvit_lane,setup_slack_ns,0.012556
+fvit_lane,synth_cells,32930
+fvit_lane,timed_endpoints,38560
+fvit_lane,wire_length_um,207364
