@@ -1,0 +1,81 @@
+# Ferrierite-VIT
+
+Ferrierite-VIT is the signal-space Viterbi read filter of a nanopore sequencer
+SoC. It takes the first 256 events of each read and the candidate reference
+windows that the seed lookup proposes for it, aligns the events against every
+window with a k-mer hidden Markov model (stay, step and skip transitions,
+Gaussian emission costs from a 6-mer pore model), and returns the best score
+of each read so that the host can eject an off-target strand. It is built in
+ASAP7 at 1.2 GHz as eight hardened lane partitions (`fvit_lane`, twelve ACS
+cells and nine SRAMs each) and the top logic around them (`fvit_top`), in an
+L-shaped outline of 807 by 404 um.
+
+![Routed top level](doc/images/fvit_top.png)
+
+The routed top level (top-12): lanes 0 to 4 in the bottom row, lanes 5 to 7
+mirrored in the northwest quarter, the top logic in the spine and the slot at
+the inner corner, the notch to the northeast. Drawn from the routed database
+and scaled down by `make doc-images`; the lane alone is in
+[doc/images/fvit_lane.png](doc/images/fvit_lane.png).
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), and the integration notes are
+in [doc/integration.rst](doc/integration.rst).
+
+## Status
+
+The design is **not signed off**. Both levels are routed to GDS at full size
+and every sign-off check has run; the misses and their figures are listed in
+[signoff/pending](signoff/pending).
+
+RTL freeze was declared at commit 32b65c3, with the lane outline at 115.236
+by 171.720 um and the die's bounding box at 807.3 by 403.65 um (the
+derivation is in the specification, RTL freeze and Floorplan). Later RTL
+changes need a reason from a report, a review or a failing test, recorded in
+`runs/`.
+
+Targets of the Ferrierite-VIT block specification against the measured
+figures. Layouts are named by their row in [runs/runs.csv](runs/runs.csv);
+lane-2 and top-12 are the current ones, on the RTL frozen at commit 32b65c3.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Clock, SS 0.63 V 100 C, 5% OCV, both modes | 833 ps, slack at least 0 | setup +12.6 ps lane, +16.8 ps top; hold +3.7 ps lane, +9.2 ps top | sign-off `slack`, lane-2, top-12 |
+| Flat timing across both levels, extracted | slack at least 0 | setup +18.5 ps at SS, hold +8.2 ps at FF | `make checks`, top-12 |
+| Insertion delay, every flop and SRAM clock pin | 650 ps | 601.0 ps | clock tree check, top-12 |
+| Insertion delay, divided clock | 450 ps | 429.2 ps | clock tree check, top-12 |
+| Skew within a lane | 60 ps | 39.9 ps | clock tree check, top-12 |
+| Skew across lanes and top, flat | 120 ps | 54.5 ps | clock tree check, top-12 |
+| Hold buffers | under 7% of cell area | 3.55% lane, 5.61% top, 3.63% overall | cell mix check, lane-2, top-12 |
+| SLVT cells | at most 35% | 4.4% lane, 16.1% top, 4.9% overall | cell mix check, lane-2, top-12 |
+| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top IR_TOP | sign-off `ir` |
+| Alignment at N = 8 | 3,400 cycles, or 24,576 / N + 328 | 2,364 cycles at N = 12 (316 beyond the recurrence, limit 328) | bench `workload` |
+| ACS cells per lane | 4 to 12 | 12 | bench `workload` |
+| Cells | about 280,000 | 272,807 (8 x 32,939 + 9,295) | synthesis, [runs/size.rst](runs/size.rst) |
+| Lane starting utilization | 62% | 62.1% | utilization check |
+| Plain channels between lanes | under 12 um | 10 um | floorplan check |
+| Coverage, lines and branches | 90% | 99.6% and 99.3% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 and 17, lane 29 and 19 | sign-off `mutants`, [runs/function.rst](runs/function.rst) |
+
+## Building
+
+Tools the project needs, besides the ASAP7 platform of OpenROAD-flow-scripts
+(`FLOW_HOME`) and the process kits (`PDK_ROOT`):
+
+- `signoff`, the sign-off command, configured in `signoff/` for each level;
+- synthesis, the router, the simulator and the equivalence checker named in
+  [tools/README.rst](tools/README.rst), with their versions;
+- OpenROAD (pictures, own checks), KLayout (GDS merge), Verilator, tclsh.
+
+| command | what it does |
+| --- | --- |
+| `make` | every level from RTL to GDS, with the lane's views for the top |
+| `make ci` | the test command: bench, mutants and coverage, the flow at full size through routing, early sign-off, floorplan and scan targets, slack, equivalence |
+| `make signoff` | `signoff run` whole at every level, lane first, and the project's own checks |
+| `make checks` | the project's own checks (flat timing, insertion and skew, cell mix, utilization, combined IR drop, four-state run, scan shift) |
+| `make cases` | regenerates the reference model's test cases |
+
+`build/` holds every result; a stage is redone when the content of its inputs
+changes. The reference model is in `model/`, the testbench in `tb/`, the
+constraints in `constraints/`, the stage scripts in `flow/`, the run records
+in `runs/`.
