@@ -78,3 +78,18 @@ named), which differs from top-11 only by the port hold buffers of
    * - antenna, size, design, coverage, placement, lvs
      - pass
      - not run
+
+Second whole run of the top
+---------------------------
+
+The lane's whole run with ``--record`` on lane-2 gave SIGNOFF PASS (27
+checks passed, the rest not applicable) and wrote its row of
+``runs/signoff.csv``. The top was rebuilt from its clock tree stage with the
+renamed trunk nets and the port hold buffers (top-12) and run whole with
+``--record``. The first try read a GDS left from top-11, because only the
+database had been rebuilt, and LVS failed on 12,512 cells and 912 wires
+that differ between the GDS and the database. After ``make gds`` the second
+try passed lock, size, structure, design, equiv, bench, rtl, coverage,
+gatesim, placement, crossings, grid, macros and lvs. Routing, timing,
+power, IR drop, DRC and mutants were still running when work stopped, so
+those items stay open.

@@ -24,9 +24,14 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size
-and every sign-off check has run; the misses and their figures are listed in
-[signoff/pending](signoff/pending).
+The design is **not signed off**. Both levels are routed to GDS at full size.
+The lane (`fvit_lane`, lane-2) gave SIGNOFF PASS in a whole run. The top
+(`fvit_top`, top-12) has passed setup, hold, clocks and electrical in a
+partial run, and lock, structure, equivalence, the bench, coverage, gate
+simulation, placement, crossings, grid, macros and LVS in a whole run that
+had not reached routing, timing, power, IR drop, DRC and mutants when work
+stopped. Those items, the top's IR drop and the combined drop of both levels
+stay open in [signoff/pending](signoff/pending) with their reasons.
 
 RTL freeze was declared at commit 32b65c3, with the lane outline at 115.236
 by 171.720 um and the die's bounding box at 807.3 by 403.65 um (the
@@ -48,7 +53,7 @@ lane-2 and top-12 are the current ones, on the RTL frozen at commit 32b65c3.
 | Skew across lanes and top, flat | 120 ps | 54.5 ps | clock tree check, top-12 |
 | Hold buffers | under 7% of cell area | 3.55% lane, 5.61% top, 3.63% overall | cell mix check, lane-2, top-12 |
 | SLVT cells | at most 35% | 4.4% lane, 16.1% top, 4.9% overall | cell mix check, lane-2, top-12 |
-| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top IR_TOP | sign-off `ir` |
+| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top not yet measured | sign-off `ir` |
 | Alignment at N = 8 | 3,400 cycles, or 24,576 / N + 328 | 2,364 cycles at N = 12 (316 beyond the recurrence, limit 328) | bench `workload` |
 | ACS cells per lane | 4 to 12 | 12 | bench `workload` |
 | Cells | about 280,000 | 272,807 (8 x 32,939 + 9,295) | synthesis, [runs/size.rst](runs/size.rst) |
