@@ -188,6 +188,12 @@ doc-images: $(BUILD)/fvit_top/final.png $(BUILD)/fvit_lane/final.png
 	convert $(BUILD)/fvit_top/final.png -resize 800x -colors 64 doc/images/fvit_top.png
 	convert $(BUILD)/fvit_lane/final.png -resize 400x -colors 64 doc/images/fvit_lane.png
 
+# Bump feed points for the top's IR drop, from its power grid
+# The result is committed, since sign-off reads it from the checkout.
+.PHONY: bumps
+bumps: $(BUILD)/fvit_top/3_pdn.odb
+	DB_FILE=$< OUTPUT=signoff/fvit_top.bumps.toml $(PNR) scripts/bump_sources.tcl > /dev/null
+
 # Reference model: its hand-worked self-test, and the generated test cases
 .PHONY: model cases doc-images
 model:

@@ -1,6 +1,9 @@
 # Ferrierite-VIT top level
-include = "signoff/fvit_top.limits.toml"
+include = ["signoff/fvit_top.limits.toml", "signoff/fvit_top.bumps.toml"]
 design = "designs/fvit_top.json"
+
+# The top simulates and extracts all eight lanes, so every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/fvit_top/1_synth.v"
