@@ -188,9 +188,22 @@ pad_branch clk_divider $divider_net [top_registers clk_axi] 420.0
 detailed_placement
 
 # Timing repair must leave the trunk as it is
+# Its nets are held too, since repair_design otherwise splits a long trunk
+# segment with small buffers (top-13 took five on the way to lane 0, 100 ps).
+# The tap's own net is the root of the top's tree and stays free.
 foreach inst [$block getInsts] {
   if {[string match clk_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
+  }
+}
+set_dont_touch [get_nets clk]
+foreach inst [$block getInsts] {
+  if {[string match clk_* [$inst getName]] && [$inst getName] ne "clk_top_tap"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
+    }
   }
 }
 foreach pin $lane_pin_names {
