@@ -48,10 +48,7 @@ foreach pin $lane_pins {
 }
 
 # A branch that comes out late loses delay buffers of its own, each about
-# 20 ps at SS with its short wire. The buffer's two nets become one. One
-# buffer's worth of lateness stays, because the hold buffers that the tree
-# and route stages placed against the later clock stay too and lengthen the
-# setup paths from clk_axi into the top (top-15 removed three and kept 1.7 ps).
+# 20 ps at SS with its short wire. The buffer's two nets become one.
 set removed_delay 20.0
 proc remove_delays {name arrival target count} {
   set block [ord::get_db_block]
@@ -95,7 +92,7 @@ proc pad_before {pin sinks target name} {
   set arrival [mean_arrival $sinks]
   set count [expr {int(($target - $arrival) / $::step_delay + 0.5)}]
   if {$count < 0} {
-    return [remove_delays $name $arrival $target [expr {max(0, int(($arrival - $target) / $::removed_delay) - 1)}]]
+    return [remove_delays $name $arrival $target [expr {int(($arrival - $target) / $::removed_delay)}]]
   }
   puts [format "trunk balance: %s at %.1f ps, target %.1f ps, %d buffers" $name $arrival $target $count]
   # The tap buffer is held by dont_touch, which also bars a buffer in front
@@ -121,3 +118,11 @@ set divider_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_clock_di
 set divider_clock [get_pins -of_objects $divider_gate -filter "lib_pin_name == CLK"]
 incr added [pad_before $divider_clock [top_registers clk_axi] 430.0 divider]
 puts "trunk balance: $added buffers added"
+
+# Setup after the balance
+# Hold buffers that the tree and route stages placed against a later top
+# clock stay on the paths from clk_axi into the top (top-15 kept 1.7 ps after
+# three delay buffers came out). Setup is repaired here with a wider margin,
+# so that the resizer can take some of them out again, and hold repair
+# follows in the caller.
+repair_timing -setup -setup_margin 15
