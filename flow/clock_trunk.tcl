@@ -182,7 +182,12 @@ proc pad_branch {name input_net sinks target} {
 }
 
 set lane_pin_names [lmap pin $lane_pins {get_pins [[$pin getInst] getName]/clk}]
-set lane_arrival [expr {[mean_arrival $lane_pin_names] + 1.05 * [lane_tree_delay $::env(LANE_VIEWS)/fvit_lane_SS.lib]}]
+# Wires estimated from placement put the lane pins about 90 ps later than
+# extraction after routing does (top-14: 326 to 352 ps against 233 to
+# 248 ps), so the top's target comes down by that much. The trunk balance
+# on extracted wires corrects what remains.
+set trunk_estimate_bias 90.0
+set lane_arrival [expr {[mean_arrival $lane_pin_names] + 1.05 * [lane_tree_delay $::env(LANE_VIEWS)/fvit_lane_SS.lib] - $trunk_estimate_bias}]
 pad_branch clk_top $top_input [top_registers clk] $lane_arrival
 pad_branch clk_divider $divider_net [top_registers clk_axi] 420.0
 detailed_placement

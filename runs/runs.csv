@@ -13,3 +13,7 @@ top-9,fvit_top,final,8.6,0,3.3,0,0,160956,,,top-place-stages.rst
 top-10,fvit_top,final,25.3,0,9.9,0,0,160960,18.2,9.6,top-trunk.rst
 top-11,fvit_top,final,19.8,0,9.6,0,0,160955,16.8,9.2,top-trunk.rst
 top-12,fvit_top,final,19.8,0,9.6,0,0,160958,16.8,9.2,top-port-hold.rst
+top-13,fvit_top,final,19.3,0,10.3,0,0,160947,,,top-grid.rst
+top-14,fvit_top,final,30.0,0,9.9,0,0,,,,top-grid.rst
+top-15,fvit_top,final,1.7,0,9.9,0,0,,,,top-grid.rst
+top-16,fvit_top,final,5.0,0,9.9,0,0,,,,top-grid.rst
