@@ -34,11 +34,15 @@ L covers 244,400 um2.
      - inner corner of the notch
 
 The block routes signals on M1 to M7. M8 and M9 carry its power grid over the
-whole outline, and the chip must feed it on M9 at points no more than 50 um
-apart. We derived the top's 2% share of the static IR drop for that pitch, and
-feeding it more sparsely will break the budget. The block's own drop must
-stay within 3% per rail at 0.63 V, shared as 1% inside the lanes and 2% at the
-top. The measured drop is not yet available.
+whole outline, with straps of 1.6 um every 6 um for each net. The chip must
+feed it through bumps of at least 16 um that land on those M9 straps, VDD
+bumps on a square grid no more than 40 um apart and VSS bumps on the same
+grid moved by half a pitch in both directions. The block's own drop must stay
+within 3% per rail, shared as 1% inside the lanes and 2% at the top. With
+that pattern sign-off measured 1.75% on VDD and 2.07% on VSS at the top
+(top-18), so VSS still misses the top's share, and 0.44% on VDD and 0.42% on
+VSS inside a lane (lane-2). Both rails are within 3% for the two levels
+together. The bump pattern is still open in the sign-off list.
 
 Clocking
 ========

@@ -840,8 +840,8 @@ the lanes' register arrival, which keeps the whole clock within the 120 ps skew
 limit.
 
 Insertion delay is measured at the slow corner with the 5% late derate. The
-measured column is the project's clock tree check on top-11, with sign-off's
-parasitics of both levels (``runs/top-trunk.rst``).
+measured column is the project's clock tree check on top-18, with sign-off's
+parasitics of both levels (``runs/top-grid.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -854,19 +854,19 @@ parasitics of both levels (``runs/top-trunk.rst``).
    * - Trunk, corner to lane clock pin
      - 270
      - 283.5
-     - 312 to 325
+     - 244.6 to 257.8
    * - Lane tree, pin to flop or SRAM clock pin
      - 320
      - 336
-     - about 275
+     - 239 to 277
    * - Latest ``clk`` pin, at most 650
      - 590
      - 619.5
-     - 601.0
+     - 535.2
    * - Latest ``clk_axi`` pin, at most 450
      - 400
      - 420
-     - 429.2
+     - 420.7
    * - Skew within a lane, at most 60
      -
      -
@@ -874,10 +874,11 @@ parasitics of both levels (``runs/top-trunk.rst``).
    * - Skew across the die, at most 120
      -
      -
-     - 54.5
+     - 51.6
 
-The trunk took about 40 ps more than its share and the lane tree about 60 ps
-less, so the sum still fits. The BUFx16f chains brought the latest lane pin
+Both the trunk and the lane tree came in under their shares. The trunk's
+nets are held against timing repair, which had once split the trunk to lane 0
+with small buffers and added 100 ps (``runs/top-grid.rst``). The BUFx16f chains brought the latest lane pin
 46 ps earlier than BUFx12f chains had. The trunk is judged on the routed
 database only, because the clock tree stage's estimates ranked the two the
 wrong way round.
@@ -885,9 +886,9 @@ wrong way round.
 ``clk_axi`` is rooted at the divider gate near the corner. Its flops talk to
 the ``clk`` configuration and status flops, so every path between the two
 clocks sees the difference in insertion as skew. We therefore build the
-``clk_axi`` tree near its limit rather than as short as possible. In top-11
-the top's ``clk`` registers sit at 558 to 578 ps and the ``clk_axi`` registers
-at 426 to 429 ps, so the offset is about 140 ps. The remaining hold margin on
+``clk_axi`` tree near its limit rather than as short as possible. In top-18
+the top's ``clk`` registers sit at 497 to 523 ps and the ``clk_axi`` registers
+at 418 to 421 ps, so the offset is about 95 ps. The remaining hold margin on
 the paths from ``clk_axi`` to ``clk`` (about 70 nets of write data and decode,
 estimate) is fixed with hold buffers.
 
@@ -936,7 +937,7 @@ are real numbers. Hold buffers must stay under 7% of cell area.
 
 The first pass closed both levels with room. The slack rows are the worst of
 sign-off's ``slack`` group over both modes and all three corners on lane-2
-(``runs/lane-2.rst``) and top-11 (``runs/top-trunk.rst``). The shares come
+(``runs/lane-2.rst``) and top-18 (``runs/top-grid.rst``). The shares come
 from the project's cell mix check on the same layouts, and the top's column
 count the top's own cells without the lanes.
 
@@ -951,19 +952,19 @@ count the top's own cells without the lanes.
    * - Setup slack (ps)
      - 0 or more
      - 12.6
-     - 16.8
+     - 44.5
    * - Hold slack (ps)
      - 0 or more
      - 3.7
-     - 9.2
+     - 10.0
    * - Hold buffers, share of cell area
      - under 7%
      - 3.55%
-     - 5.45%
+     - 4.77%
    * - SLVT cells, share of cells
      - at most 35%
      - 4.4%
-     - 16.2%
+     - 16.6%
 
 The top's own ports use the budgets of the Ferrierite-VIT block
 specification, Interfaces, which the interface specification repeats per
@@ -973,53 +974,69 @@ Power
 =====
 
 The lane grid has M1 and M2 rails, M5 straps and M6 straps, and its supply
-pins are the M6 straps. The top adds M8 and M9 over the whole die and reaches
-the lanes' M6 pins through stacked vias. Static IR drop, at most 3% per rail,
-is shared out because the drops of the two levels add: 1% inside a lane and
-2% at the top. At the slow corner's 0.63 V these are 6.3 mV and 12.6 mV.
+pins are the M6 straps. The top grid has M1 and M2 rails, M5 straps every
+5.4 um, M6 and M7 straps every 10.8 um, and M8 and M9 straps of 1.6 um every
+6 um for each net over the whole die. M5 and M7 both run vertically, so the
+M6 straps are what joins the top's own rails to the upper grid. Over the
+lanes the top lands its M7 straps on the lanes' M6 pins. The top's supply
+pins are its M9 straps.
+
+Static IR drop, at most 3% per rail, is shared out because the drops of the
+two levels add: 1% inside a lane and 2% at the top. Sign-off judges the drop
+at the typical corner (0.7 V) with the power of the bench's workload, so the
+shares are 7 mV and 14 mV.
 
 SRAMs count 3 mW each and 1.5 mW for the event SRAM, which gives 25.5 mW of
-SRAM power per lane. With about 10 mW of lane logic (estimate, to be replaced
-by the workload's activity) a lane draws about 56 mA over its 19,788 um2, a
-current density J of about 2.85 uA/um2.
+SRAM power per lane. The workload measured 85.1 mW for a whole lane (lane-2),
+SRAMs included, so a lane draws about 122 mA over its 19,788 um2, a current
+density J of about 6.1 uA/um2. The plan had assumed half that.
 
 Feed points
 -----------
 
-The top is fed at points on M9 that stand for the bumps above the block. It is
-not fed from every strap, which would show almost no drop. For a mesh fed at
-points on a square grid of pitch P, with each feed about 2 um across, the
-largest drop at the centre between four feeds is
+The top is fed at bumps above the block, not from every strap, which would
+show almost no drop. VDD bumps stand on a square grid of pitch P = 40 um, and
+VSS bumps on the same grid moved by 20 um in both directions. Each bump is a
+16 um pad, which feeds every M9 strap of its net beneath it. ``make bumps``
+writes these feed points from the routed grid into the top's sign-off
+configuration, and the chip must place its bumps at least as densely.
+
+For a mesh fed at points on a square grid of pitch P, with each feed about
+2 um across, the largest drop at the centre between four feeds is
 
     drop = g J R P^2
 
 where R is the mesh's sheet resistance per direction and g grows slowly with
-P (0.49 at 50 um, 0.54 at 70 um, from a numerical solution of the sheet). We
-assume M8 and M9 straps 2 um wide every 10 um for each net, so each layer
-gives a fifth of its width to each net, and take 0.3 ohm per square for M8 and
-M9 (estimate), so R is about 1.5 ohm per square.
+P (0.49 at 50 um, from a numerical solution of the sheet). Each net has
+1.6 um of every 6 um of M8 and of M9, at 0.4 ohm per square, so R is about
+1.5 ohm per square. A 16 um pad lowers g further, since the feed is wider.
 
 .. list-table::
    :header-rows: 1
 
    * - Feed pitch (um)
+     - 40
      - 50
-     - 60
-     - 70
-     - 80
-   * - Mesh drop (mV, estimate)
-     - 5.2
-     - 8.0
-     - 11.4
-     - 15.4
+   * - Mesh drop, point feeds (mV, estimate)
+     - 7.2
+     - 11.2
+   * - Measured worst drop, 16 um pads, VDD (mV)
+     - 12.3 (1.75%)
+     - 14.2 (2.03%)
+   * - Measured worst drop, 16 um pads, VSS (mV)
+     - 14.5 (2.07%)
+     - not measured
 
-The mesh alone reaches the 12.6 mV share at about 73 um. We place feed points
-no more than 50 um apart, so the mesh takes under half of the share and the
-rest covers the via stacks down to the lanes' M6 pins and the SRAM columns,
-which draw more than the average.
+The measured drop is highest at the middle of each lane, because the solver
+draws a hardened block's current at the middle of each of its supply pins
+rather than over its area. At 50 um this broke the 2% share, so the bumps
+stand 40 um apart (``runs/top-grid.rst``). The 40 um figures are sign-off's
+on top-18, and the 50 um one a partial run on top-13, whose grid is the same.
+At 40 um VSS still misses the share by 0.07 points at lanes 3 and 4, whose
+middles fall halfway between two VSS bump columns, while a VDD column runs
+over the middle of lane 4. Both rails stay within 3% for the two levels
+together (2.19% and 2.49%).
 
-The measured drop of each level, and of both together, is still pending,
-because sign-off of the final layouts has not finished.
 
 Size
 ====
@@ -1064,7 +1081,7 @@ RTL freeze
 
 The RTL (``rtl/`` and ``macros/``) is frozen at commit 32b65c3, "Stage each
 lane's load word beside the top before its launch flop". The lane outline and
-the layouts lane-2 and top-11 are built from it. A later RTL change needs a
+the layouts lane-2 and top-18 are built from it. A later RTL change needs a
 reason from a report, a review or a failing test, and the reason is recorded
 under ``runs/`` with the change.
 

@@ -17,3 +17,5 @@ top-13,fvit_top,final,19.3,0,10.3,0,0,160947,,,top-grid.rst
 top-14,fvit_top,final,30.0,0,9.9,0,0,,,,top-grid.rst
 top-15,fvit_top,final,1.7,0,9.9,0,0,,,,top-grid.rst
 top-16,fvit_top,final,5.0,0,9.9,0,0,,,,top-grid.rst
+top-17,fvit_top,final,17.6,0,9.9,0,0,,,,top-grid.rst
+top-18,fvit_top,final,45.0,0,10.1,0,0,161041,44.5,10.0,top-grid.rst

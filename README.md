@@ -12,7 +12,7 @@ L-shaped outline of 807 by 404 um.
 
 ![Routed top level](doc/images/fvit_top.png)
 
-The routed top level (top-12): lanes 0 to 4 in the bottom row, lanes 5 to 7
+The routed top level (top-18): lanes 0 to 4 in the bottom row, lanes 5 to 7
 mirrored in the northwest quarter, the top logic in the spine and the slot at
 the inner corner, the notch to the northeast. Drawn from the routed database
 and scaled down by `make doc-images`; the lane alone is in
@@ -26,12 +26,15 @@ in [doc/integration.rst](doc/integration.rst).
 
 The design is **not signed off**. Both levels are routed to GDS at full size.
 The lane (`fvit_lane`, lane-2) gave SIGNOFF PASS in a whole run. The top
-(`fvit_top`, top-12) has passed setup, hold, clocks and electrical in a
-partial run, and lock, structure, equivalence, the bench, coverage, gate
-simulation, placement, crossings, grid, macros and LVS in a whole run that
-had not reached routing, timing, power, IR drop, DRC and mutants when work
-stopped. Those items, the top's IR drop and the combined drop of both levels
-stay open in [signoff/pending](signoff/pending) with their reasons.
+(`fvit_top`, top-18) has run every sign-off check but `drc` in one partial
+run. Every check that finished passed except `ir`, where VSS drops 2.07%
+against the top's 2% share (VDD 1.75%). `routing`, `levels`, `goals` and
+`faults` had not finished when this was written. The `drc` check draws 665
+windows of 10 um on this die, about four hours on the build machine, and has
+not run on top-18, so there is no whole run and no row for the top in
+`runs/signoff.csv`. These items stand open in
+[signoff/pending](signoff/pending) with their reasons. The project's own
+checks all pass on top-18 ([runs/signoff-top-18.rst](runs/signoff-top-18.rst)).
 
 RTL freeze was declared at commit 32b65c3, with the lane outline at 115.236
 by 171.720 um and the die's bounding box at 807.3 by 403.65 um (the
@@ -41,19 +44,19 @@ changes need a reason from a report, a review or a failing test, recorded in
 
 Targets of the Ferrierite-VIT block specification against the measured
 figures. Layouts are named by their row in [runs/runs.csv](runs/runs.csv);
-lane-2 and top-12 are the current ones, on the RTL frozen at commit 32b65c3.
+lane-2 and top-18 are the current ones, on the RTL frozen at commit 32b65c3.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C, 5% OCV, both modes | 833 ps, slack at least 0 | setup +12.6 ps lane, +16.8 ps top; hold +3.7 ps lane, +9.2 ps top | sign-off `slack`, lane-2, top-12 |
-| Flat timing across both levels, extracted | slack at least 0 | setup +18.5 ps at SS, hold +8.2 ps at FF | `make checks`, top-12 |
-| Insertion delay, every flop and SRAM clock pin | 650 ps | 601.0 ps | clock tree check, top-12 |
-| Insertion delay, divided clock | 450 ps | 429.2 ps | clock tree check, top-12 |
-| Skew within a lane | 60 ps | 39.9 ps | clock tree check, top-12 |
-| Skew across lanes and top, flat | 120 ps | 54.5 ps | clock tree check, top-12 |
-| Hold buffers | under 7% of cell area | 3.55% lane, 5.61% top, 3.63% overall | cell mix check, lane-2, top-12 |
-| SLVT cells | at most 35% | 4.4% lane, 16.1% top, 4.9% overall | cell mix check, lane-2, top-12 |
-| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top not yet measured | sign-off `ir` |
+| Clock, SS 0.63 V 100 C, 5% OCV, both modes | 833 ps, slack at least 0 | setup +12.6 ps lane, +44.5 ps top; hold +3.7 ps lane, +10.0 ps top | sign-off `slack`, lane-2, top-18 |
+| Flat timing across both levels, extracted | slack at least 0 | setup +18.5 ps at SS; hold +0.8 ps at SS, +8.2 ps at FF | `make checks`, top-18 |
+| Insertion delay, every flop and SRAM clock pin | 650 ps | 535.2 ps | clock tree check, top-18 |
+| Insertion delay, divided clock | 450 ps | 420.7 ps | clock tree check, top-18 |
+| Skew within a lane | 60 ps | 39.9 ps | clock tree check, top-18 |
+| Skew across lanes and top, flat | 120 ps | 51.6 ps | clock tree check, top-18 |
+| Hold buffers | under 7% of cell area | 3.55% lane, 4.77% top, 3.60% overall | cell mix check, lane-2, top-18 |
+| SLVT cells | at most 35% | 4.4% lane, 16.6% top, 5.0% overall | cell mix check, lane-2, top-18 |
+| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top 1.75% VDD, 2.07% VSS (misses the 2% share); both levels 2.19% and 2.49% | sign-off `ir`, lane-2, top-18 |
 | Alignment at N = 8 | 3,400 cycles, or 24,576 / N + 328 | 2,364 cycles at N = 12 (316 beyond the recurrence, limit 328) | bench `workload` |
 | ACS cells per lane | 4 to 12 | 12 | bench `workload` |
 | Cells | about 280,000 | 272,807 (8 x 32,939 + 9,295) | synthesis, [runs/size.rst](runs/size.rst) |
@@ -61,6 +64,10 @@ lane-2 and top-12 are the current ones, on the RTL frozen at commit 32b65c3.
 | Plain channels between lanes | under 12 um | 10 um | floorplan check |
 | Coverage, lines and branches | 90% | 99.6% and 99.3% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | top 27 and 17, lane 29 and 19 | sign-off `mutants`, [runs/function.rst](runs/function.rst) |
+
+Short excerpts of the sign-off reports are in
+[runs/signoff-top-18.rst](runs/signoff-top-18.rst) and
+[runs/lane-2.rst](runs/lane-2.rst).
 
 ## Building
 
