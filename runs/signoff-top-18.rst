@@ -40,12 +40,15 @@ The report's lines, with times and most notes cut::
     PASS  sdc          22 of 22 items passed
     PASS  crossings    3 of 3 items passed
     PASS  macros       7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    SIGNOFF FAIL fvit_top (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults; not run: drc, record
 
-``routing``, ``levels``, ``goals`` and ``faults`` were still running when
-this record was written. The routing check's router DRC had reported
-markers in its tile 21 (M4 spacing and end-of-line rules on ``net816`` at
-53.6, 214.9 um), which it was checking again in a smaller tile to tell them
-from tile-edge markers.
+The routing check's router DRC had reported markers in one of its tiles (M4
+spacing and end-of-line rules on ``net816`` at 53.6, 214.9 um), and its
+check of a smaller tile there cleared them as tile-edge markers.
 
 The worst setup slack over both modes and three corners is 44.5 ps (func,
 SS) and the worst hold slack 10.0 ps (FF), from ``timing/*/setup.rpt`` and
@@ -58,5 +61,7 @@ at SS, flat hold 1.9 ps at SS in the functional mode, 0.8 ps in the shift
 mode and 8.2 ps at FF, insertion 535.2 ps on ``clk`` and 420.7 ps on
 ``clk_axi``, skew 39.9 ps in each lane and 51.6 ps across the die, hold
 buffers 4.77% of the top's cell area, SLVT on 16.6% of its cells, the
-four-state run on RTL and netlist, and the scan shift through all 16 chains
-of the top and both of the lane.
+four-state run on RTL and netlist, the scan shift through all 16 chains of
+the top and both of the lane, and the IR drop of both levels together,
+2.19% on VDD and 2.49% on VSS against 3% (``make check-ir-levels`` on this
+run's report).
