@@ -773,8 +773,10 @@ floorplan. The top slot is the 181.1 um between lanes 1 and 2, across the inner
 corner. Its logic stays near the spine and the corner, and decoupling cells
 fill the rest.
 
-The spines carry horizontal buses on M4 and M6, which carry no power straps
-there. Taking three quarters of the tracks as usable:
+The spines carry horizontal buses on M4 and M6. M4 carries no power straps
+there, and M6 only the top grid's pair every 10.8 um (``Power``), which takes
+about 7% of its tracks. Taking three quarters of the remaining tracks as
+usable:
 
 .. list-table::
    :header-rows: 1
@@ -788,13 +790,13 @@ there. Taking three quarters of the tracks as usable:
    * - east, 20 um
      - about 330
      - 416
-     - 312
-     - about 546
+     - 290
+     - about 530
    * - west, 40 um
      - about 500
      - 833
-     - 625
-     - about 1,090
+     - 581
+     - about 1,060
 
 The notch-edge ports (about 220 nets) come down the notch edge to the spine
 through the margin beside the northwest lanes, so they stay off the east

@@ -27,6 +27,16 @@ The top grid now has M6 straps every 10.8 um (0.288 um wide), joined to M5
 and M7, and M8 and M9 every 6 um instead of 24, so each net has 27% of both
 layers. The grid then holds 1,459 ``via5_6`` arrays for VDD at the top.
 
+The project's floorplan check had barred every M4 and M6 strap along the
+west spine, and a dry run of CI on top-18 failed it::
+
+    FAIL spine/straps: 8 M4 or M6 straps along the west spine
+
+The rule now bars M4 straps there and M6 straps closer than the grid's
+10.8 um to the last of their net. On top-18 it reads 0 M4 straps and 8 M6
+straps, and on a copy of the placed DEF with one more VDD strap 5.4 um from
+its neighbour it fails (9 straps, 2 too close).
+
 Feed points
 -----------
 

@@ -389,26 +389,46 @@ if {$level eq "fvit_lane"} {
   result pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
 
   # Spine straps
-  # The spines' M4 and M6 are kept for the buses, so no supply strap may run along them there.
+  # The spines' M4 and M6 are kept for the buses. No M4 strap may run along
+  # the west spine, and M6 only the top grid's straps, one of each net every
+  # 10.8 um, which join M5 to M7.
   set spine_box [list $die_x0 [expr {$mid_y - 20.0}] $mid_x [expr {$mid_y + 20.0}]]
-  set in_spine 0
+  set m4_straps 0
+  set m6_rows [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       continue
     }
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] in {M4 M6}} {
-          set box [box_um $shape]
-          lassign $box x0 y0 x1 y1
-          if {$x1 - $x0 > $y1 - $y0 && [overlaps $box $spine_box]} {
-            incr in_spine
-          }
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M4 M6}} {
+          continue
+        }
+        set box [box_um $shape]
+        lassign $box x0 y0 x1 y1
+        if {$x1 - $x0 <= $y1 - $y0 || ![overlaps $box $spine_box]} {
+          continue
+        }
+        if {[[$shape getTechLayer] getName] eq "M4"} {
+          incr m4_straps
+        } else {
+          dict lappend m6_rows [$net getName] [expr {($y0 + $y1) / 2.0}]
         }
       }
     }
   }
-  result spine/straps [expr {$in_spine == 0}] "$in_spine M4 or M6 straps along the west spine"
+  set m6_close 0
+  dict for {name rows} $m6_rows {
+    set rows [lsort -real -unique $rows]
+    for {set i 1} {$i < [llength $rows]} {incr i} {
+      if {[lindex $rows $i] - [lindex $rows [expr {$i - 1}]] < 10.79} {
+        incr m6_close
+      }
+    }
+  }
+  set m6_count [llength [concat {*}[dict values $m6_rows]]]
+  result spine/straps [expr {$m4_straps == 0 && $m6_close == 0}] \
+    "$m4_straps M4 straps and $m6_count M6 straps along the west spine, $m6_close M6 straps closer than 10.8 um to the last of their net"
 }
 
 # Scan chains
