@@ -65,9 +65,18 @@ top-18 then read::
 
 VSS misses the 2% share. Its worst nodes are again the middles of lanes 4,
 3 and 2 (739.7, 614.5 and 489.2 um), which lie 20 um from the nearest VSS
-bump column, while VDD has a column at x = 740 um. The bump pattern is still
-open. The two levels together stay within 3% on both rails (2.19% and
-2.49%).
+bump column, while VDD has a column at x = 740 um. The two levels together
+stay within 3% on both rails (2.19% and 2.49%).
+
+A trial with the bumps 36 um apart (``--only ir``, not committed) read 1.52%
+on VDD and again 2.07% (14.5 mV at lane 4) on VSS. The VSS columns then
+stood at 720 and 756 um, still 16 to 20 um from lane 4's middle, so the
+pitch is not what sets the VSS figure. It is the distance from the middle of
+a lane to the nearest column of each net, together with the mesh between the
+lanes' supply pins and M9. The bump pattern stays at 40 um and the miss
+stays open. Columns of both nets placed over the lanes' middles, or a lower
+mesh resistance over the lanes, are the next step, and each needs an ir run
+of about 40 minutes.
 
 Clock trunk
 -----------
