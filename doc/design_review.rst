@@ -134,7 +134,9 @@ Plan review
        almost no drop.
      - medium
      - Feed points on M9 no more than 50 um apart, derived from the 2% share.
-     - sign-off IR drop at the top, whole run pending
+     - sign-off ``ir`` in the top's whole run on top-18, with bumps 40 um
+       apart for each net in columns on the lanes' centre lines: 1.32% VDD,
+       1.63% VSS (runs/signoff-top-18-whole.rst, runs/top-grid.rst)
 
 Second reading
 ==============

@@ -35,14 +35,17 @@ L covers 244,400 um2.
 
 The block routes signals on M1 to M7. M8 and M9 carry its power grid over the
 whole outline, with straps of 1.6 um every 6 um for each net. The chip must
-feed it through bumps of at least 16 um that land on those M9 straps, VDD
-bumps on a square grid no more than 40 um apart and VSS bumps on the same
-grid moved by half a pitch in both directions. The block's own drop must stay
-within 3% per rail, shared as 1% inside the lanes and 2% at the top. With
-that pattern sign-off measured 1.75% on VDD and 2.07% on VSS at the top
-(top-18), so VSS still misses the top's share, and 0.44% on VDD and 0.42% on
-VSS inside a lane (lane-2). Both rails are within 3% for the two levels
-together. The bump pattern is still open in the sign-off list.
+feed it through bumps of at least 16 um that land on those M9 straps, at the
+places that ``signoff/fvit_top.bumps.toml`` lists (``make bumps`` writes them
+from the grid), or more densely. The bumps stand in 20 columns, one on each
+lane's vertical centre line and the others evenly between them, 34.2 to
+41.7 um apart; along each column VDD and VSS alternate every 20 um, so each
+net has a bump every 40 um, and the pattern moves by 20 um from one column to
+the next. A lane draws its current along its centre line, so a bump column
+of each net must stay on it. The block's own drop must stay within 3% per
+rail, shared as 1% inside the lanes and 2% at the top. With that pattern
+sign-off measured 1.32% on VDD and 1.63% on VSS at the top (top-18), and
+0.44% on VDD and 0.42% on VSS inside a lane (lane-2).
 
 Clocking
 ========

@@ -997,11 +997,10 @@ Feed points
 -----------
 
 The top is fed at bumps above the block, not from every strap, which would
-show almost no drop. VDD bumps stand on a square grid of pitch P = 40 um, and
-VSS bumps on the same grid moved by 20 um in both directions. Each bump is a
-16 um pad, which feeds every M9 strap of its net beneath it. ``make bumps``
-writes these feed points from the routed grid into the top's sign-off
-configuration, and the chip must place its bumps at least as densely.
+show almost no drop. Each bump is a 16 um pad, which feeds every M9 strap of
+its net beneath it. ``make bumps`` writes these feed points from the routed
+grid into the top's sign-off configuration, and the chip must place its bumps
+at the same places, or more densely.
 
 For a mesh fed at points on a square grid of pitch P, with each feed about
 2 um across, the largest drop at the centre between four feeds is
@@ -1012,32 +1011,51 @@ where R is the mesh's sheet resistance per direction and g grows slowly with
 P (0.49 at 50 um, from a numerical solution of the sheet). Each net has
 1.6 um of every 6 um of M8 and of M9, at 0.4 ohm per square, so R is about
 1.5 ohm per square. A 16 um pad lowers g further, since the feed is wider.
+At 40 um this gives 7.2 mV and at 50 um 11.2 mV, against the 14 mV share.
+
+That estimate holds for a current spread over the area. Sign-off draws a
+hardened block's current at the middle of each of its supply pins instead,
+and a lane's pins are its horizontal M6 straps, so each lane's 122 mA enters
+the top's grid along the lane's vertical centre line. The drop then grows
+with the distance from that line to the nearest bump column of each net. On
+square grids, with VDD bumps every 40 um and VSS bumps on the same grid moved
+by 20 um in both directions, the six centre lines fell anywhere between the
+columns: lane 4's lay 19.7 um from both VSS columns beside it, and lane 7's
+18.1 um from the VDD columns.
+
+The bumps therefore stand in columns, one on each lane's centre line, and
+further columns split each span between two centre lines, and out towards
+the die's edges, evenly and at most a third of the lane pitch (41.7 um)
+apart. That gives 20 columns, 34.2 to 41.7 um apart. Along each column VDD
+and VSS pads alternate every 20 um, so each net has a pad every 40 um along
+every column, and from one column to the next the pattern moves by 20 um.
+Each net's feed points thus stand no more than 50 um apart.
 
 .. list-table::
    :header-rows: 1
 
-   * - Feed pitch (um)
-     - 40
-     - 50
-   * - Mesh drop, point feeds (mV, estimate)
-     - 7.2
-     - 11.2
-   * - Measured worst drop, 16 um pads, VDD (mV)
-     - 12.3 (1.75%)
+   * - Bump pattern
+     - Square grids, 50 um
+     - Square grids, 40 um
+     - Columns on the lanes' centre lines
+   * - VDD worst drop (mV)
      - 14.2 (2.03%)
-   * - Measured worst drop, 16 um pads, VSS (mV)
-     - 14.5 (2.07%)
+     - 12.3 (1.75%)
+     - 9.2 (1.32%)
+   * - VSS worst drop (mV)
      - not measured
+     - 14.5 (2.07%)
+     - 11.4 (1.63%)
+   * - Sign-off run
+     - partial, top-13
+     - partial, top-18
+     - whole, top-18
 
-The measured drop is highest at the middle of each lane, because the solver
-draws a hardened block's current at the middle of each of its supply pins
-rather than over its area. At 50 um this broke the 2% share, so the bumps
-stand 40 um apart (``runs/top-grid.rst``). The 40 um figures are sign-off's
-on top-18, and the 50 um one a partial run on top-13, whose grid is the same.
-At 40 um VSS still misses the share by 0.07 points at lanes 3 and 4, whose
-middles fall halfway between two VSS bump columns, while a VDD column runs
-over the middle of lane 4. Both rails stay within 3% for the two levels
-together (2.19% and 2.49%).
+The grid is the same in all three runs. The worst node is still the middle of
+a lane, now between 10.8 and 11.4 mV on VSS and 8.3 and 9.2 mV on VDD for
+every lane, so what remains is the path from a lane's pins up to the bumps
+above it rather than the distance to a bump. Both rails stay within 3% for
+the two levels together (``runs/top-grid.rst``).
 
 
 Size

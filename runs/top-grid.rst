@@ -73,10 +73,51 @@ on VDD and again 2.07% (14.5 mV at lane 4) on VSS. The VSS columns then
 stood at 720 and 756 um, still 16 to 20 um from lane 4's middle, so the
 pitch is not what sets the VSS figure. It is the distance from the middle of
 a lane to the nearest column of each net, together with the mesh between the
-lanes' supply pins and M9. The bump pattern stays at 40 um and the miss
-stays open. Columns of both nets placed over the lanes' middles, or a lower
-mesh resistance over the lanes, are the next step, and each needs an ir run
-of about 40 minutes.
+lanes' supply pins and M9. Columns of both nets over the lanes' middles
+were tried next.
+
+Bump columns
+~~~~~~~~~~~~
+
+The lanes' centre lines stand at x = 67.7, 192.9, 318.1, 489.2, 614.5 and
+739.7 um. Against VSS columns at multiples of 40 um and VDD columns halfway
+between, they lay 1.9 to 19.7 um from the nearest VSS column and 0.3 to
+18.1 um from the nearest VDD column, and the lanes' drops followed those
+distances (VSS: lane 4 at 19.7 um 14.5 mV, lane 7 at 1.9 um 11.4 mV). No
+square grid of two nets puts a column of each on all six lines.
+``scripts/bump_sources.tcl`` now reads the lanes' positions from the grid's
+database and puts a column on each centre line, with further columns
+splitting every span evenly, at most a third of the lane pitch apart:
+20 columns, 34.2 to 41.7 um apart. VDD and VSS alternate every 20 um along
+each column, so each net keeps a 16 um pad every 40 um, and the pattern
+moves by 20 um from column to column. The layout is top-18 unchanged; only
+``signoff/fvit_top.bumps.toml`` differs (2,688 VDD and 3,248 VSS feed
+points, against 3,160 and 2,672). The whole top run on commit a27b5b9 read::
+
+    ir/VDD.log  Worstcase IR drop: 9.21e-03 V   Percentage drop  : 1.32 %
+    ir/VSS.log  Worstcase IR drop: 1.14e-02 V   Percentage drop  : 1.63 %
+    PASS  ir           2 of 2 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Square grids, 40 um (top-18, partial run)
+     - Columns on the centre lines (top-18, whole run)
+   * - VDD worst drop
+     - 12.3 mV (1.75%), lane 7
+     - 9.2 mV (1.32%), lane 3
+   * - VSS worst drop
+     - 14.5 mV (2.07%), lane 4
+     - 11.4 mV (1.63%), lane 6
+   * - Spread of the eight lanes' VSS drop
+     - 11.4 to 14.5 mV
+     - 10.8 to 11.4 mV
+
+Every lane now drops about the same, so the rest is the path from a lane's
+pins through the vias to M9 and along the straps under its own column,
+which lane 7 had already shown with a column 1.9 um away. The miss is gone
+from the pending list.
 
 Clock trunk
 -----------

@@ -24,17 +24,18 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size.
-The lane (`fvit_lane`, lane-2) gave SIGNOFF PASS in a whole run. The top
-(`fvit_top`, top-18) has run every sign-off check but `drc` in one partial
-run, and all passed except `ir`, where VSS drops 2.07% against the top's 2%
-share (VDD 1.75%). The two levels together stay within 3% on both rails.
-The `drc` check draws 665
-windows of 10 um on this die, about four hours on the build machine, and has
-not run on top-18, so there is no whole run and no row for the top in
-`runs/signoff.csv`. These items stand open in
-[signoff/pending](signoff/pending) with their reasons. The project's own
-checks all pass on top-18 ([runs/signoff-top-18.rst](runs/signoff-top-18.rst)).
+Both levels are routed to GDS at full size, and each gave SIGNOFF PASS in a
+whole `signoff run` with `--record`: the lane (`fvit_lane`, lane-2) and the
+top (`fvit_top`, top-18, commit a27b5b9), whose figures stand in
+[runs/signoff.csv](runs/signoff.csv). The pending list
+[signoff/pending](signoff/pending) is empty. The release run
+(`signoff run --release`) has not been made. The project's own checks all
+pass on the same layouts. What the sign-off runs left out (the DRC windows
+not drawn, LVS without a device deck, the lanes timed by their views at the
+top, the mutants that survive at both levels with a reason but no proof) is listed in
+[runs/signoff-top-18-whole.rst](runs/signoff-top-18-whole.rst), and the
+smallest margin, 0.8 ps of flat hold at SS in the shift mode on `win_data`
+into the dispatcher, in the table below.
 
 RTL freeze was declared at commit 32b65c3, with the lane outline at 115.236
 by 171.720 um and the die's bounding box at 807.3 by 403.65 um (the
@@ -49,14 +50,14 @@ lane-2 and top-18 are the current ones, on the RTL frozen at commit 32b65c3.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Clock, SS 0.63 V 100 C, 5% OCV, both modes | 833 ps, slack at least 0 | setup +12.6 ps lane, +44.5 ps top; hold +3.7 ps lane, +10.0 ps top | sign-off `slack`, lane-2, top-18 |
-| Flat timing across both levels, extracted | slack at least 0 | setup +18.5 ps at SS; hold +0.8 ps at SS, +8.2 ps at FF | `make checks`, top-18 |
+| Flat timing across both levels, extracted | slack at least 0 | setup +18.5 ps at SS; hold +1.9 ps func and +0.8 ps shift at SS, +8.2 ps at FF | `make checks`, top-18 |
 | Insertion delay, every flop and SRAM clock pin | 650 ps | 535.2 ps | clock tree check, top-18 |
 | Insertion delay, divided clock | 450 ps | 420.7 ps | clock tree check, top-18 |
 | Skew within a lane | 60 ps | 39.9 ps | clock tree check, top-18 |
 | Skew across lanes and top, flat | 120 ps | 51.6 ps | clock tree check, top-18 |
 | Hold buffers | under 7% of cell area | 3.55% lane, 4.77% top, 3.60% overall | cell mix check, lane-2, top-18 |
 | SLVT cells | at most 35% | 4.4% lane, 16.6% top, 5.0% overall | cell mix check, lane-2, top-18 |
-| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top 1.75% VDD, 2.07% VSS (misses the 2% share); both levels 2.19% and 2.49% | sign-off `ir`, lane-2, top-18 |
+| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top 1.32% VDD, 1.63% VSS; both levels 1.76% and 2.05% | sign-off `ir`, lane-2, top-18 whole run; combined drop check |
 | Alignment at N = 8 | 3,400 cycles, or 24,576 / N + 328 | 2,364 cycles at N = 12 (316 beyond the recurrence, limit 328) | bench `workload` |
 | ACS cells per lane | 4 to 12 | 12 | bench `workload` |
 | Cells | about 280,000 | 272,807 (8 x 32,939 + 9,295) | synthesis, [runs/size.rst](runs/size.rst) |
@@ -66,7 +67,7 @@ lane-2 and top-18 are the current ones, on the RTL frozen at commit 32b65c3.
 | Mutants caught | 26 of 30, 14 of 20 control | top 27 and 17, lane 29 and 19 | sign-off `mutants`, [runs/function.rst](runs/function.rst) |
 
 Short excerpts of the sign-off reports are in
-[runs/signoff-top-18.rst](runs/signoff-top-18.rst) and
+[runs/signoff-top-18-whole.rst](runs/signoff-top-18-whole.rst) and
 [runs/lane-2.rst](runs/lane-2.rst).
 
 ## Building
