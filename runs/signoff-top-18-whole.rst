@@ -8,7 +8,11 @@ build machine), with the bumps in columns on the lanes' centre lines
 the lane views and every other input were those of the partial run on
 top-18 (``runs/signoff-top-18.rst``); the GDS hashes in ``report.json`` are
 the same. ``levels`` read the lane's whole run on lane-2 (SIGNOFF PASS).
-The run wrote the top's 18 figures to ``runs/signoff.csv``.
+The run wrote the top's 18 figures to ``runs/signoff.csv``. The lane's
+whole run was then repeated at commit aa8feb0 with ``--record`` on the same
+lane GDS: SIGNOFF PASS, 27 passed, with the figures already in the file
+(setup +12.6 ps, hold +3.7 ps, 85.09 mW). A dry run of CI (``.ci/run``) on
+a clean clone of a27b5b9 with an empty HOME gave 13 passed and 0 failed.
 
 The report's lines, with times cut and the notes that say what a check left
 out kept::

@@ -26,7 +26,8 @@ in [doc/integration.rst](doc/integration.rst).
 
 Both levels are routed to GDS at full size, and each gave SIGNOFF PASS in a
 whole `signoff run` with `--record`: the lane (`fvit_lane`, lane-2) and the
-top (`fvit_top`, top-18, commit a27b5b9), whose figures stand in
+top (`fvit_top`, top-18, commit a27b5b9; the lane's run was repeated at
+aa8feb0 with the same figures), whose figures stand in
 [runs/signoff.csv](runs/signoff.csv). The pending list
 [signoff/pending](signoff/pending) is empty. The release run
 (`signoff run --release`) has not been made. The project's own checks all
@@ -46,6 +47,10 @@ changes need a reason from a report, a review or a failing test, recorded in
 Targets of the Ferrierite-VIT block specification against the measured
 figures. Layouts are named by their row in [runs/runs.csv](runs/runs.csv);
 lane-2 and top-18 are the current ones, on the RTL frozen at commit 32b65c3.
+The sign-off figures come from the whole runs at commit a27b5b9 (top) and
+aa8feb0 (lane, the same design inputs), the project's own checks from
+`make checks FLAT_SOURCE=final` at commit a27b5b9, and the rest from the
+runs named in the last column.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
