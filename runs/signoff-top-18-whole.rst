@@ -111,3 +111,20 @@ What the run did not cover, as its notes say:
 - Six mutants survived at the top; ``runs/function.rst``, Survivors, gives a
   reason for each, and no proof was run.
 - ``faults`` had no project-specific fault to plant.
+
+Other draws and a clean rebuild
+-------------------------------
+
+Because ``drc`` judges a draw of windows, it was run again with other seeds
+(``--only drc --seed N``, each with its own ``--out``). On the lane, seeds 2
+and 3 each drew 44 of the 216 windows and passed (15,293 and 17,384 markers
+in rules that stock blocks break too). The draws may overlap, so the lane's
+windows are still not all checked. On the top, a run with seed 2 was stopped
+after 262 of its 665 windows to free the machine for the clean run below,
+and gave no verdict.
+
+A clean clone of a6fd813 with an empty HOME, its build folder empty, ran
+``make gds`` in about ten minutes. Its lane and top DEF, the synthesized
+netlists, and the lane's LEF and three Liberty views are byte for byte those
+that sign-off judged above. The GDS files differ only in the time stamps
+that the merge writes.
