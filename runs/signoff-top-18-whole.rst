@@ -126,5 +126,5 @@ and gave no verdict.
 A clean clone of a6fd813 with an empty HOME, its build folder empty, ran
 ``make gds`` in about ten minutes. Its lane and top DEF, the synthesized
 netlists, and the lane's LEF and three Liberty views are byte for byte those
-that sign-off judged above. The GDS files differ only in the time stamps
-that the merge writes.
+that sign-off judged above. Compared record by record with the BGNLIB and
+BGNSTR time stamps blanked, the two GDS files of each level are equal.
