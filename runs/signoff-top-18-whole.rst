@@ -128,3 +128,15 @@ A clean clone of a6fd813 with an empty HOME, its build folder empty, ran
 netlists, and the lane's LEF and three Liberty views are byte for byte those
 that sign-off judged above. Compared record by record with the BGNLIB and
 BGNSTR time stamps blanked, the two GDS files of each level are equal.
+
+``make signoff`` then ran in that clone in about two hours, and ``lock``
+compared the locked limits at both levels. It gave::
+
+    SIGNOFF PASS fvit_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS fvit_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: 0 of 3 steps failed
+
+``record`` passed at both levels (18 and 20 items), so every recorded figure
+came back within 2%. The project's own checks gave the same 40 passes as on
+the working build, with the same figures (flat hold +0.8 ps in the shift
+mode at SS, combined drop 1.76% and 2.05%).

@@ -24,17 +24,21 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Both levels are routed to GDS at full size, and each gave SIGNOFF PASS in a
-whole `signoff run` with `--record`: the lane (`fvit_lane`, lane-2) and the
-top (`fvit_top`, top-18, commit a27b5b9; the lane's run was repeated at
+The design is signed off. `make signoff` on a clean checkout of commit
+a6fd813, with an empty build folder and an empty HOME, rebuilt both levels to
+GDS and gave SIGNOFF PASS at the lane (28 checks) and at the top (30 checks,
+`record` included), and every one of the project's own checks passed
+([runs/signoff-top-18-whole.rst](runs/signoff-top-18-whole.rst)). Before
+that, both levels gave SIGNOFF PASS in a whole `signoff run` with
+`--record`: the lane (`fvit_lane`, lane-2) and the top (`fvit_top`, top-18, commit a27b5b9; the lane's run was repeated at
 aa8feb0 with the same figures), whose figures stand in
 [runs/signoff.csv](runs/signoff.csv). The pending list
 [signoff/pending](signoff/pending) is empty. The release run
 (`signoff run --release`) has not been made. The project's own checks all
 pass on the same layouts. What the sign-off runs left out (the DRC windows
 not drawn, LVS without a device deck, the lanes timed by their views at the
-top, the mutants that survive at both levels with a reason but no proof) is listed in
-[runs/signoff-top-18-whole.rst](runs/signoff-top-18-whole.rst), and the
+top, the mutants that survive at both levels with a reason but no proof) is
+listed in [runs/signoff-top-18-whole.rst](runs/signoff-top-18-whole.rst), and the
 smallest margin, 0.8 ps of flat hold at SS in the shift mode on `win_data`
 into the dispatcher, in the table below.
 
