@@ -32,3 +32,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 115.236 by 171.720 um, the one lane outline at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19790

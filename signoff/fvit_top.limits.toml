@@ -75,3 +75,9 @@ max = 12
 figure = "alignment_cycles_beyond_recurrence"
 value = "bench_alignment_cycles - 24576 / bench_acs_cells"
 max = 328
+
+# Outline at RTL freeze: the L's bounding box, 807.3 by 403.65 um, set by two rows of lane outlines,
+# the 40 um west spine and 10 um edge margins
+[[goal]]
+figure = "die_area_um2"
+max = 325870
