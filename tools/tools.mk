@@ -8,6 +8,10 @@ SYNTH = THREADS=$(THREADS) gatesyn tools/synth.tcl
 # Layout: the router runs each stage script; -log keeps the stage's log
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# Hand-off parasitics come from OpenROAD's own extraction, the one that
+# sign-off runs, because the router's own extraction gave about 10% more net capacitance
+EXTRACT = openroad -threads $(THREADS) -no_splash -exit
+
 # Pictures come from OpenROAD itself, which draws them offscreen
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
