@@ -36,11 +36,19 @@ signoff:
 
 .PHONY: $(addprefix signoff-,$(LEVELS))
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.gds
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
+
+# Release: the same steps under the release bars, where no item may be open
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # The CI entry, make ci, is in ci.mk
 -include ci.mk
 -include scripts/checks.mk
+-include flow/views.mk
+-include scripts/handoff.mk
+-include tests/faults/faults.mk
 
 # Sources
 # Every level reads all of rtl/; the package comes first. The top takes the
