@@ -159,55 +159,163 @@ open and keeps every derived reset inactive, so the whole block shifts on
 Hand-off views
 ==============
 
-``make`` builds the views from a clean checkout under ``build/``, which is
-never committed. The flow writes the GDS and netlist of both levels and the
-lane's LEF and Liberty views. The top's LEF and Liberty views and the SPEF
-files of both levels are not written yet, so their paths are the planned ones.
+``make views`` writes the hand-off views of both levels from the routed
+databases into ``build/fvit_top/views/`` and ``build/fvit_lane/views/``. It
+runs after ``make gds`` and never rebuilds a layout. Each group of views is
+written again only when the content of its inputs changes. The figures below
+come from ``make views`` at commit 42406cf on lane-2 and top-18.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 22 38 40
 
    * - View
-     - Top (``fvit_top``)
-     - Lane (``fvit_lane``)
+     - Files (``NAME`` is ``fvit_top`` or ``fvit_lane``)
+     - Contents
    * - GDS
-     - ``build/fvit_top/final.gds``, lane GDS merged in
-     - ``build/fvit_lane/final.gds``
-   * - LEF
-     - ``build/fvit_top/views/``
-     - ``build/fvit_lane/views/``
-   * - Liberty (SS, TT, FF)
-     - ``build/fvit_top/views/``
-     - ``build/fvit_lane/views/``
+     - ``NAME.gds``
+     - the final layout, with the lanes merged into the top
+   * - LEF abstract
+     - ``NAME.lef``
+     - outline, pins, supply pins and obstructions
+   * - Liberty
+     - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - port timing of the level, one corner a file
    * - Netlist
-     - ``build/fvit_top/final.v``
-     - ``build/fvit_lane/final.v``
-   * - SPEF (each corner)
-     - ``build/fvit_top/``
-     - ``build/fvit_lane/``
-   * - SDC (``func``, ``shift``)
-     - ``constraints/fvit_top.*.sdc``
-     - ``constraints/fvit_lane.*.sdc``
+     - ``NAME.v``
+     - the final netlist without fill and tap cells
+   * - Power-connected netlist
+     - ``NAME_pwr.v``
+     - the same netlist with VDD and VSS on every cell, SRAM and lane, for LVS
+   * - SPEF
+     - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - extracted wires of the level
+   * - SDC
+     - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - the constraints of each mode after the clock tree
 
 Timing across both levels is given flat, with each lane's SPEF read at its
-instance path, because the top's Liberty view leaves out paths inside the
-lanes.
+instance path (``read_spef -path u_lane3 fvit_lane_SS.spef``), because the
+top's Liberty view leaves out the paths inside the lanes.
 
-Lane abstracts
---------------
+Top abstract
+------------
 
-The lane is a 115.236 by 171.72 um block with its signal and clock pins on
-one 115.236 um edge, the spine edge, and its clock pin at the middle of that
-edge. Its supply pins are its M6 power straps, which the top reaches from M8
-and M9 through stacked vias. It uses M1 to M6, so the top may cross it on M7,
-vertically only. Lanes are placed at R0 in the bottom row and mirrored about
-X in the northwest quarter, never rotated, so the same abstract serves every
-copy.
+The top is an L, a 2:1 rectangle of 807.3 by 403.65 um less its northeast
+quarter. LEF gives a macro only a rectangular ``SIZE``, and the ASAP7
+technology LEF defines no OVERLAP layer, so the abstract states the L through
+its obstructions. ``SIZE`` is the bounding box. Every base layer and M1 to M7
+are obstructed over the L alone, as two rectangles (0, 0 to 807.3, 201.825
+and 0, 201.825 to 403.65, 403.65), and the notch is free on every layer. A
+chip floorplan that keeps other cells out of a block's whole ``SIZE`` must
+therefore be told that the notch is open.
 
-The lane's Liberty views are written at SS, TT and FF, each corner in a
-session of its own, from constraints without a driving cell on the inputs.
-Writing several corners in one session would give every view the slow delays
-and hide hold misses at the top, and a driving cell would be counted again
-into every arc. The lane's constraints give each link 150 ps inside the
-lane, and the views show what the layout reached against that budget.
+The signal pins are the top's own pin shapes on M4 and M5, on the edges that
+the placement table gives. The supply pins ``VDD`` and ``VSS`` are the top's
+M8 and M9 straps, 1.6 um wide every 6 um for each net, so a bump lands on its
+net's M9 straps as described under Placement in the chip. The script that
+writes the abstract reads the routed database and stops unless the die has
+the plan's shape.
+
+Liberty views
+-------------
+
+Each level's Liberty views are written at SS, TT and FF, each corner in a
+session of its own, from the functional constraints without a driving cell on
+the inputs. Writing several corners in one session would give every view the
+slow delays and hide hold misses at the top, and a driving cell would be
+counted again into every arc. The top's views are timed on the top's hand-off
+SPEF of the same corner, with the lanes as macros timed by their own views.
+
+In the top's views every port check and output arc refers to ``clk``. The AXI
+ports are checked against ``clk`` as well, because ``clk_axi`` is generated
+from it, and ``axi_clk`` has a combinational arc from ``clk`` (380 to 520 ps
+at SS, by slew and load).
+
+The lane's constraints give each link 150 ps inside the lane, and the lane's
+views show what the layout reached against that budget. The lane is a 115.236
+by 171.72 um block with its signal and clock pins on one 115.236 um edge, the
+spine edge, and its clock pin at the middle of that edge. Its supply pins are
+its M6 power straps, which the top reaches from M8 and M9 through stacked
+vias. It uses M1 to M6, so the top may cross it on M7, vertically only. Lanes
+are placed at R0 in the bottom row and mirrored about X in the northwest
+quarter, never rotated, so the same abstract serves every copy.
+
+Parasitics
+----------
+
+The SPEF files are extracted from the final DEF with the ASAP7 platform's
+extraction rules, in the same way as sign-off, with cut resistances of 17.2
+ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8, V9) and a
+coupling threshold of 0.1 fF. Those rules hold one process model only, so
+``NAME_SS.spef``, ``NAME_TT.spef`` and ``NAME_FF.spef`` carry the same RC, and
+the corners differ in their Liberty alone. We do not scale the wires for a
+slow or fast corner. Each file equals sign-off's extraction of the same
+layout except for its date line.
+
+The top's SPEF ends at the lane pins. Timed at the top alone, the lanes are
+macros with their Liberty views. Timed flat, each lane's netlist and SPEF are
+read under its instance.
+
+Netlists
+--------
+
+``NAME.v`` is the netlist that the flow writes with the final layout.
+``NAME_pwr.v`` is written from the same database with supply connections. Fill
+and tap cells are left out of both, because the kit's netlists hold no devices
+for them. The script that writes ``NAME_pwr.v`` stops if any supply pin of a
+cell, SRAM or lane is not on ``VDD`` or ``VSS``. At the top, each of the eight
+lanes has its ``VDD`` and ``VSS`` pins in the netlist.
+
+Constraints
+-----------
+
+The SDC views are written by the timer after the clock tree, from the mode's
+constraints and the SS parasitics. They hold propagated clocks, port delays
+as numbers, uncertainty, derates, case analysis and the design rules, in ps
+and fF, and source no other file. Each port delay counts from a
+``-reference_pin``, the register clock pin nearest the mean clock arrival.
+The constraints under ``constraints/`` stay the source, and these files are
+only their record for one layout.
+
+Read back in OpenSTA with the view netlists and the SS SPEF, every SDC view
+ran without an unknown command or an unmatched object, and ``check_setup``
+reported the same items as for the source constraints. The slack came out as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level and mode, SS
+     - Setup, views (ps)
+     - Setup, sign-off (ps)
+     - Hold, views (ps)
+     - Hold, sign-off (ps)
+   * - ``fvit_lane`` func
+     - 12.4
+     - 12.6
+     - 3.5
+     - 3.7
+   * - ``fvit_lane`` shift
+     - 2,837.4
+     - 2,837.6
+     - 3.5
+     - 3.7
+   * - ``fvit_top`` func
+     - 44.5
+     - 44.5
+     - 17.2
+     - 17.2
+   * - ``fvit_top`` shift
+     - 614.7
+     - 614.7
+     - 14.6
+     - 17.5
+
+Note that the timer that writes the views and sign-off's timer may pick
+different reference registers, because several registers lie within a
+fraction of a picosecond of the mean. In the top's shift mode the view names
+``g_link[3].u_link.result_data[22]`` where sign-off took
+``g_link[2].u_link.result_data[62]``, which moves the input hold checks by
+about 3 ps. The lane's views and sign-off also took different registers.
