@@ -77,7 +77,13 @@ The layout is deterministic for a given build of the tools and a given
 thread count, which the flow pins (8). The clean rebuild of a6fd813 on this
 machine gave every DEF, netlist, LEF and Liberty view byte for byte the same
 (runs/signoff-top-18-whole.rst, Clean rebuild), so the same tools give the
-same margins here. We have not rebuilt on another machine. The placer and
+same margins here. Every stage of both levels, from the floorplan on, was
+also run again at 3 threads instead of 8 (on 2026-12-22, while the hand-off
+views were being written). Both final netlists came out byte for byte the
+same, and both final DEFs equal sign-off's export of the signed-off layouts
+apart from their header and the order of the members of one group. So the
+thread count does not move these margins either. We have not rebuilt on
+another machine. The placer and
 router work in floating point, and a machine whose math library takes other
 code paths (for example fused multiply-add) can give a slightly different
 placement, which can move margins of a few picoseconds either way. A new
