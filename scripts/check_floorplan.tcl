@@ -164,6 +164,8 @@ result placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
 # Routing layers
 # Lanes use M1 to M6 and the top M1 to M7. M8 and M9 carry only supply straps.
+# A wire's layer is read at every step, vias included, because a route can
+# climb above its top layer through a via and go on there.
 set top_signal [expr {$level eq "fvit_lane" ? 6 : 7}]
 set high {}
 foreach port [$block getBTerms] {
@@ -186,8 +188,9 @@ foreach net [$block getNets] {
     continue
   }
   $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode <= $odb::dbWireDecoder_VWIRE && [[$decoder getLayer] getRoutingLevel] > $top_signal} {
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
       lappend high [$net getName]
       break
     }
