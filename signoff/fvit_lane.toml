@@ -67,3 +67,35 @@ input_ns = [0.020, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Faults of the project's own checks
+# Each build step damages a stage output in sign-off's copy of the build, and
+# the check must then print its own FAIL line. The tools run on three threads,
+# since sign-off runs several faults at once.
+[[fault]]
+name = "own_lane_chain_cut"
+build = "tclsh tests/faults/cut_chain.tcl build/fvit_lane/4_place.def 'u_ctrl.score[7]$_DFFE_PP_'"
+command = "make ci-floorplan-fvit_lane CI_THREADS=3"
+says = "FAIL scan/chains:"
+needs = ["build/fvit_lane/4_place.def"]
+
+[[fault]]
+name = "own_lane_route_on_m7"
+build = "tclsh tests/faults/m7_route.tcl build/fvit_lane/4_place.def ld_valid"
+command = "make ci-floorplan-fvit_lane CI_THREADS=3"
+says = "FAIL signal_layers:"
+needs = ["build/fvit_lane/4_place.def"]
+
+[[fault]]
+name = "own_lane_outline_short"
+build = "tclsh tests/faults/shrink_outline.tcl build/fvit_lane/2_floorplan.def 0.88"
+command = "make check-utilization CHECK_THREADS=3"
+says = "FAIL lane_utilization:"
+needs = ["build/fvit_lane/1_synth.v", "build/fvit_lane/2_floorplan.def"]
+
+[[fault]]
+name = "own_lane_rvt_only"
+build = "make fault-lane-rvt-only THREADS=3"
+command = "make ci-slack-fvit_lane CI_THREADS=3"
+says = "FAIL routed_setup/fvit_lane/func/SS:"
+needs = ["build/fvit_lane/final.odb"]

@@ -96,3 +96,58 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Faults of the project's own checks
+# Each build step damages a stage output or the RTL in sign-off's copy, and
+# the check must then print its own FAIL line. The tools run on three threads,
+# since sign-off runs several faults at once. The flat clock tree and timing
+# faults and the combined IR drop fault read sign-off's own results, which a
+# whole run rewrites, so they are planted by make check-faults instead.
+[[fault]]
+name = "own_top_lane_moved"
+build = "tclsh tests/faults/place_lane.tcl build/fvit_top/4_place.def u_lane4 3.0 N"
+command = "make ci-floorplan-fvit_top CI_THREADS=3"
+says = "FAIL channel/u_lane3/u_lane4:"
+needs = ["build/fvit_top/4_place.def"]
+
+[[fault]]
+name = "own_top_lane_turned"
+build = "tclsh tests/faults/place_lane.tcl build/fvit_top/4_place.def u_lane1 0 S"
+command = "make ci-floorplan-fvit_top CI_THREADS=3"
+says = "FAIL lane/u_lane1:"
+needs = ["build/fvit_top/4_place.def"]
+
+[[fault]]
+name = "own_top_lane_chain_skipped"
+build = "tclsh tests/faults/skip_lane_chain.tcl build/fvit_top/4_place.def u_lane5 1"
+command = "make ci-floorplan-fvit_top CI_THREADS=3"
+says = "FAIL scan/lanes:"
+needs = ["build/fvit_top/4_place.def"]
+
+[[fault]]
+name = "own_lane_hold_buffers"
+build = "tclsh tests/faults/size_hold_buffers.tcl build/fvit_lane/final.def BUFx12f_ASAP7_75t_R"
+command = "make check-cell-mix CHECK_THREADS=3"
+says = "FAIL hold_buffer_area/fvit_lane:"
+needs = ["build/fvit_lane/final.def", "build/fvit_top/final.def"]
+
+[[fault]]
+name = "own_lane_slvt"
+build = "tclsh tests/faults/slvt_swap.tcl build/fvit_lane/final.def"
+command = "make check-cell-mix CHECK_THREADS=3"
+says = "FAIL slvt_share/fvit_lane:"
+needs = ["build/fvit_lane/final.def", "build/fvit_top/final.def"]
+
+[[fault]]
+name = "own_collector_busy_reset"
+patch = "tests/faults/collector_busy_reset.patch"
+command = "make check-known-outputs SIM_THREADS=3"
+says = "FAIL known_outputs/rtl:"
+needs = ["build/fvit_top/1_synth.v"]
+
+[[fault]]
+name = "own_lane_chain_cut_shift"
+build = "tclsh tests/faults/cut_chain.tcl build/fvit_lane/4_place.def 'u_ctrl.score[7]$_DFFE_PP_'"
+command = "make check-scan-shift CHECK_THREADS=3 SIM_THREADS=3"
+says = "FAIL scan_shift/fvit_lane:"
+needs = ["build/fvit_lane/4_place.def", "build/fvit_top/4_place.def"]
