@@ -57,12 +57,20 @@ flat_run = MODE=$(2) CORNER=$(3) OUTPUT_DIR=$(4) CLOCK_TREE_BUILT=$(FLAT_TREE_BU
   SDC_FILE=constraints/fvit_top.$(2).sdc \
   $(PNR) -log $(4)/$(basename $(notdir $(1))).log $(1) > /dev/null
 
+# With routed inputs each run's worst paths are kept among the top's hand-off
+# views, and a run that wrote none fails.
+FLAT_HANDOFF ?= $(BUILD)/fvit_top/views/flat
+
 check-flat-timing: $(if $(filter placed,$(FLAT_SOURCE)),check-placed-views)
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	  mkdir -p $(CHECKS)/flat/$(mode)_$(corner); \
+	  rm -f $(CHECKS)/flat/$(mode)_$(corner)/worst_paths.*; \
 	  $(call flat_run,scripts/flat_timing.tcl,$(mode),$(corner),$(CHECKS)/flat/$(mode)_$(corner)) || failed=$$((failed + 1)); \
-	  grep -E '^(PASS|OPEN|FAIL) ' $(CHECKS)/flat/$(mode)_$(corner)/flat_timing.log;)) \
+	  grep -E '^(PASS|OPEN|FAIL) ' $(CHECKS)/flat/$(mode)_$(corner)/flat_timing.log; \
+	  $(if $(filter placed,$(FLAT_SOURCE)),,mkdir -p $(FLAT_HANDOFF)/$(mode)_$(corner); \
+	  cp $(CHECKS)/flat/$(mode)_$(corner)/worst_paths.rpt $(CHECKS)/flat/$(mode)_$(corner)/worst_paths.csv \
+	    $(FLAT_HANDOFF)/$(mode)_$(corner)/ || failed=$$((failed + 1));))) \
 	test $$failed -eq 0
 
 # Clock tree, flat at the slow corner in the functional mode
