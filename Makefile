@@ -21,15 +21,16 @@ gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.png $(BUILD)/$(level)/final.png)
 
-# Sign-off of every level, lane first, then the project's own checks
-# Each step runs even when one before it fails, and the target fails at the
-# end if any of them did.
-SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) checks
+# Sign-off of every level, lane first, then the hand-off views and reports,
+# the project's own checks on those views, and the faults that each own check
+# must catch. Each step runs even when one before it fails, and the target
+# fails at the end if any of them did.
+SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) handoff checks check-faults
 
 signoff:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step FLAT_SOURCE=final || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
+	  $(MAKE) --no-print-directory $$step FLAT_SOURCE=views || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
 	done; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
 	test $$failed -eq 0

@@ -14,8 +14,9 @@ fault-lane-rvt-only:
 # inputs are rewritten while a whole sign-off runs, so sign-off does not plant
 # these faults. Their bad inputs are written under build/faults, and each
 # check runs on them from here, with the undamaged inputs that
-# FLAT_SOURCE=final names.
+# FLAT_SOURCE=views names, the hand-off netlists and SPEF.
 FAULTS := $(BUILD)/faults
+FAULT_FLAT_SOURCE ?= views
 FAULT_CASES := clean lane-clock-delay lane-flop-clock link-delay link-early-launch ir-levels-over
 
 .PHONY: check-faults $(addprefix fault-,$(FAULT_CASES))
@@ -23,7 +24,7 @@ FAULT_CASES := clean lane-clock-delay lane-flop-clock link-delay link-early-laun
 check-faults:
 	@passed=0; failed=0; \
 	for case in $(FAULT_CASES); do \
-	  if $(MAKE) --no-print-directory fault-$$case FLAT_SOURCE=final; then \
+	  if $(MAKE) --no-print-directory fault-$$case FLAT_SOURCE=$(FAULT_FLAT_SOURCE); then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); echo "check-faults: $$case FAILED"; \
@@ -54,8 +55,8 @@ fault-clean:
 	@mkdir -p $(FAULTS)/clean
 	tclsh tests/faults/ir_reports.tcl $(FAULTS)/clean $(FAULT_LANE_DROPS) $(FAULT_TOP_VDD_DROP) 1.63
 	$(MAKE) --no-print-directory check-ir-levels BUILD=$(FAULTS)/clean
-	$(MAKE) --no-print-directory check-clock-tree FLAT_SOURCE=final CHECKS=$(FAULTS)/clean
-	$(MAKE) --no-print-directory check-flat-timing FLAT_SOURCE=final FLAT_MODES=func CHECKS=$(FAULTS)/clean
+	$(MAKE) --no-print-directory check-clock-tree FLAT_SOURCE=$(FAULT_FLAT_SOURCE) CHECKS=$(FAULTS)/clean
+	$(MAKE) --no-print-directory check-flat-timing FLAT_SOURCE=$(FAULT_FLAT_SOURCE) FLAT_MODES=func CHECKS=$(FAULTS)/clean
 
 # Insertion delay: two delay cells on lane 6's clock pin
 $(FAULTS)/lane-clock-delay/fvit_top.v: $(FLAT_NETLIST_fvit_top) tests/faults/delay_chain.tcl tests/faults/common.tcl
@@ -63,7 +64,7 @@ $(FAULTS)/lane-clock-delay/fvit_top.v: $(FLAT_NETLIST_fvit_top) tests/faults/del
 
 fault-lane-clock-delay: $(FAULTS)/lane-clock-delay/fvit_top.v
 	$(call expect_fail,lane-clock-delay,FAIL insertion_delay/clk:, \
-	  $(MAKE) --no-print-directory check-clock-tree FLAT_SOURCE=final CHECKS=$(FAULTS)/lane-clock-delay FLAT_NETLIST_fvit_top=$<)
+	  $(MAKE) --no-print-directory check-clock-tree FLAT_SOURCE=$(FAULT_FLAT_SOURCE) CHECKS=$(FAULTS)/lane-clock-delay FLAT_NETLIST_fvit_top=$<)
 
 # Skew within a lane: one delay cell on the clock pin of one lane flop
 $(FAULTS)/lane-flop-clock/fvit_lane.v: $(FLAT_NETLIST_fvit_lane) tests/faults/delay_chain.tcl tests/faults/common.tcl
@@ -71,7 +72,7 @@ $(FAULTS)/lane-flop-clock/fvit_lane.v: $(FLAT_NETLIST_fvit_lane) tests/faults/de
 
 fault-lane-flop-clock: $(FAULTS)/lane-flop-clock/fvit_lane.v
 	$(call expect_fail,lane-flop-clock,FAIL skew/u_lane0:, \
-	  $(MAKE) --no-print-directory check-clock-tree FLAT_SOURCE=final CHECKS=$(FAULTS)/lane-flop-clock FLAT_NETLIST_fvit_lane=$<)
+	  $(MAKE) --no-print-directory check-clock-tree FLAT_SOURCE=$(FAULT_FLAT_SOURCE) CHECKS=$(FAULTS)/lane-flop-clock FLAT_NETLIST_fvit_lane=$<)
 
 # Setup across a link at SS: three delay cells on lane 3's ld_data[17]
 $(FAULTS)/link-delay/fvit_top.v: $(FLAT_NETLIST_fvit_top) tests/faults/delay_chain.tcl tests/faults/common.tcl
@@ -79,7 +80,7 @@ $(FAULTS)/link-delay/fvit_top.v: $(FLAT_NETLIST_fvit_top) tests/faults/delay_cha
 
 fault-link-delay: $(FAULTS)/link-delay/fvit_top.v
 	$(call expect_fail,link-delay,FAIL flat_setup/func/SS:, \
-	  $(MAKE) --no-print-directory check-flat-timing FLAT_SOURCE=final FLAT_MODES=func FLAT_CORNERS=SS \
+	  $(MAKE) --no-print-directory check-flat-timing FLAT_SOURCE=$(FAULT_FLAT_SOURCE) FLAT_MODES=func FLAT_CORNERS=SS \
 	    CHECKS=$(FAULTS)/link-delay FLAT_NETLIST_fvit_top=$<)
 
 # Hold across a link at FF: lane 6's load flops clocked from the clock port, ahead of the tree
@@ -88,7 +89,7 @@ $(FAULTS)/link-early-launch/fvit_top.v: $(FLAT_NETLIST_fvit_top) tests/faults/re
 
 fault-link-early-launch: $(FAULTS)/link-early-launch/fvit_top.v
 	$(call expect_fail,link-early-launch,FAIL flat_hold/func/FF:, \
-	  $(MAKE) --no-print-directory check-flat-timing FLAT_SOURCE=final FLAT_MODES=func FLAT_CORNERS=FF \
+	  $(MAKE) --no-print-directory check-flat-timing FLAT_SOURCE=$(FAULT_FLAT_SOURCE) FLAT_MODES=func FLAT_CORNERS=FF \
 	    CHECKS=$(FAULTS)/link-early-launch FLAT_NETLIST_fvit_top=$<)
 
 # Combined IR drop: the same lane under a top whose VSS drop is 2.7%
