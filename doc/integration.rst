@@ -8,7 +8,7 @@ hardened lane ``fvit_lane`` and the top logic. The chip sees one clock input,
 two reset inputs, the three streams, an AXI4-Lite register port with its own
 forwarded clock, and the scan ports. Port lists, beat formats, registers and
 port budgets are in the Ferrierite-VIT interface specification. Measured
-figures come from the first full layout (top-11 with lane-2), whose records
+figures come from the signed-off layouts (top-18 with lane-2), whose records
 are under ``runs/``.
 
 Placement in the chip
@@ -58,31 +58,176 @@ and meet the 750 ps budgets against it. No path in the block is asynchronous.
 Insertion delay from the ``clk`` pin to every flop and SRAM clock pin is at
 most 650 ps at the slow corner, to match the neighbouring blocks, and at most
 450 ps on the divided clock. Skew stays within 60 ps inside a lane and 120 ps
-across the lanes and top. The first full layout measures, with the late derate
-and the extracted parasitics of both levels:
+across the lanes and top.
+
+Insertion delay
+---------------
+
+``clk`` enters at the inner corner of the notch. The trunk along the spine
+takes it to each lane's clock pin, at the middle of the lane's spine edge,
+and balances the eight pins against each other. Inside a lane the register
+tree carries it on to the flops and to the nine SRAM clock pins, which hang
+on that tree, so every copy adds the same delay. The top's flops get delay
+to match the lanes' mean arrival, and ``clk_axi`` is rooted near the corner.
+
+The figures come from ``make handoff`` at commit af57f19, flat with the
+hand-off netlists and SPEF of lane-2 and top-18, in the functional mode. The
+same run on the sign-off run's own netlists and SPEF (``FLAT_SOURCE=final``,
+commit 06f413e) gave the same figures. They are late arrivals from the
+``clk`` port with the 5% late derate. A lane's clock pin has no timing node
+of its own in the flat design, so it is read at the first cells inside the
+lane. Skew is the spread of late arrivals, within a lane over its flops and
+SRAMs.
+
+.. list-table:: Lanes at SS (ps)
+   :header-rows: 1
+
+   * - Lane
+     - Clock pin
+     - SRAM clock pins
+     - Flops
+     - Skew
+   * - ``u_lane0``
+     - 257.8
+     - 515.1 to 534.6
+     - 494.6 to 520.8
+     - 39.9
+   * - ``u_lane1``
+     - 251.1
+     - 509.7 to 529.2
+     - 489.2 to 515.4
+     - 39.9
+   * - ``u_lane2``
+     - 244.6
+     - 504.1 to 523.5
+     - 483.6 to 509.8
+     - 39.9
+   * - ``u_lane3``
+     - 254.6
+     - 513.9 to 533.4
+     - 493.4 to 519.6
+     - 39.9
+   * - ``u_lane4``
+     - 253.7
+     - 512.6 to 532.1
+     - 492.1 to 518.3
+     - 39.9
+   * - ``u_lane5``
+     - 252.8
+     - 510.0 to 529.5
+     - 489.5 to 515.7
+     - 39.9
+   * - ``u_lane6``
+     - 250.3
+     - 509.2 to 528.7
+     - 488.7 to 514.9
+     - 39.9
+   * - ``u_lane7``
+     - 256.6
+     - 515.7 to 535.2
+     - 495.3 to 521.5
+     - 39.9
+   * - Top, ``clk``
+     -
+     -
+     - 497.2 to 523.0
+     - 25.9
+   * - Top, ``clk_axi``
+     -
+     -
+     - 417.6 to 420.7
+     - 3.0
+
+.. list-table:: Lanes at FF (ps)
+   :header-rows: 1
+
+   * - Lane
+     - Clock pin
+     - SRAM clock pins
+     - Flops
+     - Skew
+   * - ``u_lane0``
+     - 162.8
+     - 307.7 to 318.6
+     - 295.6 to 309.1
+     - 23.0
+   * - ``u_lane1``
+     - 157.9
+     - 303.5 to 314.3
+     - 291.3 to 304.9
+     - 23.0
+   * - ``u_lane2``
+     - 152.1
+     - 298.0 to 308.9
+     - 285.9 to 299.5
+     - 23.0
+   * - ``u_lane3``
+     - 159.8
+     - 305.6 to 316.5
+     - 293.5 to 307.1
+     - 23.0
+   * - ``u_lane4``
+     - 159.3
+     - 304.9 to 315.8
+     - 292.8 to 306.3
+     - 23.0
+   * - ``u_lane5``
+     - 160.3
+     - 305.2 to 316.1
+     - 293.1 to 306.7
+     - 23.0
+   * - ``u_lane6``
+     - 156.9
+     - 302.6 to 313.4
+     - 290.4 to 304.0
+     - 23.0
+   * - ``u_lane7``
+     - 162.4
+     - 308.1 to 318.9
+     - 296.0 to 309.5
+     - 23.0
+   * - Top, ``clk``
+     -
+     -
+     - 266.9 to 277.9
+     - 11.0
+   * - Top, ``clk_axi``
+     -
+     -
+     - 214.9 to 218.4
+     - 3.5
+
+The lane clock pins lie within 13.2 ps of each other at SS. Each lane's own
+tree is the same in every copy, so its skew is the same too, and the SRAMs
+are the latest pins of every lane, up to 13.8 ps after the latest flop.
+
+Against the specification's limits, at SS:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
 
    * - Figure
      - Limit (ps)
      - Measured (ps)
-   * - Lane clock pins
-     -
-     - 312 to 325
    * - Latest flop or SRAM clock pin on ``clk``
      - 650
-     - 601.0
-   * - Latest flop on the divided clock
+     - 535.2 (``u_lane7/u_pore_model0``)
+   * - Latest flop on ``clk_axi``
      - 450
-     - 429.2
+     - 420.7
    * - Skew within each lane
      - 60
      - 39.9
-   * - Skew across the lanes and top
+   * - Skew across the lanes and top, 76,044 clock pins
      - 120
-     - 54.5
+     - 51.6
+
+``build/fvit_top/views/insertion.rpt`` gives these tables and the early and
+late arrival of all 72 SRAM clock pins at both corners.
+``build/fvit_top/views/insertion.csv`` holds, for each corner, a row for
+each lane clock pin and each SRAM clock pin, and the earliest and latest flop
+of each lane and of the top on ``clk`` and ``clk_axi``, each with its pin
+name and its early and late arrival.
 
 Reset sequence
 ==============
@@ -319,3 +464,444 @@ fraction of a picosecond of the mean. In the top's shift mode the view names
 ``g_link[3].u_link.result_data[22]`` where sign-off took
 ``g_link[2].u_link.result_data[62]``, which moves the input hold checks by
 about 3 ps. The lane's views and sign-off also took different registers.
+
+Port budgets
+============
+
+Every link between the top and a lane runs flop to flop in one cycle of
+``clk``. The lane is built against one set of constraints for all eight
+copies. They give the top's side of each link 658 ps, which leaves the lane
+150 ps of the 833 ps cycle once the 25 ps setup uncertainty is taken, and
+they assume at least 20 ps outside an input and 0 ps outside an output for
+hold. The copies stand at different distances from the top logic, so the
+top's side differs from lane to lane. The per-lane budgets give that side as
+it was measured, and what it leaves each lane.
+
+Each port is timed at the leaf pins of its net just inside the lane, in flat
+timing of both levels with their extracted parasitics. Setup comes from SS
+and hold from FF, in the functional mode. The scan ports are given in the
+shift mode, where they carry data. Every figure counts from the mean clock
+arrival at the lane's flops, midway between early and late, which is the
+reference of the lane's own budgets.
+
+For an input, the top's side is the arrival at the lane's pin, and the
+budget is the cycle less the uncertainty and the top's side. The lane's side
+is what the lane spends of that budget, and the rest is the slack. For an
+output, the lane's side is measured and the top's side is the remainder. For
+example, ``ld_data[17]`` of ``u_lane3`` arrives 513.2 ps after the lane's
+mean clock arrival. That leaves the lane 833 - 25 - 513.2 = 294.8 ps, of which
+its input flop takes 134.9 ps, so the slack is 159.9 ps and the lane has
+144.8 ps more than the 150 ps it was built for.
+
+The figures below come from ``make handoff`` at commit af57f19, on the
+hand-off netlists and SPEF of lane-2 and top-18. Each row is the port with the least slack in its group, in the
+lane where that slack is smallest.
+
+.. list-table:: Setup at SS
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Worst lane (port)
+     - Top's side (ps)
+     - Lane's side (ps)
+     - Slack (ps)
+     - Budget (ps)
+     - Beyond the plan (ps)
+   * - ``ld_valid``, ``ld_data``
+     - func
+     - ``u_lane3`` (``ld_data[17]``)
+     - 513.2
+     - 134.9
+     - 159.9
+     - 294.8
+     - 144.8
+   * - ``ld_credit``
+     - func
+     - ``u_lane3``
+     - 336.1
+     - 151.2
+     - 320.7
+     - 471.9
+     - 321.9
+   * - ``rs_valid``, ``rs_data``
+     - func
+     - ``u_lane4`` (``rs_data[18]``)
+     - 438.6
+     - 138.0
+     - 231.4
+     - 369.4
+     - 219.4
+   * - ``rst_n``
+     - func
+     - ``u_lane5``
+     - 516.8
+     - 121.1
+     - 170.1
+     - 291.2
+     - 141.2
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - ``u_lane6`` (``scan_out[1]``)
+     - 2382.9
+     - 138.8
+     - 2453.3
+     - 2592.1
+     - -382.9
+
+.. list-table:: Hold at FF
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Worst lane (port)
+     - Top's side (ps)
+     - Lane's side (ps)
+     - Slack (ps)
+     - Beyond the plan (ps)
+   * - ``ld_valid``, ``ld_data``
+     - func
+     - ``u_lane6`` (``ld_data[35]``)
+     - 81.3
+     - 5.7
+     - 79.1
+     - 61.3
+   * - ``ld_credit``
+     - func
+     - ``u_lane7``
+     - 47.0
+     - 22.2
+     - 61.1
+     - 47.0
+   * - ``rs_valid``, ``rs_data``
+     - func
+     - ``u_lane3`` (``rs_data[63]``)
+     - 38.2
+     - 26.9
+     - 57.1
+     - 38.2
+   * - ``rst_n``
+     - func
+     - ``u_lane6``
+     - 89.5
+     - 0.8
+     - 82.3
+     - 69.5
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - ``u_lane2`` (``scan_in[0]``)
+     - 93.9
+     - -1.2
+     - 84.6
+     - 73.9
+
+For hold, the slack is the top's and the lane's sides less the 8 ps hold
+uncertainty, and the last column compares the top's side with the 20 ps or
+0 ps that the lane assumes. Every port of every copy has at least 38.2 ps
+more delay outside the lane than the lane's constraints assume, so the
+lane's own hold checks at its ports are on the safe side. A negative lane's
+side means that the path inside the lane is shorter than the capture flop's
+hold time and its clock's lateness against the mean.
+
+The worst setup slack of each group, and in brackets the budget, in every
+lane:
+
+.. list-table:: Setup slack and budget at SS by lane (ps)
+   :header-rows: 1
+
+   * - Lane
+     - ``ld_*`` in
+     - ``ld_credit``
+     - ``rs_*``
+     - ``rst_n``
+     - Scan, shift
+   * - ``u_lane0``
+     - 167.8 (285.7)
+     - 419.3 (563.8)
+     - 254.5 (394.8)
+     - 293.5 (412.7)
+     - 2515.9 (2646.9)
+   * - ``u_lane1``
+     - 190.5 (314.9)
+     - 500.0 (650.6)
+     - 420.5 (571.9)
+     - 306.6 (418.8)
+     - 2510.7 (2655.7)
+   * - ``u_lane2``
+     - 238.5 (356.8)
+     - 512.6 (656.5)
+     - 314.8 (465.9)
+     - 287.4 (398.8)
+     - 2505.8 (2650.2)
+   * - ``u_lane3``
+     - 159.9 (294.8)
+     - 320.7 (471.9)
+     - 251.9 (401.0)
+     - 294.7 (407.3)
+     - 2464.8 (2609.0)
+   * - ``u_lane4``
+     - 174.7 (283.9)
+     - 327.6 (467.4)
+     - 231.4 (369.4)
+     - 238.2 (360.4)
+     - 2478.6 (2619.4)
+   * - ``u_lane5``
+     - 189.0 (306.2)
+     - 371.3 (518.7)
+     - 284.6 (427.4)
+     - 170.1 (291.2)
+     - 2464.0 (2595.4)
+   * - ``u_lane6``
+     - 249.7 (365.7)
+     - 498.7 (639.8)
+     - 433.1 (583.5)
+     - 346.1 (462.4)
+     - 2453.3 (2592.1)
+   * - ``u_lane7``
+     - 256.6 (368.7)
+     - 523.4 (665.4)
+     - 431.2 (556.5)
+     - 286.6 (399.9)
+     - 2604.3 (2750.9)
+
+.. list-table:: Hold slack at FF by lane (ps)
+   :header-rows: 1
+
+   * - Lane
+     - ``ld_*`` in
+     - ``ld_credit``
+     - ``rs_*``
+     - ``rst_n``
+     - Scan, shift
+   * - ``u_lane0``
+     - 134.2
+     - 114.5
+     - 84.6
+     - 95.0
+     - 94.6
+   * - ``u_lane1``
+     - 101.4
+     - 68.9
+     - 62.8
+     - 95.9
+     - 97.0
+   * - ``u_lane2``
+     - 96.7
+     - 69.9
+     - 57.3
+     - 101.9
+     - 84.6
+   * - ``u_lane3``
+     - 129.3
+     - 159.9
+     - 57.1
+     - 98.7
+     - 98.5
+   * - ``u_lane4``
+     - 138.3
+     - 167.2
+     - 134.6
+     - 120.8
+     - 105.1
+   * - ``u_lane5``
+     - 122.7
+     - 127.5
+     - 105.1
+     - 150.9
+     - 144.3
+   * - ``u_lane6``
+     - 79.1
+     - 68.2
+     - 60.1
+     - 82.3
+     - 103.1
+   * - ``u_lane7``
+     - 91.3
+     - 61.1
+     - 60.3
+     - 98.1
+     - 94.2
+
+The lane's side of an output reads up to 160.0 ps in flat timing
+(``rs_data[17]`` of ``u_lane1``), a little over the 150 ps plan. It counts
+the launch flop's late clock arrival against the mean, and in flat timing
+that arrival carries the trunk's derate as well, which the lane alone does
+not see. The top's side leaves every output of the result bus and the
+credit at least 369 ps, so this costs nothing at the top.
+
+In the shift mode, the lanes' scan outputs end the chains at the block's
+``scan_out`` ports, which keep 2000 ps for the chip outside. The top's side
+of those links is therefore 2224 to 2383 ps, up to 383 ps more than the
+2000 ps that the lane's shift constraints leave outside. At 200 MHz this
+still leaves every lane at least 2592 ps, against 139 to 147 ps used.
+
+Budget files
+------------
+
+``make budgets`` writes one SDC per lane and mode into
+``build/fvit_top/views/budgets/``: ``u_laneN.sdc`` for the functional mode
+and ``u_laneN.shift.sdc`` for the shift mode, each with every port's
+``-max`` delay from SS and ``-min`` delay from FF. They take the place of
+the port delays in the lane's own constraints and keep their reference
+(``at_mean_arrival clk``). ``budgets.csv`` holds every port's figures and
+``budgets.rpt`` the tables above for both modes and every group.
+
+No flop at the top reads bits 35 to 61 of ``rs_data``, so they have no path
+and keep the lane's own figures.
+
+The files are budgets, not a copy of the flat paths. Timed alone with
+``u_lane3.sdc`` and its own parasitics, the lane's port slacks differed
+from the flat ones by up to 22 ps either way at SS (median 0.6 ps lower),
+and by 9 ps lower to 13 ps higher at FF (median 2.7 ps lower). Alone, the
+lane times its ports against one reference flop instead of the real launch
+and capture flops. Flat timing stays the check of the links.
+
+Flat timing
+===========
+
+Sign-off times the top with the lanes' Liberty views, which leave out the
+paths inside the lanes, so the block is also timed flat. Both netlists are
+linked with their hierarchy kept, the top's SPEF is read at the top and the
+lane's SPEF at each of the eight instance paths, and the top's constraints
+are read with the clock tree propagated. Each mode and corner is a session
+of its own. ``make check-flat-timing FLAT_SOURCE=views`` (part of
+``make checks``, which ``make signoff`` runs on the hand-off views) runs setup and hold at SS and FF in both modes, and fails on
+any negative slack.
+
+The figures below come from that run at commit af57f19, on the hand-off
+netlists and SPEF of lane-2 and top-18. Its worst paths are kept in
+``build/fvit_top/views/flat/MODE_CORNER/worst_paths.rpt``.
+
+.. list-table:: Worst slack (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Setup, FF
+     - Hold, SS
+     - Hold, FF
+   * - ``func``
+     - +18.5
+     - +168.6
+     - +1.9
+     - +8.2
+   * - ``shift``
+     - +614.6
+     - +723.0
+     - +0.8
+     - +8.2
+
+The three worst paths of each check, by slack over every path group. The
+worst setup path of the functional mode is inside the lanes, and every lane
+has the same one, so the three rows are three copies of it. In the shift
+mode the worst setup paths are the reset inputs, which are bounded by an
+833 ps maximum delay. The worst hold paths at SS run from ``win_data`` into
+the dispatcher, and at FF from one scan flop to the next inside the ACS
+array of each lane.
+
+.. list-table:: Worst paths
+   :header-rows: 1
+
+   * - Check
+     - Mode
+     - Startpoint
+     - Endpoint
+     - Slack (ps)
+   * - Setup, SS
+     - ``func``
+     - ``u_lane1/gen_emission[6].u_emission.distance_scale[1]$_DFF_P_/QN``
+     - ``u_lane1/gen_emission[6].u_emission.part[0][17]$_DFF_P_/D``
+     - 18.5
+   * -
+     -
+     - ``u_lane4/gen_emission[6].u_emission.distance_scale[1]$_DFF_P_/QN``
+     - ``u_lane4/gen_emission[6].u_emission.part[0][17]$_DFF_P_/D``
+     - 18.5
+   * -
+     -
+     - ``u_lane5/gen_emission[6].u_emission.distance_scale[1]$_DFF_P_/QN``
+     - ``u_lane5/gen_emission[6].u_emission.part[0][17]$_DFF_P_/D``
+     - 18.5
+   * - Setup, SS
+     - ``shift``
+     - ``axi_rst_n``
+     - ``_16674_/A``
+     - 614.6
+   * -
+     -
+     - ``rst_n``
+     - ``_16683_/A``
+     - 645.2
+   * -
+     -
+     - ``rst_n``
+     - ``_16704_/B``
+     - 645.2
+   * - Hold, SS
+     - ``func``
+     - ``win_data[28]``
+     - ``u_dispatch.bases_high[28]$_DFFE_PP_/D``
+     - 1.9
+   * -
+     -
+     - ``win_data[44]``
+     - ``u_dispatch.bases_high[44]$_DFFE_PP_/D``
+     - 2.9
+   * -
+     -
+     - ``win_data[28]``
+     - ``u_dispatch.bases_low[28]$_DFFE_PP_/D``
+     - 3.7
+   * - Hold, SS
+     - ``shift``
+     - ``win_data[28]``
+     - ``u_dispatch.bases_high[28]$_DFFE_PP_/D``
+     - 0.8
+   * -
+     -
+     - ``win_data[44]``
+     - ``u_dispatch.bases_high[44]$_DFFE_PP_/D``
+     - 1.8
+   * -
+     -
+     - ``win_data[28]``
+     - ``u_dispatch.bases_low[28]$_DFFE_PP_/D``
+     - 2.6
+   * - Hold, FF
+     - ``func``
+     - ``u_lane0/u_acs.add_skip[181]$_DFF_P_/QN``
+     - ``u_lane0/u_acs.add_step[182]$_DFF_P_/SI``
+     - 8.2
+   * -
+     -
+     - ``u_lane5/u_acs.add_skip[181]$_DFF_P_/QN``
+     - ``u_lane5/u_acs.add_step[182]$_DFF_P_/SI``
+     - 8.2
+   * -
+     -
+     - ``u_lane2/u_acs.add_skip[181]$_DFF_P_/QN``
+     - ``u_lane2/u_acs.add_step[182]$_DFF_P_/SI``
+     - 8.2
+   * - Hold, FF
+     - ``shift``
+     - ``u_lane0/u_acs.add_skip[181]$_DFF_P_/QN``
+     - ``u_lane0/u_acs.add_step[182]$_DFF_P_/SI``
+     - 8.2
+   * -
+     -
+     - ``u_lane5/u_acs.add_skip[181]$_DFF_P_/QN``
+     - ``u_lane5/u_acs.add_step[182]$_DFF_P_/SI``
+     - 8.2
+   * -
+     -
+     - ``u_lane2/u_acs.add_skip[181]$_DFF_P_/QN``
+     - ``u_lane2/u_acs.add_step[182]$_DFF_P_/SI``
+     - 8.2
+
+With routed inputs the check copies each run's ``worst_paths.rpt`` (the
+three worst paths of every path group in full, for setup and hold, headed by
+the netlists and parasitics that were read) and ``worst_paths.csv`` (the
+three worst of each check, as above) to
+``build/fvit_top/views/flat/MODE_CORNER/``. ``FLAT_SOURCE=views`` times the
+hand-off netlists and SPEF under ``build/fvit_lane/views/`` and
+``build/fvit_top/views/`` in place of the sign-off ones.
