@@ -1,0 +1,60 @@
+CI time
+=======
+
+The test command ran its 13 checks one after another and took about 44
+minutes on the landing of the bump columns (2,627 s). Most of it was three
+steps: the top's function checks (mutants alone took 837 s), the flow at full
+size, and the top's layout check, whose grid item reads the top's two supply
+nets one after the other (about 5.5 minutes each).
+
+``make ci`` now runs its checks side by side with ``make -j 4``. The function
+checks of both levels start with the flow. The checks of the flow's results
+wait for it, and start with the longest. The top's layout check is split into
+two sign-off runs, the grid on its own and placement with macros beside it,
+so 14 checks are counted where there were 13. No check was dropped, and the
+thread counts are fixed as before (4 for every sign-off run and own check,
+8 for the flow). Every sign-off run writes to a folder of its own under
+``build/ci/``, since a run empties its folder first, and each check's log is
+printed in a fixed order when all have ended.
+
+A dry run of ``.ci/run`` on a clean clone of commit 12ed376, with an empty
+HOME, took 22 minutes and gave 14 passed, 0 failed. Other work was running on
+the machine at the same time, so this is an upper bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Time (s)
+     - Started
+   * - ``function-fvit_top``
+     - 893
+     - at once
+   * - ``function-fvit_lane``
+     - 395
+     - at once
+   * - ``flow``
+     - 333
+     - at once
+   * - ``layout-fvit_top``
+     - 982
+     - after the flow
+   * - ``layout-grid-fvit_top``
+     - 915
+     - after the flow
+   * - ``early-fvit_lane``
+     - 196
+     - after the flow
+   * - ``layout-fvit_lane``
+     - 105
+     - after the flow
+   * - ``early-fvit_top``
+     - 85
+     - after the flow
+   * - the six slack, equivalence and floorplan checks
+     - 6 to 18 each
+     - after the flow
+
+The longest path is now the flow followed by the top's layout checks, about
+22 minutes. The top's placement and macro items took about as long as its
+grid item, so splitting them further would not shorten it.
