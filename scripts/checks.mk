@@ -5,7 +5,7 @@ include tools/simulation.mk
 CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_TARGETS := check-flat-timing check-clock-tree check-cell-mix check-utilization check-ir-levels \
-  check-known-outputs check-scan-shift
+  check-known-outputs check-scan-shift check-lane-invariants
 
 .PHONY: checks $(CHECK_TARGETS) check-placed-views check-cell-models
 
@@ -153,4 +153,27 @@ check-scan-shift: check-placed-views check-cell-models
 	  +scan_flops=$$(($(call scan_flops,$(SCAN_NETLIST_fvit_top)) + 8 * $(call scan_flops,$(SCAN_NETLIST_fvit_lane)))) \
 	  > $(CHECKS)/scan_shift/fvit_top.log 2>&1; \
 	tclsh scripts/run_result.tcl scan_shift/fvit_top $$? $(CHECKS)/scan_shift/fvit_top.log || failed=1; \
+	test $$failed -eq 0
+
+# Lane invariants behind the surviving mutants, in every run of the bench
+# The bench may not reach inside the design, so a wrapper instantiates it and
+# watches each lane by hierarchical references. A checker failure is an error
+# that the bench's own verdict does not count, so a run passes only when it
+# exits 0 and still prints BENCH PASS.
+LANE_WATCH_BENCH := tb/fvit_tb.sv tests/fvit_lane_watch.sv tests/fvit_watch_tb.sv
+LANE_WATCH_TESTS := workload cases random resets power_on reload ahead framing directed
+LANE_WATCH_SECONDS ?= 300
+
+check-lane-invariants:
+	@mkdir -p $(CHECKS)/lane_invariants
+	@failed=0; \
+	for test in $(LANE_WATCH_TESTS); do \
+	  log=$(CHECKS)/lane_invariants/$$test.log; \
+	  timeout $(LANE_WATCH_SECONDS) $(SIM_RUN) fvit_watch_tb $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(LANE_WATCH_BENCH) \
+	    +test=$$test > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "ERROR: no end after $(LANE_WATCH_SECONDS) s" >> $$log; \
+	  elif ! grep -q '^BENCH PASS' $$log; then echo "ERROR: no BENCH PASS line" >> $$log; status=1; fi; \
+	  tclsh scripts/run_result.tcl lane_invariants/$$test $$status $$log || failed=1; \
+	done; \
 	test $$failed -eq 0

@@ -151,3 +151,27 @@ build = "tclsh tests/faults/cut_chain.tcl build/fvit_lane/4_place.def 'u_ctrl.sc
 command = "make check-scan-shift CHECK_THREADS=3 SIM_THREADS=3"
 says = "FAIL scan_shift/fvit_lane:"
 needs = ["build/fvit_lane/4_place.def", "build/fvit_top/4_place.def"]
+
+[[fault]]
+name = "own_lane_traceback_position"
+patch = "tests/faults/invariant_traceback_position.patch"
+command = "make check-lane-invariants SIM_THREADS=3"
+says = "FAIL lane_invariants/workload:"
+
+[[fault]]
+name = "own_lane_loader_busy"
+patch = "tests/faults/invariant_loader_busy.patch"
+command = "make check-lane-invariants SIM_THREADS=3"
+says = "FAIL lane_invariants/workload:"
+
+[[fault]]
+name = "own_lane_buffer_full"
+patch = "tests/faults/invariant_buffer_full.patch"
+command = "make check-lane-invariants SIM_THREADS=3"
+says = "FAIL lane_invariants/workload:"
+
+[[fault]]
+name = "own_lane_result_reset"
+patch = "tests/faults/invariant_result_reset.patch"
+command = "make check-lane-invariants SIM_THREADS=3"
+says = "FAIL lane_invariants/power_on:"
