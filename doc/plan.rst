@@ -426,6 +426,16 @@ Their Liberty is typical only, so every SRAM timing figure is an estimate. All s
 256x32 macros and the 46.8 um edge of the 64x256). Each macro sits behind a
 wrapper in ``rtl/``.
 
+Read data is defined only in the cycle after a read, which is a clock edge
+with ``ce_in`` high and ``we_in`` low. After a write or an idle edge it is
+undefined, and no unit may use it. The Liberty gives ``rd_out`` an arc from
+every rising edge of ``clk`` whatever ``ce_in`` and ``we_in`` are, and the
+platform's behavioural model drives an unknown word after an idle edge and
+the old word of the address after a write. Our models in ``macros/`` put a
+random word on the read data at the first edge that is not a read and keep it
+until the next read, so a unit that relies on held read data fails in
+simulation.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 18 12 50

@@ -10,13 +10,22 @@ module fakeram7_256x32 (
 
   reg [31:0] storage [0:255];
 
+  // The macro defines rd_out only after a read, so the first edge that is not
+  // a read leaves a scrambled word on it until the next read
+  reg read_data_defined;
+
   always @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        storage[addr_in] <= wd_in;
-      end else begin
-        rd_out <= storage[addr_in];
+    if (ce_in && !we_in) begin
+      rd_out <= storage[addr_in];
+      read_data_defined <= 1'b1;
+    end else begin
+      if (read_data_defined) begin
+        rd_out <= $random;
       end
+      read_data_defined <= 1'b0;
+    end
+    if (ce_in && we_in) begin
+      storage[addr_in] <= wd_in;
     end
   end
 

@@ -335,3 +335,191 @@ resets are released. Every run passed from random starts of the RTL, with the
 bench's own variables random too, at three seeds. The ``resets``,
 ``power_on``, ``directed`` and ``workload`` runs also passed in the four-state
 simulator.
+
+SRAM read data and the seven survivors
+--------------------------------------
+
+Our SRAM models kept their read data through write and idle cycles, and the
+event queue's survivor lived only on that. The macros do not promise it. Their
+Liberty gives ``rd_out`` an arc from every rising edge of ``clk``, and the
+platform's behavioural model drives an unknown word after an idle edge and the
+old word of the address after a write. The models in ``macros/`` now put a
+random word on the read data at the first edge that is not a read, and hold
+it until the next read, and the specification (Lane, Memories) says that read
+data is defined only in the cycle after a read. The models are simulation views only. Synthesis and the
+layout read the macros' Liberty and LEF, so lane-2 and top-18 are not
+affected.
+
+Both levels were run with ``--only design,bench,coverage,mutants`` and the
+default draw, on the frozen RTL and the bench of the run above, with the new
+models (``build/signoff-probe/mutants-top-held`` and ``mutants-lane-held``,
+at commit 46cabed with the models of the next commit):
+
+.. code-block:: text
+
+   fvit_top   PASS  mutants      2 of 2 items passed, 996 s
+              all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+              control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   fvit_lane  PASS  mutants      2 of 2 items passed, 538 s
+              survivors: fvit_result_tx.sv:33 (all), fvit_window_loader.sv:60 (control)
+
+A first version of the models put a new random word on the read data at
+every edge that was not a read. It caught the same mutants, but the random
+words toggled the SRAM outputs in every idle cycle and raised the lane's
+power by 2.2% (86.92 mW against 85.09 mW), which no macro would do, so the
+word is now held. With the held word the lane's power is 85.14 mW
+(``signoff run --only power``, ``build/signoff-probe/lane-power-held``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - Models that hold read data
+     - Models that scramble it
+     - Bar
+   * - Top, all modules
+     - 27 of 30
+     - 27 of 30
+     - 26
+   * - Top, control logic
+     - 17 of 20
+     - 18 of 20
+     - 14
+   * - Lane, all modules
+     - 29 of 30
+     - 29 of 30
+     - 26
+   * - Lane, control logic
+     - 19 of 20
+     - 19 of 20
+     - 14
+
+In the same runs the nine bench runs passed at both levels (12 of 12 items),
+and ``workload`` still prints ``FIGURE alignment_cycles 2364``. Coverage did
+not move. It is 1,110 of 1,114 lines (99.6%) and 454 of 457 branches (99.3%)
+at both levels, and the three branches left are the ones named under
+Coverage.
+
+The event queue's survivor
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fvit_lane_ctrl.sv:274``, ``fetch_arrival[1]`` stuck at 1 in the event
+queue (top, lane 7). This one is now caught. With two words queued no read is
+granted, so the tail takes the word that an idle cycle or an event write left
+on the read data, which is now random. ``framing`` fails first:
+
+.. code-block:: text
+
+   BENCH FAIL at 13819.678 ns, cycle 16590, lost last window, next header first: chunk 5 result:
+     expected tag d8df match 1 empty 0 error 0 score 939 start 0 index 0 windows 2 (02000003ab01d8df),
+     seen tag d8df match 0 empty 0 error 0 score 22058 start 2 index 1 windows 2 (020104562a00d8df)
+
+With the same change made by hand in every lane, all nine runs fail on their
+results.
+
+Lane invariants
+~~~~~~~~~~~~~~~
+
+Six of the survivors above change nothing at the ports of the top, so no
+bench run can catch them. What keeps each one harmless is a property of the
+lane's internal state, and we now assert those properties in every bench run
+with ``make check-lane-invariants``. The bench may not reach inside the
+design, so the wrapper ``tests/fvit_watch_tb.sv`` instantiates the unchanged
+``fvit_tb`` and places one ``fvit_lane_watch`` per lane, tied to the lane
+through hierarchical references. The checker samples at the falling edge of
+``clk`` and reports each failure as an error that starts with ``BENCH FAIL``.
+A run passes only when it exits 0 and still prints ``BENCH PASS``, so a run
+that does not compile, times out or ends without a verdict fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Invariant asserted
+     - Why the ports do not show it
+   * - ``fvit_traceback.sv:100``, ``next[0]`` stuck at 1
+     - The walk's position register is one-hot from the cycle after
+       ``traceback_start`` until the traceback ends.
+     - Position 0 has no step or skip source and always stores stay, so an
+       extra bit there adds nothing to the move.
+   * - ``fvit_lane_ctrl.sv:93``, ``loader_busy`` stuck at 0 in
+       ``begin_recurrence``
+     - The loader is never busy in IDLE while ``loaded[run_buffer]`` is set.
+     - A load in IDLE is always for the run buffer, and ``loader_done`` sets
+       ``loaded`` on the edge that clears ``busy``.
+   * - ``fvit_acs_array.sv:236``, ``compare_valid`` stuck at 1 in
+       ``survivor_write``
+     - No survivor write happens outside RECURRENCE and DRAIN.
+     - The stale writes need a main reset on group 6, and the rows they
+       write are rewritten by the next recurrence before traceback reads
+       them.
+   * - ``fvit_lane_rx.sv:172``, ``bases_word == 6`` stuck at 1 in
+       ``buffer_full``
+     - A raw-window buffer becomes full only after all seven bases words of
+       its window have arrived since its release.
+     - The loader may start after bases word 0, but the dispatcher sends the
+       other six words in time.
+   * - ``fvit_result_tx.sv:33``, bit 22 of the reset value of ``rs_data``
+     - ``rs_data`` reads zero from reset until the lane's first message.
+     - The collector and the dispatcher read ``rs_data`` only with
+       ``rs_valid``.
+   * - ``fvit_window_loader.sv:60``, ``start`` inverted where
+       ``loading_buffer`` is loaded
+     - At every ``loader_start`` the loader's buffer input has the value it
+       had a cycle before.
+     - The register is wrong only when a load starts in the cycle after the
+       buffer input changed, which no state allows.
+
+On the frozen RTL all nine runs of ``make check-lane-invariants
+SIM_THREADS=3`` passed in 50 s (53 s at the default of four threads). Each
+run compiles again, which takes about 2 s, so the runs are made one after
+the other. We then ran the same wrapper on copies of the RTL changed by
+hand. The bench's own verdict stayed ``BENCH PASS`` on the first four, and
+only the checker failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change by hand
+     - Runs failed
+     - First line in ``workload`` (or as named)
+   * - ``next[0]`` held at 1 in the walk
+     - 9 of 9
+     - ``lane 0: traceback position not one-hot: 800000000000000000000001``
+   * - ``busy`` cleared a cycle after ``done`` in the loader
+     - 9 of 9
+     - ``lane 0: loader busy in IDLE while buffer 0 waits to run``
+   * - ``bases_word == 6`` held at 1
+     - 9 of 9
+     - ``lane 0: raw-window buffer 0 full with only words 0000001``
+   * - bit 22 of the reset value of ``rs_data`` set
+     - 9 of 9
+     - ``lane 0: rs_data 0000000000400000 before the first message after
+       reset`` at 2.499 ns
+   * - IDLE term dropped from ``loader_start``
+     - 1 of 9
+     - ``lane 0: load of buffer 1 starts in the cycle after its buffer input
+       changed`` (``ahead``, where the bench's own verdict fails too)
+   * - ``compare_valid`` held at 1 in ``survivor_write``
+     - 0 of 9
+     - none
+
+The first four changes are kept as faults of the check in
+``tests/faults/invariant_*.patch``, and sign-off's ``faults`` check plants
+them and expects the ``FAIL lane_invariants/...`` line. The change to
+``loader_start`` is left out because the ports already catch it.
+
+The survivor at ``fvit_acs_array.sv:236`` needs a main reset that reaches a
+lane while its issue counter is on group 6 of an event after event 0, and no
+bench run makes one. The mutant therefore still survives sign-off's draw, and
+only its invariant is asserted. A directed run that dropped ``rst_n`` on
+that group in each lane made the check fail on the hand change. Timing that reset needs the lane's issue
+counter, which the bench may not read, so the run was not kept.
+
+Not checked
+~~~~~~~~~~~
+
+No proof was run for the six, and sign-off's own analysis left them
+undecided. The four-state run, the scan shift and the lane invariants ran
+with the new models, and ``gatesim`` runs with them in the next whole
+sign-off.
