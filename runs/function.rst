@@ -520,6 +520,5 @@ Not checked
 ~~~~~~~~~~~
 
 No proof was run for the six, and sign-off's own analysis left them
-undecided. The four-state run, the scan shift and the lane invariants ran
-with the new models, and ``gatesim`` runs with them in the next whole
-sign-off.
+undecided. ``gatesim``, the four-state run, the scan shift and the lane
+invariants read the held-word models from the release run on.
