@@ -21,8 +21,8 @@ are therefore planted by ``make check-faults`` (``tests/faults/faults.mk``).
 It writes each bad input under ``build/faults``, runs the check's target on
 it, and requires the FAIL line. It first runs the same checks on the
 undamaged inputs, which must pass. The undamaged netlists and SPEF are the
-ones that ``FLAT_SOURCE=final`` names, so the faults follow the flat checks
-when these are pointed at the hand-off views.
+hand-off views (``FLAT_SOURCE=views``), which ``make checks`` reads in
+``make signoff`` too.
 
 A weakness in the floorplan check
 ---------------------------------

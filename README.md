@@ -92,9 +92,13 @@ Tools the project needs, besides the ASAP7 platform of OpenROAD-flow-scripts
 | command | what it does |
 | --- | --- |
 | `make` | every level from RTL to GDS, with the lane's views for the top |
-| `make ci` | the test command: bench, mutants and coverage, the flow at full size through routing, early sign-off, floorplan and scan targets, slack, equivalence |
-| `make signoff` | `signoff run` whole at every level, lane first, and the project's own checks |
-| `make checks` | the project's own checks (flat timing, insertion and skew, cell mix, utilization, combined IR drop, four-state run, scan shift) |
+| `make ci` | the test command: bench, mutants and coverage, the flow at full size through routing, early sign-off, floorplan and scan targets, slack, equivalence, four at a time ([runs/ci-time.rst](runs/ci-time.rst)) |
+| `make views` | the hand-off views of both levels under `build/NAME/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, power-connected netlist, SPEF, SDC of each mode |
+| `make handoff` | the views, the per-lane port budgets and the insertion delay report |
+| `make signoff` | `signoff run` whole at every level, lane first, then `make handoff`, the project's own checks on the hand-off netlists and SPEF, and `make check-faults` |
+| `make release` | `make signoff` with `signoff run --release` at both levels |
+| `make checks` | the project's own checks (flat timing, insertion and skew, cell mix, utilization, combined IR drop, four-state run, scan shift, lane invariants); `FLAT_SOURCE=views` times the routed levels |
+| `make check-faults` | bad inputs that the flat timing, clock tree and combined IR drop checks must fail on; the other own checks' faults are `[[fault]]` entries of sign-off |
 | `make cases` | regenerates the reference model's test cases |
 
 `build/` holds every result; a stage is redone when the content of its inputs
