@@ -1,0 +1,132 @@
+Release 1.0
+===========
+
+Release 1.0 of Ferrierite-VIT is commit 229d82d (tag ``release-1.0``). It
+holds the RTL frozen at commit 32b65c3, the layouts lane-2 and top-18, and the
+hand-off views and reports that ``make handoff`` writes from them.
+
+Building the release
+--------------------
+
+From a clean checkout, with the tools that the README names:
+
+.. code-block:: sh
+
+   make gds          # both levels from RTL to GDS, the lane's views for the top
+   make handoff      # hand-off views, port budgets and insertion report
+   make checks FLAT_SOURCE=views
+   make release      # both levels under the release bars, then the views, the own checks and their faults
+
+``make release`` is ``make signoff`` with ``signoff run --release`` at both
+levels. Each level writes to its own folder, ``build/signoff/fvit_lane`` and
+``build/signoff/fvit_top``. On a clean checkout it takes about two and a half
+hours on 15 cores, most of it in the top's sign-off. ``make handoff`` alone
+takes about three minutes once ``make gds`` has run.
+
+Hand-off
+--------
+
+Every view is written from the routed databases by a script in ``flow/`` or
+``scripts/`` that the Makefile names, under ``build/NAME/views/``. The
+integration notes describe each one (Hand-off views, Port budgets, Insertion
+delay, Flat timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Files
+   * - GDS
+     - ``fvit_top.gds`` (lanes merged in), ``fvit_lane.gds``
+   * - Lane abstract and timing models
+     - ``fvit_lane.lef``, ``fvit_lane_SS.lib``, ``fvit_lane_TT.lib``, ``fvit_lane_FF.lib``
+   * - Top abstract and timing models
+     - ``fvit_top.lef`` (the L as obstructions), ``fvit_top_SS.lib``, ``fvit_top_TT.lib``, ``fvit_top_FF.lib``
+   * - Netlists
+     - ``NAME.v`` and the power-connected ``NAME_pwr.v`` of each level
+   * - Parasitics
+     - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef`` of each level
+   * - Constraints
+     - ``NAME.func.sdc`` and ``NAME.shift.sdc`` of each level, written after the clock tree
+   * - Per-lane port budgets
+     - ``fvit_top/views/budgets/u_laneN.sdc`` and ``u_laneN.shift.sdc``, ``budgets.csv``, ``budgets.rpt``
+   * - Flat timing across both levels
+     - ``fvit_top/views/flat/MODE_CORNER/worst_paths.rpt`` from ``make checks FLAT_SOURCE=views``
+   * - Insertion delay at every lane clock pin and SRAM
+     - ``fvit_top/views/insertion.rpt`` and ``insertion.csv``
+
+The sizes of each view in the release run are in runs/release-1.0.rst.
+
+Verdicts
+--------
+
+``make release`` on a clean checkout of 229d82d, with an empty build folder
+and an empty HOME, gave SIGNOFF PASS at the lane (30 checks) and at the top
+(31 checks, ``record`` included), and the project's 49 own checks and their
+16 faults passed (runs/release-1.0.rst). Its views equal those of the
+working build byte for byte, the SPEF files apart from their date line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.0
+   * - Setup slack, SS, both modes (estimate)
+     - 0
+     - +12.6 ps lane, +44.5 ps top, +18.5 ps flat
+   * - Hold slack, SS and FF, both modes (estimate)
+     - 0
+     - +3.7 ps lane, +10.0 ps top, +0.8 ps flat
+   * - Insertion delay on ``clk`` and on the divided clock
+     - 650 ps, 450 ps
+     - 535.2 ps, 420.7 ps
+   * - Skew within a lane, across lanes and top
+     - 60 ps, 120 ps
+     - 39.9 ps, 51.6 ps
+   * - Static IR drop per rail, both levels (estimate)
+     - 3%
+     - 1.76% VDD, 2.05% VSS
+   * - Power (estimate)
+     -
+     - 687.2 mW
+
+What the sign-off runs leave unchecked
+--------------------------------------
+
+- DRC. The kit's deck runs on a random draw of windows: 665 of the top's 3,321
+  and 44 of the lane's 216 in each run. Two more draws at each level, with seeds 2 and 3, passed too (runs/drc-draws.rst). Windows that no draw reached
+  have not been checked, and the report does not name the windows it drew.
+- LVS. ASAP7 has no device extraction deck, so LVS traces metal and vias to
+  the cells' pins and compares the nets. Devices inside the cells are not
+  extracted.
+- The lanes at the top. Sign-off times the top with the lanes' Liberty views.
+  The project's own flat check times both levels with their netlists and
+  SPEF, and its smallest margin is 0.8 ps of hold at SS in the shift mode
+  (runs/thin-margins.rst).
+- Surviving mutants. Five mutants of sign-off's draw survive at the top and two at
+  the lane. For each, runs/function.rst gives the reason no port shows it, and
+  ``make check-lane-invariants`` asserts the lane invariant that the reason
+  relies on in every bench run. No proof was run, and the survivor at
+  ``fvit_acs_array.sv:236`` is never provoked, since it needs a main reset
+  that lands on one group of the issue counter.
+- Glitch power. Power comes from a simulation without cell delays, so
+  glitches are left out.
+- SRAM models. The SRAMs' Liberty is typical only. Every SRAM timing figure,
+  the lane's slack and the flat slack that runs through an SRAM are estimates,
+  and so are power and IR drop, which take each SRAM's power from the
+  specification's figures (3 mW per 256x64 or 64x256 macro, 1.5 mW per
+  256x32).
+- Parasitic corners. The kit's extraction rules hold one process model, so
+  the SS, TT and FF SPEF files carry the same RC.
+- Thin hold margins. Flat hold at SS is +0.8 ps in the shift mode and +1.9 ps
+  in the functional mode, and the lane's own hold is +3.7 ps. The same tools
+  rebuild them exactly. A machine whose math library rounds differently could
+  move them, and sign-off and the flat check would then fail rather than
+  pass (runs/thin-margins.rst).
+- Hand-off views. The top's Liberty views cover the functional mode. The
+  LEF's ``SIZE`` is the L's bounding box, so a floorplan must leave the notch
+  to the chip. The per-lane budget files keep the lane constraints' reference
+  (the mean clock arrival), which the sign-off command's SDC helper computes,
+  and they were timed once against flat timing (within 22 ps at SS), not
+  signed off.

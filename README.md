@@ -24,23 +24,38 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is signed off. `make signoff` on a clean checkout of commit
-a6fd813, with an empty build folder and an empty HOME, rebuilt both levels to
-GDS and gave SIGNOFF PASS at the lane (28 checks) and at the top (30 checks,
-`record` included), and every one of the project's own checks passed
-([runs/signoff-top-18-whole.rst](runs/signoff-top-18-whole.rst)). Before
-that, both levels gave SIGNOFF PASS in a whole `signoff run` with
-`--record`: the lane (`fvit_lane`, lane-2) and the top (`fvit_top`, top-18, commit a27b5b9; the lane's run was repeated at
-aa8feb0 with the same figures), whose figures stand in
-[runs/signoff.csv](runs/signoff.csv). The pending list
-[signoff/pending](signoff/pending) is empty. The release run
-(`signoff run --release`) has not been made. The project's own checks all
-pass on the same layouts. What the sign-off runs left out (the DRC windows
-not drawn, LVS without a device deck, the lanes timed by their views at the
-top, the mutants that survive at both levels with a reason but no proof) is
-listed in [runs/signoff-top-18-whole.rst](runs/signoff-top-18-whole.rst), and the
-smallest margin, 0.8 ps of flat hold at SS in the shift mode on `win_data`
-into the dispatcher, in the table below.
+Release 1.0 is commit 229d82d, tagged `release-1.0`. `make release` on a
+clean checkout of it, with an empty build folder and an empty HOME, rebuilt
+both levels to GDS and gave SIGNOFF PASS under the release bars at the lane
+(`fvit_lane`, lane-2, 30 checks) and at the top (`fvit_top`, top-18,
+31 checks, `record` included, so every recorded figure came back
+within 2%). It then wrote the hand-off views and reports, and all
+49 of the project's own checks and the 16 bad inputs that
+they must fail on passed ([runs/release-1.0.rst](runs/release-1.0.rst)). The
+design is signed off. The pending list [signoff/pending](signoff/pending) is
+empty. How to build the release and what it hands off are in
+[doc/release.rst](doc/release.rst).
+
+What the sign-off runs leave unchecked, and so stays open, is listed there too:
+
+- DRC ran on three draws of 665 of the top's 3,321 windows and three of 44
+  of the lane's 216, all clean ([runs/drc-draws.rst](runs/drc-draws.rst)).
+  The rest of both dies has not been through the deck.
+- LVS traces metal and vias to the cells' pins, because ASAP7 has no device
+  deck.
+- At the top, sign-off times the lanes by their Liberty views. The project's
+  flat check times both levels together, and its smallest margin is 0.8 ps of
+  hold at SS in the shift mode on `win_data` into the dispatcher. A rebuild
+  with the same tools reproduces it exactly, and one on another machine could
+  fail on it but not pass it unseen ([runs/thin-margins.rst](runs/thin-margins.rst)).
+- Five mutants survive sign-off's draw at the top and two at the lane. The
+  lane invariants that each reason relies on are asserted in every bench run
+  by `make check-lane-invariants`, but no proof was run, and the one at
+  `fvit_acs_array.sv:236` is never provoked ([runs/function.rst](runs/function.rst)).
+- Power leaves out glitches, and the SRAMs' Liberty is typical only, so SRAM
+  timing, the lane's slack, flat slack through an SRAM, power and IR drop are
+  estimates. The kit's extraction rules hold one process model, so the SPEF
+  files of the three corners carry the same RC.
 
 RTL freeze was declared at commit 32b65c3, with the lane outline at 115.236
 by 171.720 um and the die's bounding box at 807.3 by 403.65 um (the
@@ -51,31 +66,35 @@ changes need a reason from a report, a review or a failing test, recorded in
 Targets of the Ferrierite-VIT block specification against the measured
 figures. Layouts are named by their row in [runs/runs.csv](runs/runs.csv);
 lane-2 and top-18 are the current ones, on the RTL frozen at commit 32b65c3.
-The sign-off figures come from the whole runs at commit a27b5b9 (top) and
-aa8feb0 (lane, the same design inputs), the project's own checks from
-`make checks FLAT_SOURCE=final` at commit a27b5b9, and the rest from the
-runs named in the last column.
+Every figure marked "release" comes from `make release` on a clean checkout
+of commit 229d82d ([runs/release-1.0.rst](runs/release-1.0.rst)), with the
+sign-off figures from its `signoff run --release` at each level and the rest
+from the project's own checks in the same run. Figures that rest on the
+SRAMs' typical-only Liberty or on the lanes' timing views are marked as
+estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C, 5% OCV, both modes | 833 ps, slack at least 0 | setup +12.6 ps lane, +44.5 ps top; hold +3.7 ps lane, +10.0 ps top | sign-off `slack`, lane-2, top-18 |
-| Flat timing across both levels, extracted | slack at least 0 | setup +18.5 ps at SS; hold +1.9 ps func and +0.8 ps shift at SS, +8.2 ps at FF | `make checks`, top-18 |
-| Insertion delay, every flop and SRAM clock pin | 650 ps | 535.2 ps | clock tree check, top-18 |
-| Insertion delay, divided clock | 450 ps | 420.7 ps | clock tree check, top-18 |
-| Skew within a lane | 60 ps | 39.9 ps | clock tree check, top-18 |
-| Skew across lanes and top, flat | 120 ps | 51.6 ps | clock tree check, top-18 |
-| Hold buffers | under 7% of cell area | 3.55% lane, 4.77% top, 3.60% overall | cell mix check, lane-2, top-18 |
-| SLVT cells | at most 35% | 4.4% lane, 16.6% top, 5.0% overall | cell mix check, lane-2, top-18 |
-| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top 1.32% VDD, 1.63% VSS; both levels 1.76% and 2.05% | sign-off `ir`, lane-2, top-18 whole run; combined drop check |
-| Alignment at N = 8 | 3,400 cycles, or 24,576 / N + 328 | 2,364 cycles at N = 12 (316 beyond the recurrence, limit 328) | bench `workload` |
-| ACS cells per lane | 4 to 12 | 12 | bench `workload` |
+| Clock, SS 0.63 V 100 C, 5% OCV, both modes | 833 ps, slack at least 0 | setup +12.6 ps lane, +44.5 ps top; hold +3.7 ps lane, +10.0 ps top (estimates: SRAM arcs, lanes by their views at the top) | sign-off `slack`, release |
+| Flat timing across both levels, extracted | slack at least 0 | setup +18.5 ps at SS; hold +1.9 ps func and +0.8 ps shift at SS, +8.2 ps at FF (estimates: SRAM arcs) | flat timing check, release |
+| Insertion delay, every flop and SRAM clock pin | 650 ps | 535.2 ps | clock tree check, release |
+| Insertion delay, divided clock | 450 ps | 420.7 ps | clock tree check, release |
+| Skew within a lane | 60 ps | 39.9 ps | clock tree check, release |
+| Skew across lanes and top, flat | 120 ps | 51.6 ps | clock tree check, release |
+| Hold buffers | under 7% of cell area | 3.55% lane, 4.77% top, 3.60% overall | cell mix check, release |
+| SLVT cells | at most 35% | 4.4% lane, 16.6% top, 5.0% overall | cell mix check, release |
+| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top 1.32% VDD, 1.63% VSS; both levels 1.76% and 2.05% (estimates: SRAM power) | sign-off `ir`, combined drop check, release |
+| Power | none | 85.14 mW lane, 687.2 mW block (estimates: SRAM power, no glitches) | sign-off `power`, release |
+| Alignment at N = 8 | 3,400 cycles, or 24,576 / N + 328 | 2,364 cycles at N = 12 (316 beyond the recurrence, limit 328) | bench `workload`, release |
+| ACS cells per lane | 4 to 12 | 12 | bench `workload`, release |
 | Cells | about 280,000 | 272,807 (8 x 32,939 + 9,295) | synthesis, [runs/size.rst](runs/size.rst) |
-| Lane starting utilization | 62% | 62.1% | utilization check |
-| Plain channels between lanes | under 12 um | 10 um | floorplan check |
-| Coverage, lines and branches | 90% | 99.6% and 99.3% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 and 17, lane 29 and 19 | sign-off `mutants`, [runs/function.rst](runs/function.rst) |
+| Lane starting utilization | 62% | 62.1% | utilization check, release |
+| Plain channels between lanes | under 12 um | 10 um | floorplan check, CI dry run at 12ed376 |
+| Coverage, lines and branches | 90% | 99.6% and 99.3% | sign-off `coverage`, release |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, lane 29 and 19 | sign-off `mutants`, release, [runs/function.rst](runs/function.rst) |
 
 Short excerpts of the sign-off reports are in
+[runs/release-1.0.rst](runs/release-1.0.rst),
 [runs/signoff-top-18-whole.rst](runs/signoff-top-18-whole.rst) and
 [runs/lane-2.rst](runs/lane-2.rst).
 
