@@ -15,7 +15,10 @@ took 142 minutes on 15 cores and ended with::
 
 The five steps are the lane, the top, ``make handoff``, ``make checks`` on
 the hand-off netlists and SPEF, and ``make check-faults``. Under the release
-bars nothing may be open, and the pending list is empty.
+bars nothing may be open, and the pending list is empty. This one run served
+as the clean ``make signoff`` too: ``make release`` runs the same steps, with
+``--release`` added to both sign-off runs. A plain ``make signoff`` was not
+run again on this commit.
 
 The top's report, with times cut::
 
