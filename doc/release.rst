@@ -3,7 +3,11 @@ Release 1.0
 
 Release 1.0 of Ferrierite-VIT is commit 229d82d (tag ``release-1.0``). It
 holds the RTL frozen at commit 32b65c3, the layouts lane-2 and top-18, and the
-hand-off views and reports that ``make handoff`` writes from them.
+hand-off views and reports that ``make handoff`` writes from them. Since the
+freeze only the SRAMs' simulation models have changed (commit 0dd307e), so
+that read data is scrambled wherever the macro leaves it undefined. Synthesis
+and layout read the macros' Liberty and LEF, so the layouts did not move
+(runs/function.rst).
 
 Building the release
 --------------------
