@@ -19,7 +19,9 @@ printed in a fixed order when all have ended.
 
 A dry run of ``.ci/run`` on a clean clone of commit 12ed376, with an empty
 HOME, took 22 minutes and gave 14 passed, 0 failed. Other work was running on
-the machine at the same time, so this is an upper bound.
+the machine at the same time, so this is an upper bound. A second dry run,
+on a clean clone of commit 6f892c1 after release 1.0 with the machine nearly idle,
+took 19 minutes 15 seconds (1,155 s) and gave 14 passed, 0 failed.
 
 .. list-table::
    :header-rows: 1
