@@ -131,6 +131,6 @@ What the sign-off runs leave unchecked
 - Hand-off views. The top's Liberty views cover the functional mode. The
   LEF's ``SIZE`` is the L's bounding box, so a floorplan must leave the notch
   to the chip. The per-lane budget files keep the lane constraints' reference
-  (the mean clock arrival), which the sign-off command's SDC helper computes,
+  (the mean clock arrival), which the sign-off command's SDC procedure computes,
   and they were timed once against flat timing (within 22 ps at SS), not
   signed off.
