@@ -210,3 +210,6 @@ model:
 
 cases:
 	tclsh model/gen_cases.tcl tests/cases
+
+# Release 1.1, the MATCHES ECO
+include eco/matches.mk
