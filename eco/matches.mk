@@ -58,7 +58,7 @@ $(MATCHES_TOP)/final.odb: $(MATCHES_TOP)/final.stamp | $(MATCHES_TOP)/1_synth.v 
 	rm -rf $(@D)/rtl
 	cp -r $(MATCHES_SRC)/rtl $(@D)/rtl
 
-$(MATCHES_TOP)/final.def $(MATCHES_TOP)/final.v $(MATCHES_TOP)/eco_cells.txt: $(MATCHES_TOP)/final.odb
+$(MATCHES_TOP)/final.def $(MATCHES_TOP)/final.v $(MATCHES_TOP)/eco_cells.txt $(MATCHES_TOP)/eco_area.txt: $(MATCHES_TOP)/final.odb
 
 matches-eco: $(MATCHES_TOP)/final.odb
 
@@ -85,3 +85,10 @@ matches-frozen-check: $(MATCHES_TOP)/eco_cells.txt
 	tclsh eco/matches/frozen.tcl $< $(MATCHES_TOP)/frozen.toml
 	cmp $(MATCHES_TOP)/frozen.toml signoff/fvit_top_matches.frozen.toml \
 	  || { echo "matches-frozen-check: the ECO's cells differ from signoff/fvit_top_matches.frozen.toml"; exit 1; }
+
+# Picture of the changed area, committed for the run record
+.PHONY: matches-picture
+matches-picture: $(MATCHES_TOP)/eco_cells.txt
+	AREA_FILE=$(MATCHES_TOP)/eco_area.txt IMAGE_FILE=doc/images/eco_matches_area.png \
+	  klayout -zz -r eco/matches/picture.py > $(MATCHES_TOP)/logs/area_picture.log 2>&1 \
+	  || { tail -5 $(MATCHES_TOP)/logs/area_picture.log; exit 1; }

@@ -22,6 +22,11 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
+# Extracted timing before
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+puts [format "eco: before, setup %.2f ps, hold %.2f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 # Released cells
 set released [dict create]
 foreach inst [$block getInsts] {
@@ -161,6 +166,7 @@ proc has_loads {net} {
 }
 
 set gone [dict create]
+set removed_boxes {}
 while {[llength $old_nets] > 0} {
   set net [lindex $old_nets 0]
   set old_nets [lrange $old_nets 1 end]
@@ -181,6 +187,8 @@ while {[llength $old_nets] > 0} {
       }
     }
     lappend removed [$inst getName]
+    set box [$inst getBBox]
+    lappend removed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbInst_destroy $inst
   }
   dict unset touched [$net getName]
@@ -603,6 +611,47 @@ foreach inst $leaf_buffers {
   puts $stream "leaf [$inst getName]"
 }
 puts $stream "link [$launch getName] [$capture getName]"
+close $stream
+
+# Cell outlines around the change, for its picture
+set area_margin [ord::microns_to_dbu 5]
+set area_x_min 1e12
+set area_y_min 1e12
+set area_x_max -1e12
+set area_y_max -1e12
+set added_set [dict create]
+foreach name $added {
+  dict set added_set $name 1
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set area_x_min [expr {min($area_x_min, [$box xMin] - $area_margin)}]
+  set area_y_min [expr {min($area_y_min, [$box yMin] - $area_margin)}]
+  set area_x_max [expr {max($area_x_max, [$box xMax] + $area_margin)}]
+  set area_y_max [expr {max($area_y_max, [$box yMax] + $area_margin)}]
+}
+set stream [open $results/eco_area.txt w]
+puts $stream [list area $area_x_min $area_y_min $area_x_max $area_y_max]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] < $area_x_min || [$box xMin] > $area_x_max || [$box yMax] < $area_y_min || [$box yMin] > $area_y_max} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set kind [expr {[dict exists $added_set [$inst getName]] ? "added" : "released"}]
+  if {[$master isBlock]} {
+    set kind block
+  }
+  puts $stream [list $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach box $removed_boxes {
+  puts $stream [list removed {*}$box]
+}
 close $stream
 
 write_db $results/final.odb
