@@ -56,6 +56,8 @@ $(addprefix ci-job-,$(CI_LAYOUT_CHECKS)): ci-job-flow
 $(addprefix ci-function-,$(LEVELS) fvit_top_matches): ci-function-%:
 	signoff run signoff/$*.toml -j $(CI_THREADS) --only $(CI_FUNCTION) --out $(BUILD)/ci/function-$*
 
+ci-function-fvit_top_matches: matches-src
+
 # The flow at full size at every level, through detailed routing, the ECO and fill
 ci-flow:
 	$(MAKE) final
