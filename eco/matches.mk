@@ -92,3 +92,34 @@ matches-picture: $(MATCHES_TOP)/eco_cells.txt
 	AREA_FILE=$(MATCHES_TOP)/eco_area.txt IMAGE_FILE=doc/images/eco_matches_area.png \
 	  klayout -zz -r eco/matches/picture.py > $(MATCHES_TOP)/logs/area_picture.log 2>&1 \
 	  || { tail -5 $(MATCHES_TOP)/logs/area_picture.log; exit 1; }
+
+# Sign-off of release 1.1
+# The lane's run judges the released lane on the patched copy and comes
+# first, since the top's lane macro reads its report. Then the own checks on
+# the ECO top and the hand-off views of 1.1. Every step runs even when one
+# before it fails, and the target fails at the end if any did.
+MATCHES_SIGNOFF_STEPS := matches-build signoff-fvit_lane_matches signoff-fvit_top_matches signoff-matches-checks views-matches
+
+.PHONY: matches-build signoff-matches release-1.1 signoff-fvit_lane_matches signoff-fvit_top_matches
+
+matches-build: gds views matches-src matches-gds matches-frozen-check
+
+signoff-fvit_lane_matches: $(BUILD)/fvit_lane/final.gds matches-src
+	signoff run signoff/fvit_lane_matches.toml $(SIGNOFF_FLAGS)
+
+signoff-fvit_top_matches: $(MATCHES_TOP)/final.gds matches-src
+	signoff run signoff/fvit_top_matches.toml $(SIGNOFF_FLAGS)
+
+signoff-matches:
+	@failed=0; \
+	for step in $(MATCHES_SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff-matches: $$step FAILED"; }; \
+	done; \
+	echo "signoff-matches: $$failed of $(words $(MATCHES_SIGNOFF_STEPS)) steps failed"; \
+	test $$failed -eq 0
+
+# Release 1.1 from a clean checkout: release 1.0's layouts, the ECO and its
+# sign-off under the release bars, where no item may be open
+release-1.1:
+	$(MAKE) --no-print-directory signoff-matches SIGNOFF_FLAGS=--release
+include eco/matches-checks.mk

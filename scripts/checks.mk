@@ -23,12 +23,14 @@ $(CHECK_TARGETS) check-placed-views: THREADS = $(CHECK_THREADS)
 # Written from each level's placed DEF, scan chains included. The flow's own
 # rules are not followed from here, so a check never rebuilds a layout, and a
 # missing DEF fails.
+PLACED_DEF_fvit_lane ?= $(BUILD)/fvit_lane/4_place.def
+PLACED_DEF_fvit_top ?= $(BUILD)/fvit_top/4_place.def
+
 check-placed-views:
 	@mkdir -p $(CHECKS)/placed/logs
-	for level in fvit_lane fvit_top; do \
-	  LEVEL=$$level DEF_FILE=$(BUILD)/$$level/4_place.def OUTPUT_DIR=$(CHECKS)/placed LANE_VIEWS=$(LANE_VIEWS) \
-	    $(PNR) -log $(CHECKS)/placed/logs/$$level.log scripts/placed_parasitics.tcl > /dev/null || exit 1; \
-	done
+	$(foreach level,fvit_lane fvit_top, \
+	  LEVEL=$(level) DEF_FILE=$(PLACED_DEF_$(level)) OUTPUT_DIR=$(CHECKS)/placed LANE_VIEWS=$(LANE_VIEWS) \
+	    $(PNR) -log $(CHECKS)/placed/logs/$(level).log scripts/placed_parasitics.tcl > /dev/null || exit 1;)
 
 # Flat timing
 # Until both levels are routed, FLAT_SOURCE=placed times the placed layouts
@@ -44,9 +46,11 @@ FLAT_NETLIST_fvit_top ?= $(CHECKS)/placed/fvit_top.v
 flat_spef = $(CHECKS)/placed/$(1).spef
 FLAT_TREE_BUILT := 0
 else
-FLAT_NETLIST_fvit_lane ?= $(BUILD)/signoff/fvit_lane/layout/final.v
-FLAT_NETLIST_fvit_top ?= $(BUILD)/signoff/fvit_top/layout/final.v
-flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+FLAT_SIGNOFF_fvit_lane ?= $(BUILD)/signoff/fvit_lane
+FLAT_SIGNOFF_fvit_top ?= $(BUILD)/signoff/fvit_top
+FLAT_NETLIST_fvit_lane ?= $(FLAT_SIGNOFF_fvit_lane)/layout/final.v
+FLAT_NETLIST_fvit_top ?= $(FLAT_SIGNOFF_fvit_top)/layout/final.v
+flat_spef = $(FLAT_SIGNOFF_$(1))/parasitics/$(2).spef
 FLAT_TREE_BUILT := 1
 endif
 
@@ -101,8 +105,11 @@ check-utilization:
 	  status=$$?; grep -E '^(PASS|OPEN|FAIL) ' $(CHECKS)/utilization.log; exit $$status
 
 # IR drop of both levels together, from their sign-off reports
+IR_REPORT_fvit_lane ?= $(BUILD)/signoff/fvit_lane/report.json
+IR_REPORT_fvit_top ?= $(BUILD)/signoff/fvit_top/report.json
+
 check-ir-levels:
-	@tclsh scripts/check_ir_levels.tcl $(BUILD)/signoff/fvit_lane/report.json $(BUILD)/signoff/fvit_top/report.json
+	@tclsh scripts/check_ir_levels.tcl $(IR_REPORT_fvit_lane) $(IR_REPORT_fvit_top)
 
 # Kit cell models
 # The kit has Verilog models of its RVT cells only. The LVT and SLVT cells
@@ -124,15 +131,17 @@ $(CHECKS)/cells/%_L.v $(CHECKS)/cells/%_SL.v: $(CELL_MODEL_DIR)/%.v
 
 # Four-state run after reset, on the RTL and on the top's synthesized netlist with the lanes as RTL
 KNOWN_BENCH := tests/fvit_known_outputs_tb.sv
+KNOWN_RTL ?= $(RTL)
+KNOWN_NETLIST ?= $(BUILD)/fvit_top/1_synth.v
 
 check-known-outputs: check-cell-models
 	@mkdir -p $(CHECKS)/known_outputs
 	@failed=0; \
-	$(SIM_RUN) fvit_known_outputs_tb $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(KNOWN_BENCH) \
+	$(SIM_RUN) fvit_known_outputs_tb $(KNOWN_RTL) $(MACRO_MODELS) $(CELL_MODELS) $(KNOWN_BENCH) \
 	  > $(CHECKS)/known_outputs/rtl.log 2>&1; \
 	tclsh scripts/run_result.tcl known_outputs/rtl $$? $(CHECKS)/known_outputs/rtl.log || failed=1; \
-	$(SIM_RUN) fvit_known_outputs_tb $(filter-out rtl/fvit_top.sv,$(RTL)) $(MACRO_MODELS) $(CELL_MODELS) \
-	  $(CELL_MODEL_COPIES) $(BUILD)/fvit_top/1_synth.v $(KNOWN_BENCH) > $(CHECKS)/known_outputs/netlist.log 2>&1; \
+	$(SIM_RUN) fvit_known_outputs_tb $(filter-out %/fvit_top.sv,$(KNOWN_RTL)) $(MACRO_MODELS) $(CELL_MODELS) \
+	  $(CELL_MODEL_COPIES) $(KNOWN_NETLIST) $(KNOWN_BENCH) > $(CHECKS)/known_outputs/netlist.log 2>&1; \
 	tclsh scripts/run_result.tcl known_outputs/netlist $$? $(CHECKS)/known_outputs/netlist.log || failed=1; \
 	test $$failed -eq 0
 

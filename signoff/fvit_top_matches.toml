@@ -119,3 +119,42 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# Faults of the project's own checks on the ECO
+# Each build step damages the ECO's layout, the released lane's placed DEF or
+# the RTL in sign-off's copy, and the check must then print its own FAIL line.
+# The flat clock tree and timing faults and the combined IR drop fault read
+# sign-off's own results, so they are planted by make check-faults-matches.
+[[fault]]
+name = "own_matches_chain_cut_shift"
+build = "tclsh tests/faults/cut_chain.tcl build/matches/fvit_top/final.def 'u_axi_regs.match_count[7]$_DFFE_PP_'"
+command = "make check-scan-shift-matches CHECK_THREADS=3 SIM_THREADS=3"
+says = "FAIL scan_shift/fvit_top:"
+needs = ["build/matches/fvit_top/final.def", "build/fvit_lane/4_place.def", "build/fvit_top/1_synth.v", "build/matches/fvit_top/1_synth.v"]
+
+[[fault]]
+name = "own_matches_lane_chain_cut_shift"
+build = "tclsh tests/faults/cut_chain.tcl build/fvit_lane/4_place.def 'u_ctrl.score[7]$_DFFE_PP_'"
+command = "make check-scan-shift-matches CHECK_THREADS=3 SIM_THREADS=3"
+says = "FAIL scan_shift/fvit_lane:"
+needs = ["build/matches/fvit_top/final.def", "build/fvit_lane/4_place.def", "build/fvit_top/1_synth.v", "build/matches/fvit_top/1_synth.v"]
+
+[[fault]]
+name = "own_matches_top_hold_buffers"
+build = "tclsh tests/faults/size_hold_buffers.tcl build/matches/fvit_top/final.def BUFx12f_ASAP7_75t_R"
+command = "make check-cell-mix-matches CHECK_THREADS=3"
+says = "FAIL hold_buffer_area/fvit_top:"
+needs = ["build/fvit_lane/final.def", "build/matches/fvit_top/final.def"]
+
+[[fault]]
+name = "own_matches_top_slvt"
+build = "tclsh tests/faults/slvt_swap.tcl build/matches/fvit_top/final.def"
+command = "make check-cell-mix-matches CHECK_THREADS=3"
+says = "FAIL slvt_share/fvit_top:"
+needs = ["build/fvit_lane/final.def", "build/matches/fvit_top/final.def"]
+
+[[fault]]
+name = "own_matches_collector_busy_reset"
+patch = "tests/faults/collector_busy_reset.patch"
+command = "make check-known-outputs-matches SIM_THREADS=3"
+says = "FAIL known_outputs/rtl:"
+needs = ["build/matches/fvit_top/final.v"]

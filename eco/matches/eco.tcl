@@ -95,7 +95,9 @@ proc create_register {name} {
   if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} $master -> edge drive vt]} {
     error "eco: $name is a $master, which has no scan twin"
   }
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] $name]
+  # Brackets are escaped as in the released names, since they are no bus
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] $escaped]
   lappend ::added [$inst getName]
   return $inst
 }
