@@ -386,11 +386,23 @@ with ``wstrb`` other than 4'hF ends with SLVERR and has no effect.
      - WO
      -
      - [15:0] pore-model entry
+   * - 0x038
+     - MATCHES
+     - RO
+     - main reset
+     - results sent on ``res_*`` with the match bit set, 32 bits, wraps (new
+       in release 1.1)
 
 Unnamed bits read as zero and ignore writes. A read of an unmapped offset
 returns zero with SLVERR, and a write to it ends with SLVERR and no effect. A
 write to a read-only register ends with SLVERR and no effect. A read of
 MODEL_DATA returns zero with OKAY.
+
+MATCHES is new in release 1.1. It counts the results taken on ``res_*`` with
+bit 16 set, so an empty or error result never counts, and it lets the host
+follow the match rate without reading every result word. In release 1.0
+offset 0x038 was unmapped. A read of it now ends with OKAY, and a write still
+ends with SLVERR and has no effect.
 
 STATUS.drained is set when run is clear, no chunk is open, every lane credit
 is home and no result waits to leave. A window held at the top for a chunk
@@ -445,6 +457,28 @@ Where requests meet
    * - ``res_ready`` held low
      - results wait in the collector. Once its four entries are full, no new
        header is taken and the next windows are held, so no result is lost.
+   * - read of a counter (CHUNKS, WINDOWS, FRAMING, DROPPED, MATCHES) against
+       an event that it counts, a main reset or an AXI reset (new in release
+       1.1)
+     - A read whose address is taken at ``clk_axi`` edge E counts an event at
+       ``clk`` edge t only if t <= E-2. Every ``clk_axi`` edge is also a
+       ``clk`` edge, so E-2 is the ``clk_axi`` edge before E. For CHUNKS and
+       MATCHES, t is the edge that takes the result on ``res_*``, and for a
+       framing error on ``win_*`` it is the edge that takes the beat out of
+       place. For these the converse holds too. With the address taken at
+       ``clk`` edge 102, for example, a result taken at edge 100 is in the
+       read, and one taken at 101 or 102 is in the next read. A framing error
+       on ``ev_*`` and a dropped window are counted one or more cycles after
+       the edge that takes their beat, and WINDOWS counts results that the
+       lanes return inside the block, so for them only the bound holds. A
+       read that counts a result in CHUNKS also counts every window aligned
+       for its chunk in WINDOWS. Once FRAMING or DROPPED has saturated, an
+       event no longer changes it. A main reset in mid-traffic clears every
+       counter, and a result that it withdraws from ``res_*`` is not counted,
+       even when ``res_ready`` is high at the first ``clk`` edge after
+       ``rst_n`` falls. An AXI reset during a read abandons the read with no
+       response. The counters are kept, and results taken during the AXI
+       reset are counted.
 
 Resets
 ======
