@@ -15,6 +15,22 @@ fvit_lane,setup_slack_ns,0.012556
 fvit_lane,synth_cells,32930
 fvit_lane,timed_endpoints,38560
 fvit_lane,wire_length_um,207364
+fvit_lane_matches,bench_acs_cells,12
+fvit_lane_matches,bench_alignment_cycles,2364
+fvit_lane_matches,bench_traffic_end_ns,23406
+fvit_lane_matches,bench_traffic_start_ns,7656
+fvit_lane_matches,cell_area_um2,6447.1
+fvit_lane_matches,core_area_um2,19173.2
+fvit_lane_matches,die_area_um2,19788.3
+fvit_lane_matches,excepted_endpoints,0
+fvit_lane_matches,exceptions,2
+fvit_lane_matches,hold_slack_ns,0.003686
+fvit_lane_matches,period_ns,0.833
+fvit_lane_matches,power_mw,85.1196
+fvit_lane_matches,setup_slack_ns,0.012556
+fvit_lane_matches,synth_cells,32930
+fvit_lane_matches,timed_endpoints,38560
+fvit_lane_matches,wire_length_um,207364
 fvit_top,alignment_cycles_beyond_recurrence,316
 fvit_top,bench_acs_cells,12
 fvit_top,bench_alignment_cycles,2364
