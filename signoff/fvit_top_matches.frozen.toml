@@ -137,15 +137,6 @@ except = [
   "_11689_",
   "_11693_",
   "_11694_",
-  "input70",
-  "input71",
-  "input72",
-  "input73",
-  "input77",
-  "input78",
-  "input79",
-  "input80",
-  "input81",
   "load_slew6083",
   "rebuffer4102",
   "rebuffer4177",

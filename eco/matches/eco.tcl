@@ -102,10 +102,49 @@ proc create_register {name} {
   return $inst
 }
 
+proc driver_center {net} {
+  set driver [db_driver $net]
+  if {$driver ne ""} {
+    return [center [$driver getInst]]
+  }
+  set port [lindex [$net getBTerms] 0]
+  set box [$port getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc buffer_tree {net} {
+  set nets [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set next [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach pin [$next getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isInputSignal] && [is_buffer [cell_function [[$inst getMaster] getName]]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [$output getSigType] eq "SIGNAL"} {
+          lappend nets $output
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 proc realize {token} {
   if {![string match new:* $token]} {
     if {$token in {0 1}} {
       error "eco: a new gate needs a constant, which the patch should not give"
+    }
+    # A port net keeps its input buffer, so a new load goes below it
+    if {[llength [$token getBTerms]] > 0} {
+      foreach net [buffer_tree $token] {
+        if {[llength [$net getBTerms]] == 0} {
+          touch $net
+          return $net
+        }
+      }
     }
     touch $token
     return $token
@@ -465,38 +504,9 @@ detailed_placement
 
 # Loads on released nets
 # A new gate first joins the head of a released buffer tree. It moves to
-# the net of that tree whose driver stands nearest, as long as the net keeps
-# room under the fanout limit, so that repair adds few buffers.
-proc driver_center {net} {
-  set driver [db_driver $net]
-  if {$driver ne ""} {
-    return [center [$driver getInst]]
-  }
-  set port [lindex [$net getBTerms] 0]
-  set box [$port getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc buffer_tree {net} {
-  set nets [list $net]
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set next [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach pin [$next getITerms] {
-      set inst [$pin getInst]
-      if {[$pin isInputSignal] && [is_buffer [cell_function [[$inst getMaster] getName]]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && [$output getSigType] eq "SIGNAL"} {
-          lappend nets $output
-          lappend queue $output
-        }
-      }
-    }
-  }
-  return $nets
-}
-
+# the net of that tree whose driver stands nearest, among those with room
+# under the fanout limit, so that repair adds few buffers. The port nets stay
+# with their input buffers alone.
 set moved_loads 0
 foreach inst $new_insts {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -510,21 +520,24 @@ foreach inst $new_insts {
     if {$net eq "NULL" || [string match eco_matches_* [$net getName]] || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set best $net
-    lassign [driver_center $net] best_x best_y
-    set best_distance [expr {abs($best_x - $x) + abs($best_y - $y)}]
+    # A port net keeps its input buffer as its only load
+    set best ""
+    set best_distance 0
+    set best_room 0
     foreach candidate [buffer_tree $net] {
-      if {[load_count $candidate] >= 24} {
+      if {[llength [$candidate getBTerms]] > 0} {
         continue
       }
+      set room [expr {[load_count $candidate] < 24}]
       lassign [driver_center $candidate] candidate_x candidate_y
       set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
-      if {$distance < $best_distance} {
+      if {$best eq "" || $room > $best_room || ($room == $best_room && $distance < $best_distance)} {
         set best $candidate
         set best_distance $distance
+        set best_room $room
       }
     }
-    if {$best ne $net} {
+    if {$best ne "" && $best ne $net} {
       $pin disconnect
       $pin connect $best
       touch $best

@@ -1,0 +1,107 @@
+MATCHES ECO on the routed top (top-18-matches)
+==============================================
+
+Release 1.1 adds the read-only register MATCHES at 0x038, which counts the
+results sent on ``res_*`` with the match bit set. The change is made as an
+ECO on top-18, the routed top of release 1.0. The released RTL, scripts and
+databases are not written: ``eco/matches/rtl.patch`` and
+``eco/matches/tb.patch`` are applied to a copy under ``build/matches/src``,
+and every result of the ECO lands under ``build/matches/fvit_top``.
+
+What the patch adds
+-------------------
+
+The patched top synthesizes to 9,469 cells with the released script, against
+9,303 for release 1.0, so the patch adds 166 cells in synthesis. The ECO's
+``cells_added`` goal is twice that, 332, and was fixed before the ECO ran.
+
+The RTL change is 33 flops (the 32-bit count and a registered match pulse,
+built like CHUNKS), one more case of the read multiplexer and a
+``result_matched`` output of the collector. The patch changes the next state
+of 66 register inputs: the 33 new flops, the 32 bits of the read data and the
+read response.
+
+How the ECO works
+-----------------
+
+``make matches-eco`` runs ``eco/matches/eco.tcl`` on ``build/fvit_top/final.odb``:
+
+1. The patched netlist's connectivity is read, and every gate of the released
+   database is hashed by its function and its input nets, with buffers taken
+   as wires. A gate of the patched netlist whose function and inputs match a
+   released gate reuses that gate's net.
+2. The fan-in cones of the 66 changed register inputs are copied from the
+   patched netlist. Of their gates, 273 have no released match and are added
+   as ``eco_matches_N``. The new flops are the scan twins of the synthesized
+   flops, under their synthesized names.
+3. The released cells that then drive nothing are swept, back to the
+   registers: 181 cells, gates and buffers of the old read data and read
+   response cones.
+4. The new flops get two leaf buffers, ``clkbuf_leaf_matches_0`` and ``_1``
+   (17 and 16 sinks), on the parent of the leaf that clocks CHUNKS, because 33
+   sinks on one leaf would exceed the fanout limit of 32.
+5. They join the top chain link nearest them, between
+   ``u_axi_regs.framing[0]`` and ``u_axi_regs.framing[3]``, so chain 4 grows
+   from 4,753 to 4,786 flops. Each takes the scan enable net of the nearest
+   released scan flop that has room under the fanout limit.
+6. Fill is removed in a 93 by 104 um window around the new cells. Every
+   released cell is locked, and the new cells are legalized. A new gate that
+   reads a released net is moved down that net's buffer tree to the branch
+   nearest it, if the branch has room.
+7. Repair may only add cells on nets that the ECO changed, since a resized
+   released cell could need to move. It added 11 slew buffers and resized
+   new cells. Hold needed no repair.
+8. Incremental global routing, then the wires of the 616 changed nets are
+   removed and the router connects them again, with no violation left. Fill
+   goes back into the window.
+
+The stage writes ``final.odb``, ``final.def``, ``final.v``, a copy of the
+patched RTL, the list of added and removed cells, and the picture data. It
+takes about two minutes on 8 threads. ``make matches-frozen`` writes the
+frozen table of ``signoff/fvit_top_matches.toml`` from that list, and
+``make matches-frozen-check`` fails when a rebuild of the ECO gives another
+one.
+
+.. image:: ../doc/images/eco_matches_area.png
+   :width: 400
+
+The changed area at the top's inner corner (``make matches-picture``):
+released cells grey, added cells red, the places of removed cells blue. The
+block at the top left is a lane of the northwest row, and the few red cells
+at the top right are new gates beside the AXI ports on the notch edge.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (top-18)
+     - Release 1.1 (top-18-matches)
+   * - Cells added, removed, resized, moved (sign-off ``frozen``)
+     -
+     - 319, 181, 0, 0
+   * - Nets rerouted (sign-off ``frozen``)
+     -
+     - 811
+   * - Setup slack, the ECO stage's own extraction, SS
+     - +49.1 ps
+     - +11.7 ps
+   * - Hold slack, the ECO stage's own extraction, FF
+     - +10.1 ps
+     - +9.7 ps
+   * - Router DRC count after the ECO's detailed route
+     - 0
+     - 0
+
+``nets_rerouted`` counts 811 where the stage took the wires off 616. The
+router's incremental global route also reroutes nets next to the changed ones
+and takes their wires off, and the detailed router finishes those too.
+
+What is not checked
+-------------------
+
+- The floorplan check's rule that the top chains differ by at most one flop
+  is not run on the ECO's layout. The new flops lengthen one chain by 33, as
+  joining the nearest chain requires.
