@@ -10,7 +10,7 @@ include tools/tools.mk
 
 LEVELS := fvit_lane fvit_top
 
-all: gds pictures
+all: gds pictures matches-gds
 
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.odb)
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_cts.odb)

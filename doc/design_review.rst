@@ -185,6 +185,61 @@ Second reading
        wait for the AXI reset to release.
      - ``power_on``, four-state run after reset on the RTL and the netlist
 
+Release 1.1 review
+==================
+
+The MATCHES change (the specification, Release 1.1) was reviewed the same
+way, with the specification and the released design, before the ECO was
+written. The plan was changed as each fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The lane's design reads every RTL file and the shared bench. The patch
+       changes three of them and the bench, so the top's ``levels`` check
+       finds the release 1.0 lane run on other RTL, and the ECO top never
+       passes.
+     - high
+     - The lane gets ``signoff/fvit_lane_matches.toml`` on the patched copy
+       with the released GDS and views, run whole before the ECO top.
+     - whole run of the lane's ECO configuration, then ``levels`` at the ECO
+       top (runs/release-1.1.rst)
+   * - E2
+     - A result taken at ``clk`` edge E-1 before the ``clk_axi`` edge E that
+       takes a read address is not in the read, and nothing in the interface
+       specification says so, for CHUNKS as for MATCHES.
+     - medium
+     - One row under Where requests meet for every counter, with the edge
+       that the pipeline gives.
+     - ``counters``: matching results at E-2, E-1 and E around reads of
+       MATCHES and CHUNKS
+   * - E3
+     - Scan shift and the floorplan check read release 1.0's placed DEF, and
+       the four-state run its RTL and netlist, so a new flop left off the
+       chain would pass unseen.
+     - medium
+     - The ECO writes its own DEF, netlist and RTL copy, and the own checks
+       of 1.1 read those.
+     - ``make signoff-matches-checks``, with a fault that cuts the new chain
+       segment and must fail scan shift
+   * - E4
+     - The frozen clock tree leaves no legal way to clock 33 flops. 33 new
+       sinks on one leaf exceed the fanout limit of 32, and spreading them
+       over released leaves moves released arrivals or resizes a frozen
+       driver.
+     - medium
+     - Added leaf buffers are allowed under the frozen table's exceptions by
+       name, counted in ``cells_added``, and the insertion and skew check
+       covers the branch.
+     - sign-off ``frozen``; insertion and skew check on the ECO top
+
 Settled while writing the specification
 =======================================
 
