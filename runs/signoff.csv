@@ -49,3 +49,21 @@ fvit_top,setup_slack_ns,0.044471
 fvit_top,synth_cells,9295
 fvit_top,timed_endpoints,9786
 fvit_top,wire_length_um,267243
+fvit_top_matches,alignment_cycles_beyond_recurrence,316
+fvit_top_matches,bench_acs_cells,12
+fvit_top_matches,bench_alignment_cycles,2364
+fvit_top_matches,bench_traffic_end_ns,23406
+fvit_top_matches,bench_traffic_start_ns,7656
+fvit_top_matches,cell_area_um2,2224.25
+fvit_top_matches,core_area_um2,323256
+fvit_top_matches,die_area_um2,325867
+fvit_top_matches,excepted_endpoints,20
+fvit_top_matches,exceptions,8
+fvit_top_matches,hold_slack_ns,0.009973
+fvit_top_matches,max_delays_ns,0.833
+fvit_top_matches,period_ns,0.833
+fvit_top_matches,power_mw,687.104
+fvit_top_matches,setup_slack_ns,0.024074
+fvit_top_matches,synth_cells,9461
+fvit_top_matches,timed_endpoints,9918
+fvit_top_matches,wire_length_um,271100
