@@ -60,3 +60,63 @@ took 19 minutes 15 seconds (1,155 s) and gave 14 passed, 0 failed.
 The longest path is now the flow followed by the top's layout checks, about
 22 minutes. The top's placement and macro items took about as long as its
 grid item, so splitting them further would not shorten it.
+
+Release 1.1
+-----------
+
+Release 1.1 adds two checks. ``function-fvit_top_matches`` runs the patched
+bench with its mutants and coverage on the patched RTL, beside the flow and
+the other function checks. ``eco-matches`` waits for the flow, then runs the
+patched synthesis and the ECO stage, checks the frozen table, and runs
+sign-off's ``equiv`` and ``frozen`` on the ECO top. Jobs and thread counts are
+unchanged.
+
+A dry run of ``.ci/run`` on a clean clone of commit ecf6559, with the
+``make release-1.1`` run of the release going on beside it, took 17 minutes
+41 seconds (1,061 s) and gave 16 passed, 0 failed. The clone had no
+``../shared``, so ``lock`` was not applicable there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Time (s)
+     - Started
+   * - ``function-fvit_top_matches``
+     - 749
+     - at once
+   * - ``function-fvit_top``
+     - 736
+     - at once
+   * - ``function-fvit_lane``
+     - 239
+     - at once
+   * - ``flow``
+     - 189
+     - at once
+   * - ``layout-fvit_top``
+     - 570
+     - after the flow
+   * - ``layout-grid-fvit_top``
+     - 534
+     - after the flow
+   * - ``eco-matches``
+     - 338
+     - after the flow
+   * - ``early-fvit_lane``
+     - 112
+     - after the flow
+   * - ``layout-fvit_lane``
+     - 61
+     - after the flow
+   * - ``early-fvit_top``
+     - 48
+     - after the flow
+   * - the six slack, equivalence and floorplan checks
+     - 4 to 12 each
+     - after the flow
+
+The three function runs and the flow take the four job slots at once, and
+every later check starts when a slot frees. ``eco-matches`` started when the
+top's grid check ended, at about 12 minutes, and ended the run: the flow,
+the grid check and the ECO one after another make the longest path.

@@ -35,8 +35,9 @@ How the ECO works
    as ``eco_matches_N``. The new flops are the scan twins of the synthesized
    flops, under their synthesized names.
 3. The released cells that then drive nothing are swept, back to the
-   registers: 181 cells, gates and buffers of the old read data and read
-   response cones.
+   registers: 172 cells, gates and buffers of the old read data and read
+   response cones. A new gate that reads an input port is joined below the
+   port's input buffer, which so stays.
 4. The new flops get two leaf buffers, ``clkbuf_leaf_matches_0`` and ``_1``
    (17 and 16 sinks), on the parent of the leaf that clocks CHUNKS, because 33
    sinks on one leaf would exceed the fanout limit of 32.
@@ -44,14 +45,15 @@ How the ECO works
    ``u_axi_regs.framing[0]`` and ``u_axi_regs.framing[3]``, so chain 4 grows
    from 4,753 to 4,786 flops. Each takes the scan enable net of the nearest
    released scan flop that has room under the fanout limit.
-6. Fill is removed in a 93 by 104 um window around the new cells. Every
+6. Fill is removed in a 95 by 105 um window around the new cells. Every
    released cell is locked, and the new cells are legalized. A new gate that
    reads a released net is moved down that net's buffer tree to the branch
    nearest it, if the branch has room.
 7. Repair may only add cells on nets that the ECO changed, since a resized
-   released cell could need to move. It added 11 slew buffers and resized
-   new cells. Hold needed no repair.
-8. Incremental global routing, then the wires of the 616 changed nets are
+   released cell could need to move. It added 11 slew buffers, resized 90
+   new cells for setup and rebuilt two small cones of new logic. Hold needed
+   no repair.
+8. Incremental global routing, then the wires of the 613 changed nets are
    removed and the router connects them again, with no violation left. Fill
    goes back into the window.
 
@@ -81,21 +83,39 @@ Figures
      - Release 1.1 (top-18-matches)
    * - Cells added, removed, resized, moved (sign-off ``frozen``)
      -
-     - 319, 181, 0, 0
+     - 318, 172, 0, 0
    * - Nets rerouted (sign-off ``frozen``)
      -
-     - 811
+     - 791
    * - Setup slack, the ECO stage's own extraction, SS
      - +49.1 ps
-     - +11.7 ps
+     - +10.7 ps
    * - Hold slack, the ECO stage's own extraction, FF
      - +10.1 ps
-     - +9.7 ps
+     - +10.0 ps
+   * - Setup slack, sign-off ``slack`` (lanes by their views)
+     - +44.5 ps
+     - +24.1 ps
+   * - Hold slack, sign-off ``slack``
+     - +10.0 ps
+     - +10.0 ps
+   * - Cell area of the top, sign-off
+     - 2,200.4 um2
+     - 2,224.3 um2
+   * - Power (estimate)
+     - 687.2 mW
+     - 687.1 mW
    * - Router DRC count after the ECO's detailed route
      - 0
      - 0
 
-``nets_rerouted`` counts 811 where the stage took the wires off 616. The
+The worst setup path at SS is now inside the new counter, from
+``match_count[5]`` to ``match_count[31]`` (+24.1 ps), the carry of its upper
+bits through gates that synthesis sized for a placement of its own. The worst
+released path keeps +44.9 ps (``win_first`` into the dispatcher). Hold is
+unchanged at +10.0 ps, at FF.
+
+``nets_rerouted`` counts 791 where the stage took the wires off 613. The
 router's incremental global route also reroutes nets next to the changed ones
 and takes their wires off, and the detailed router finishes those too.
 

@@ -19,3 +19,4 @@ top-15,fvit_top,final,1.7,0,9.9,0,0,,,,top-grid.rst
 top-16,fvit_top,final,5.0,0,9.9,0,0,,,,top-grid.rst
 top-17,fvit_top,final,17.6,0,9.9,0,0,,,,top-grid.rst
 top-18,fvit_top,final,45.0,0,10.1,0,0,161041,44.5,10.0,top-grid.rst
+top-18-matches,fvit_top,ECO (release 1.1),10.7,0,10.0,0,0,161064,24.1,10.0,eco-matches.rst
