@@ -56,7 +56,7 @@ fault-clean:
 	tclsh tests/faults/ir_reports.tcl $(FAULTS)/clean $(FAULT_LANE_DROPS) $(FAULT_TOP_VDD_DROP) 1.63
 	$(MAKE) --no-print-directory check-ir-levels BUILD=$(FAULTS)/clean
 	$(MAKE) --no-print-directory check-clock-tree FLAT_SOURCE=$(FAULT_FLAT_SOURCE) CHECKS=$(FAULTS)/clean
-	$(MAKE) --no-print-directory check-flat-timing FLAT_SOURCE=$(FAULT_FLAT_SOURCE) FLAT_MODES=func CHECKS=$(FAULTS)/clean
+	$(MAKE) --no-print-directory check-flat-timing FLAT_SOURCE=$(FAULT_FLAT_SOURCE) FLAT_HANDOFF=$(FAULTS)/flat FLAT_MODES=func CHECKS=$(FAULTS)/clean
 
 # Insertion delay: two delay cells on lane 6's clock pin
 $(FAULTS)/lane-clock-delay/fvit_top.v: $(FLAT_NETLIST_fvit_top) tests/faults/delay_chain.tcl tests/faults/common.tcl
@@ -80,7 +80,7 @@ $(FAULTS)/link-delay/fvit_top.v: $(FLAT_NETLIST_fvit_top) tests/faults/delay_cha
 
 fault-link-delay: $(FAULTS)/link-delay/fvit_top.v
 	$(call expect_fail,link-delay,FAIL flat_setup/func/SS:, \
-	  $(MAKE) --no-print-directory check-flat-timing FLAT_SOURCE=$(FAULT_FLAT_SOURCE) FLAT_MODES=func FLAT_CORNERS=SS \
+	  $(MAKE) --no-print-directory check-flat-timing FLAT_SOURCE=$(FAULT_FLAT_SOURCE) FLAT_HANDOFF=$(FAULTS)/flat FLAT_MODES=func FLAT_CORNERS=SS \
 	    CHECKS=$(FAULTS)/link-delay FLAT_NETLIST_fvit_top=$<)
 
 # Hold across a link at FF: lane 6's load flops clocked from the clock port, ahead of the tree
@@ -89,7 +89,7 @@ $(FAULTS)/link-early-launch/fvit_top.v: $(FLAT_NETLIST_fvit_top) tests/faults/re
 
 fault-link-early-launch: $(FAULTS)/link-early-launch/fvit_top.v
 	$(call expect_fail,link-early-launch,FAIL flat_hold/func/FF:, \
-	  $(MAKE) --no-print-directory check-flat-timing FLAT_SOURCE=$(FAULT_FLAT_SOURCE) FLAT_MODES=func FLAT_CORNERS=FF \
+	  $(MAKE) --no-print-directory check-flat-timing FLAT_SOURCE=$(FAULT_FLAT_SOURCE) FLAT_HANDOFF=$(FAULTS)/flat FLAT_MODES=func FLAT_CORNERS=FF \
 	    CHECKS=$(FAULTS)/link-early-launch FLAT_NETLIST_fvit_top=$<)
 
 # Combined IR drop: the same lane under a top whose VSS drop is 2.7%
