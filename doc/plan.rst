@@ -1126,3 +1126,55 @@ prints ``FIGURE alignment_cycles``, the cycles per alignment per lane counted
 from the first window accepted to the last result, times eight lanes, over the
 number of alignments, and ``FIGURE acs_cells``, N as read from the CONFIG
 register. The design review lists which run covers each finding.
+
+Release 1.1: MATCHES as an ECO
+==============================
+
+Host firmware tracks the panel's ejection rate, and reading the match bit of
+every result word costs it too much. Release 1.1 therefore adds one read-only
+register, MATCHES at 0x038, which counts the results sent on ``res_*`` with
+the match bit set. It counts at the same handshake as CHUNKS, so an empty or
+error result never counts and a result withdrawn by the main reset is not
+counted. The interface specification gives its rules and the one rule for a
+counter read against a counted event.
+
+The change is confined to the top: ``fvit_axi_regs`` gets the count and a
+registered match pulse (33 scan flops), the collector reports
+``result_matched`` beside ``result_sent``, and ``fvit_top`` joins them. Top
+ports, pins and outline and the lanes do not change, so the lanes' layouts
+and views of release 1.0 serve as they are and the top's abstract stays the
+same.
+
+It is made as an ECO. The released RTL and scripts stay as they are, so
+``make`` still rebuilds release 1.0. The RTL and bench change is a patch
+under ``eco/matches/`` that make applies to a copy, one scripted stage adds
+the new logic to the released top's routed database without moving a
+released cell, and the ECO has its own sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO target
+     - Value
+   * - Released cells moved (``cells_moved``)
+     - 0
+   * - Cells added (``cells_added``)
+     - at most twice what the patch adds in synthesis: 9,469 against 9,303
+       cells, so 166, and the bound is 332
+   * - Frozen
+     - ports, pins, pin order, outline, placement (but the removed cells of
+       the replaced cones) and clock tree (but the added flops and two added
+       leaf buffers, since 33 new sinks on one leaf exceed the fanout limit
+       of 32)
+   * - Limits of the top
+     - as for release 1.0, whole and under the release bars
+   * - Own checks
+     - flat timing with the released lanes, insertion and skew, cell mix,
+       combined IR drop, scan shift through the lengthened chain and the
+       four-state run, each on the ECO's own DEF, netlist and RTL copy, with
+       a fault that cuts the new chain segment
+
+The lane's sign-off cannot be reused, because its design reads every RTL file
+and the shared bench, which the patch changes. The lane therefore has an ECO
+configuration of its own on the patched copy, with the released GDS and
+views, and it runs whole before the ECO top, whose lane macro reads that run.
