@@ -905,3 +905,20 @@ three worst of each check, as above) to
 ``build/fvit_top/views/flat/MODE_CORNER/``. ``FLAT_SOURCE=views`` times the
 hand-off netlists and SPEF under ``build/fvit_lane/views/`` and
 ``build/fvit_top/views/`` in place of the sign-off ones.
+
+Release 1.1
+===========
+
+Release 1.1 replaces only the top's views. Its GDS, netlists, SPEF, Liberty
+and SDC are written by ``make views-matches`` with the same scripts, from the
+ECO's database, under ``build/matches/fvit_top/views/``, and its flat worst
+paths go to ``build/matches/fvit_top/views/flat/``. The lanes' views are
+those of release 1.0.
+
+The top's LEF abstract of 1.1 equals 1.0's apart from its header, so a chip
+floorplan made for 1.0 takes 1.1 as it is. The port budgets and the insertion
+report of 1.0 still describe the links and lanes, which did not change. The
+33 added flops hang on two new leaves of the register block's branch, and
+the latest of them is clocked at 524.5 ps at SS, inside the window of the
+other top flops. Firmware that counts matches reads MATCHES at 0x038 in
+place of the match bits of the result words.

@@ -1,5 +1,25 @@
+Releases
+========
+
+A release is named by its commit, because tags do not travel with a clone
+of main. Every release builds from the commits that made it, and a later
+release never changes what an earlier one builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Content
+   * - 1.0
+     - 229d82d
+     - the filter, both levels signed off
+   * - 1.1
+     - 29fcc9b
+     - the MATCHES register, an ECO on the routed top of 1.0
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Ferrierite-VIT is commit 229d82d (tag ``release-1.0``). It
 holds the RTL frozen at commit 32b65c3, the layouts lane-2 and top-18, and the
@@ -10,7 +30,7 @@ and layout read the macros' Liberty and LEF, so the layouts did not move
 (runs/function.rst).
 
 Building the release
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 From a clean checkout, with the tools that the README names:
 
@@ -28,7 +48,7 @@ hours on 15 cores, most of it in the top's sign-off. ``make handoff`` alone
 takes about three minutes once ``make gds`` has run.
 
 Hand-off
---------
+~~~~~~~~
 
 Every view is written from the routed databases by a script in ``flow/`` or
 ``scripts/`` that the Makefile names, under ``build/NAME/views/``. The
@@ -62,7 +82,7 @@ delay, Flat timing).
 The sizes of each view in the release run are in runs/release-1.0.rst.
 
 Verdicts
---------
+~~~~~~~~
 
 ``make release`` on a clean checkout of 229d82d, with an empty build folder
 and an empty HOME, gave SIGNOFF PASS at the lane (30 checks) and at the top
@@ -96,7 +116,7 @@ working build byte for byte, the SPEF files apart from their date line.
      - 687.2 mW
 
 What the sign-off runs leave unchecked
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - DRC. The kit's deck runs on a random draw of windows: 665 of the top's 3,321
   and 44 of the lane's 216 in each run. Two more draws at each level, with seeds 2 and 3, passed too (runs/drc-draws.rst). Windows that no draw reached
@@ -134,3 +154,125 @@ What the sign-off runs leave unchecked
   (the mean clock arrival), which the sign-off command's SDC procedure computes,
   and they were timed once against flat timing (within 22 ps at SS), not
   signed off.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register MATCHES at 0x038, the number of
+results sent on ``res_*`` with the match bit set (doc/interface.rst). Nothing
+else that a user sees changes: the top's ports, pins and outline, the lanes'
+layouts and views, and every other register are those of release 1.0. The
+change is made as the specification's ECO (Verification and sign-off).
+
+- The RTL, scripts, constraints and databases of release 1.0 are unchanged,
+  and ``make signoff`` still rebuilds and signs off release 1.0.
+- ``eco/matches/rtl.patch`` and ``eco/matches/tb.patch`` are applied to a
+  copy under ``build/matches/src``. The patched bench adds the ``counters``
+  run and checks MATCHES wherever it checks CHUNKS.
+- ``eco/matches/eco.tcl`` is one stage on the released top's routed
+  database. It copies the changed cones from the patched synthesis, sweeps
+  the released cells left driving nothing, places the new cells with every
+  released cell locked, joins the new flops to the register block's clock
+  branch and the nearest top chain, repairs, and routes only the changed
+  nets again (runs/eco-matches.rst).
+- ``signoff/fvit_lane_matches.toml`` judges the released lane on the patched
+  copy, and ``signoff/fvit_top_matches.toml`` judges the ECO top, with the
+  locked limits of the top, a frozen table whose start is release 1.0's
+  routed top, and the ECO's own goals: no released cell moved, and at most
+  332 cells added.
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout:
+
+.. code-block:: sh
+
+   make release-1.1
+
+It rebuilds release 1.0's layouts and views (``make gds views``), applies the
+patch, synthesizes the patched top, runs the ECO stage and checks its frozen
+table against ``signoff/fvit_top_matches.frozen.toml``, then runs
+``signoff run --release`` on the lane's and the top's ECO configurations, in
+that order, the project's own checks on the ECO top with their faults, and
+writes the hand-off views of 1.1 under ``build/matches/fvit_top/views/``.
+``make signoff-matches`` runs the same steps without the release bars.
+
+Hand-off
+~~~~~~~~
+
+The top's views of 1.1 are the same kinds of file as those of 1.0, written by
+the same scripts from the ECO's database. The lanes' views are release 1.0's.
+The top's LEF abstract of 1.1 equals 1.0's apart from its header: the same
+outline, 410 pins in the same places and the same obstructions
+(``build/matches/fvit_top/views/lef_compare.txt``).
+
+Verdicts
+~~~~~~~~
+
+``make release-1.1`` on a clean checkout of 29fcc9b, with an empty build
+folder and an empty HOME, took 78 minutes on 15 cores. It gave SIGNOFF PASS
+for the lane on the patched copy (30 checks) and for the ECO top (32 checks,
+``frozen``, ``levels``, ``goals`` and ``record`` included). The own checks on
+the ECO top passed, and each of their faults made its check fail
+(runs/release-1.1.rst). The clean build's layouts equal those of the working
+build byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.1
+   * - Released cells moved, cells added
+     - 0, 332
+     - 0, 318 (172 removed)
+   * - Setup slack, SS, both modes (estimate)
+     - 0
+     - +12.6 ps lane, +24.1 ps top, +18.5 ps flat
+   * - Hold slack, SS and FF, both modes (estimate)
+     - 0
+     - +3.7 ps lane, +10.0 ps top, +0.8 ps flat
+   * - Insertion delay on ``clk`` and on the divided clock
+     - 650 ps, 450 ps
+     - 535.2 ps, 421.0 ps
+   * - Skew within a lane, across lanes and top
+     - 60 ps, 120 ps
+     - 39.9 ps, 51.6 ps
+   * - Static IR drop per rail, both levels (estimate)
+     - 3%
+     - 1.76% VDD, 2.05% VSS
+   * - Power (estimate)
+     -
+     - 687.1 mW
+
+What release 1.1 leaves unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything that release 1.0 leaves unchecked holds for 1.1 too. Besides:
+
+- The floorplan check's rule that the top chains differ by at most one flop
+  is not run on the ECO's layout, whose chain 4 is 33 flops longer.
+- No per-lane port budget or insertion report is written for 1.1. The lanes
+  and their links are those of 1.0, and the insertion and skew check covers
+  every clock pin of the ECO top, the 33 added flops included.
+- The bench checks the exact edge rule of a counter read for CHUNKS and
+  MATCHES only. For the other counters the interface specification's bound
+  comes from reading the RTL. The 32-bit wrap of MATCHES is not reached in
+  simulation.
+- Sign-off's mutant draw put no mutant in the new logic. Seven hand-made
+  faults of the new counter (an edge early or late, counting every result,
+  the wrong reset, a write answered OKAY, no carry) were each caught by the
+  patched bench, but they are not kept as sign-off faults.
+- The figures of runs/signoff.csv for both ECO configurations come from
+  partial ``--record`` runs on the working build, not from whole runs.
+
+A fault of release 1.0's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until commit 29fcc9b, ``make check-faults`` wrote the flat worst-path reports
+of its damaged netlists over ``build/fvit_top/views/flat/func_SS`` and
+``func_FF``, after ``make handoff`` had written them. So a ``make signoff``
+or ``make release`` of 229d82d leaves those two reports from a fault run. The
+layouts, views and verdicts are not affected. ``make checks
+FLAT_SOURCE=views`` on a build of 229d82d writes the correct reports.

@@ -119,6 +119,35 @@ unchanged at +10.0 ps, at FF.
 router's incremental global route also reroutes nets next to the changed ones
 and takes their wires off, and the detailed router finishes those too.
 
+Sign-off
+--------
+
+``make release-1.1`` on a clean checkout of 29fcc9b rebuilt the same ECO
+database byte for byte and gave SIGNOFF PASS on the ECO top under the release
+bars (runs/release-1.1.rst). The ECO's own lines of that report::
+
+    PASS  equiv        6 of 6 items passed, 85 s
+    PASS  frozen       7 of 7 items passed, 372 s
+            note: placement: frozen.except allows 172 changes
+            note: clock_tree: frozen.except allows 35 changes
+    PASS  slack        39 of 39 items passed, 1963 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+            note: nets_rerouted = 791, with no bound
+            note: cells_removed = 172, with no bound
+            note: cells_resized = 0, with no bound
+    SIGNOFF PASS fvit_top_matches: 32 passed; not applicable: antenna, rebuilt
+
+The first builds of the ECO failed sign-off in two ways, both mended in the
+script before the release. Repair moved four clock trunk buffers by up to
+6 um although they were untouchable, so ``frozen`` found 492 released cells
+moved and a changed clock tree. Every released cell is now locked through
+repair as well as through legalization. Then ``electrical`` found nine AXI
+address ports with no input buffer (``port_buffers``), because every old
+load of their buffers had been in the replaced cones, the sweep had taken
+the buffers, and the new gates sat on the port nets. A new load of a port
+net now goes below the port's buffer, which keeps it.
+
 What is not checked
 -------------------
 
