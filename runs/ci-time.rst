@@ -74,7 +74,9 @@ unchanged.
 A dry run of ``.ci/run`` on a clean clone of commit ecf6559, with the
 ``make release-1.1`` run of the release going on beside it, took 17 minutes
 41 seconds (1,061 s) and gave 16 passed, 0 failed. The clone had no
-``../shared``, so ``lock`` was not applicable there.
+``../shared``, so ``lock`` was not applicable there. A second dry run, on a
+clean clone of commit 197a19c with the machine otherwise idle, took 15 minutes
+6 seconds (906 s) and gave 16 passed, 0 failed.
 
 .. list-table::
    :header-rows: 1
