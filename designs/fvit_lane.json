@@ -20,7 +20,8 @@
       "+test=reload",
       "+test=ahead",
       "+test=framing",
-      "+test=directed"
+      "+test=directed",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

@@ -32,6 +32,7 @@ module fvit_collector
   output logic [1:0] free_entry,
   output logic idle,
   output logic result_sent,
+  output logic result_matched,
   output logic [3:0] aligned
 );
 
@@ -230,6 +231,7 @@ module fvit_collector
   assign free_entry = open_pointer;
   assign idle = busy == '0;
   assign result_sent = handshake;
+  assign result_matched = handshake && res_data[16];
 
   // Result word
   always_ff @(posedge clk) begin

@@ -84,6 +84,7 @@ module fvit_top
   logic dispatch_idle;
   logic collector_idle;
   logic result_sent;
+  logic result_matched;
   logic [3:0] aligned;
 
   logic model_word_valid;
@@ -172,6 +173,7 @@ module fvit_top
     .window_dropped(window_dropped),
     .chunk_broken({lost_last, break_valid}),
     .result_sent(result_sent),
+    .result_matched(result_matched),
     .aligned(aligned),
     .run(run),
     .costs(costs),
@@ -270,6 +272,7 @@ module fvit_top
     .free_entry(free_entry),
     .idle(collector_idle),
     .result_sent(result_sent),
+    .result_matched(result_matched),
     .aligned(aligned)
   );
 
