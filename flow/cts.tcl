@@ -104,6 +104,13 @@ if {$level eq "fvit_lane"} {
   source $flow_dir/clock_trunk.tcl
 }
 
+# Spare flops keep their master and place from here on
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Constraints again behind the tree
 # Port budgets count from the registers' mean clock arrival, which only
 # exists now.

@@ -96,5 +96,85 @@ place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclu
 
 source $flow_dir/scan_swap.tcl
 
+# Spare groups
+# A staggered grid over the logic. The band between the tops of the macro
+# columns and the spine edge holds the controller, load, traceback and
+# result logic, so it gets three rows 14 um apart with points 30 um along
+# them. Below it the rows are 22 um apart and the points 34 um along. A
+# point on a macro or the escape channel moves 3 um past the nearer side
+# of it, if that is less than half a step away, and two points closer than
+# 8 um are one.
+set keepouts [list [list [expr {$margin + $pore_width}] $margin $inner_x $column_top]]
+set band_bottom 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [$box yMax]])}]
+  }
+}
+
+proc keepout_at {x y} {
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 - 1.0 && $x <= $x1 + 1.0 && $y >= $y0 - 1.0 && $y <= $y1 + 1.0} {
+      return $box
+    }
+  }
+  return ""
+}
+
+set candidates {}
+set y [expr {$lane_height - 5.0}]
+for {set row 0} {$row < 3} {incr row} {
+  for {set x [expr {8.0 + ($row % 2) * 15.0}]} {$x < $lane_width - 1.0} {set x [expr {$x + 30.0}]} {
+    if {[keepout_at $x $y] eq ""} {
+      lappend candidates [list $x $y]
+    }
+  }
+  set y [expr {$y - 14.0}]
+}
+if {$y + 14.0 <= $band_bottom} {
+  error "floorplan: the spare band reaches down to the macros"
+}
+
+set y [expr {$y + 14.0 - 22.0}]
+for {set row 0} {$y > 0} {incr row} {
+  for {set x [expr {10.0 + ($row % 2) * 17.0}]} {$x < $lane_width} {set x [expr {$x + 34.0}]} {
+    set box [keepout_at $x $y]
+    if {$box eq ""} {
+      lappend candidates [list $x $y]
+      continue
+    }
+    set best ""
+    foreach side [list [expr {[lindex $box 0] - 3.0}] [expr {[lindex $box 2] + 3.0}]] {
+      if {$side > 2.0 && $side < $lane_width - 2.0 && [keepout_at $side $y] eq "" && abs($side - $x) < 17.0} {
+        if {$best eq "" || abs($side - $x) < abs($best - $x)} {
+          set best $side
+        }
+      }
+    }
+    if {$best ne ""} {
+      lappend candidates [list $best $y]
+    }
+  }
+  set y [expr {$y - 22.0}]
+}
+
+set spare_points {}
+foreach point $candidates {
+  lassign $point x y
+  set near 0
+  foreach other $spare_points {
+    if {abs($x - [lindex $other 0]) + abs($y - [lindex $other 1]) <= 8.0} {
+      set near 1
+    }
+  }
+  if {!$near} {
+    lappend spare_points $point
+  }
+}
+source $flow_dir/spares.tcl
+
 write_db $results/2_floorplan.odb
 write_def $results/2_floorplan.def

@@ -127,5 +127,48 @@ place_pin -pin_name clk -layer M4 -location [list $notch_x [on_track [expr {$hal
 
 source $flow_dir/scan_swap.tcl
 
+# Spare groups
+# One group at the top end of the link of every lane outside the top slot,
+# 4 um into the spine from the middle of the lane's link pins. The top's
+# own logic sits in the spine and the slot near the inner corner, where a
+# staggered grid, 30 um along and 20 um apart, covers the 120 um west of
+# the corner from the spine's middle to 42 um below it, and a column of
+# two more stands in the strip east of the upper row.
+set spare_points {}
+foreach {name x y orientation} $slots {
+  if {$x < $slot_east && $x + $lane_width > $slot_west} {
+    continue
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [[$block findInst $name] getITerms] {
+    if {[regexp {^(ld_|rs_|rst_n)} [[$pin getMTerm] getName]]} {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set sum [expr {$sum + [ord::dbu_to_microns $pin_x]}]
+      incr count
+    }
+  }
+  set spine_y [expr {$orientation eq "R0" ? $lower_y + $lane_height + 4.0 : $upper_y - 4.0}]
+  lappend spare_points [list [expr {$sum / $count}] $spine_y]
+}
+
+for {set row 0} {$row < 4} {incr row} {
+  set y [expr {$half + 20.0 - 20.0 * $row}]
+  for {set x [expr {$a - 120.0 + ($row % 2) * 15.0}]} {$x <= $a - 2.0} {set x [expr {$x + 30.0}]} {
+    lappend spare_points [list $x $y]
+  }
+}
+
+set upper_east 0.0
+foreach {name x y orientation} $slots {
+  if {$orientation eq "MX"} {
+    set upper_east [expr {max($upper_east, $x + $lane_width)}]
+  }
+}
+foreach y [list [expr {$half + 40.0}] [expr {$half + 60.0}]] {
+  lappend spare_points [list [expr {($upper_east + $a) / 2}] $y]
+}
+source $flow_dir/spares.tcl
+
 write_db $results/2_floorplan.odb
 write_def $results/2_floorplan.def
