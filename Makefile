@@ -10,7 +10,7 @@ include tools/tools.mk
 
 LEVELS := fvit_lane fvit_top
 
-all: gds pictures matches-gds
+all: gds pictures
 
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.odb)
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_cts.odb)
@@ -210,6 +210,3 @@ model:
 
 cases:
 	tclsh model/gen_cases.tcl tests/cases
-
-# Release 1.1, the MATCHES ECO
-include eco/matches.mk

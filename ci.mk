@@ -11,8 +11,8 @@ CI_JOBS ?= 4
 # The function checks run beside the flow, and the checks of its results
 # start once it ends, the longest first. The top's layout check is split in
 # two runs, since its two supply nets take most of its time.
-CI_FUNCTION_CHECKS := $(foreach level,$(LEVELS),function-$(level)) function-fvit_top_matches
-CI_LAYOUT_CHECKS := layout-grid-fvit_top layout-fvit_top eco-matches layout-fvit_lane \
+CI_FUNCTION_CHECKS := $(foreach level,$(LEVELS),function-$(level))
+CI_LAYOUT_CHECKS := layout-grid-fvit_top layout-fvit_top layout-fvit_lane \
   $(foreach level,$(LEVELS),early-$(level) slack-$(level) equiv-$(level) floorplan-$(level))
 CI_CHECKS := $(CI_FUNCTION_CHECKS) flow $(CI_LAYOUT_CHECKS)
 CI_RESULTS := $(BUILD)/ci/results
@@ -51,12 +51,9 @@ $(addprefix ci-job-,$(CI_CHECKS)): ci-job-%:
 $(addprefix ci-job-,$(CI_LAYOUT_CHECKS)): ci-job-flow
 
 # Testbench on the RTL
-# Mutants run since the bench first passed, coverage since RTL freeze. The
-# patched bench of release 1.1 runs on the patched RTL.
-$(addprefix ci-function-,$(LEVELS) fvit_top_matches): ci-function-%:
+# Mutants run since the bench first passed, coverage since RTL freeze.
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml -j $(CI_THREADS) --only $(CI_FUNCTION) --out $(BUILD)/ci/function-$*
-
-ci-function-fvit_top_matches: matches-src
 
 # The flow at full size at every level, through detailed routing, the ECO and fill
 ci-flow:
@@ -96,9 +93,3 @@ $(addprefix ci-slack-,$(LEVELS)): ci-slack-%:
 # Equivalence of the last netlist with the RTL
 $(addprefix ci-equiv-,$(LEVELS)): ci-equiv-%:
 	$(MAKE) equiv-$*
-
-# Release 1.1: the MATCHES ECO on the routed top, its frozen table, and
-# sign-off's equivalence and frozen checks on its result
-ci-eco-matches:
-	$(MAKE) matches-gds matches-frozen-check
-	signoff run signoff/fvit_top_matches.toml -j $(CI_THREADS) --only equiv,frozen --out $(BUILD)/ci/eco-matches
