@@ -13,7 +13,7 @@ CI_JOBS ?= 4
 # two runs, since its two supply nets take most of its time.
 CI_FUNCTION_CHECKS := $(foreach level,$(LEVELS),function-$(level))
 CI_LAYOUT_CHECKS := layout-grid-fvit_top layout-fvit_top layout-fvit_lane \
-  $(foreach level,$(LEVELS),early-$(level) slack-$(level) equiv-$(level) floorplan-$(level))
+  $(foreach level,$(LEVELS),early-$(level) slack-$(level) equiv-$(level) floorplan-$(level) spares-$(level))
 CI_CHECKS := $(CI_FUNCTION_CHECKS) flow $(CI_LAYOUT_CHECKS)
 CI_RESULTS := $(BUILD)/ci/results
 
@@ -77,6 +77,10 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 $(addprefix ci-floorplan-,$(LEVELS)): ci-floorplan-%:
 	LEVEL=$* DEF_FILE=$(BUILD)/$*/4_place.def $(if $(filter fvit_top,$*),LANE_VIEWS=$(LANE_VIEWS)) \
 	  openroad -no_splash -threads $(CI_THREADS) -exit scripts/check_floorplan.tcl
+
+# Spare groups, their reach and connections
+$(addprefix ci-spares-,$(LEVELS)): ci-spares-%:
+	$(MAKE) check-spares-$* THREADS=$(CI_THREADS) CHECK_THREADS=$(CI_THREADS)
 
 # Setup and hold of the final database against signoff/pending
 # Clocks are propagated and the wires extracted, in both modes at the corners
