@@ -1,8 +1,12 @@
-# Compares two abstracts of one block and writes each difference to a short report
-# tclsh eco/lef_compare.tcl RELEASED_LEF NEW_LEF REPORT
-# Exits 1 when the abstracts differ anywhere but in their header.
+# Compares a block's abstract with that of an earlier release
+# tclsh eco/lef_compare.tcl EARLIER_LEF LATER_LEF REPORT EARLIER_NAME LATER_NAME
+# Exits 1 on a change of pins, pin order, pin shapes or outline. Other changes are only listed.
 
-lassign $argv released_lef new_lef report_file
+if {[llength $argv] != 5} {
+  puts stderr "usage: tclsh eco/lef_compare.tcl EARLIER_LEF LATER_LEF REPORT EARLIER_NAME LATER_NAME"
+  exit 2
+}
+lassign $argv earlier_lef later_lef report_file earlier_name later_name
 
 # Header, macro statements, pins and obstructions of a LEF
 proc read_abstract {path} {
@@ -26,14 +30,26 @@ proc read_abstract {path} {
         }
       }
       macro {
-        if {[lindex $words 0] eq "PIN"} {
-          set pin [lindex $words 1]
-          set section pin
-          dict set abstract pins $pin {}
-        } elseif {[lindex $words 0] eq "OBS"} {
-          set section obs
-        } elseif {[lindex $words 0] ne "END"} {
-          dict set abstract macro [lindex $words 0] [join [lrange $words 1 end]]
+        switch -- [lindex $words 0] {
+          PIN {
+            set pin [lindex $words 1]
+            set section pin
+            dict set abstract pins $pin {}
+          }
+          OBS {
+            set section obs
+          }
+          MACRO {
+            error "$path holds more than one MACRO"
+          }
+          END {
+            if {[lindex $words 1] eq [dict get $abstract name]} {
+              dict set abstract closed 1
+            }
+          }
+          default {
+            dict set abstract macro [lindex $words 0] [string trimright [join [lrange $words 1 end]] { ;}]
+          }
         }
       }
       pin {
@@ -55,7 +71,23 @@ proc read_abstract {path} {
   if {![dict exists $abstract name]} {
     error "$path holds no MACRO"
   }
+  if {$section ne "macro" || ![dict exists $abstract closed]} {
+    error "$path ends before the end of its MACRO"
+  }
+  if {![regexp {^(\S+) BY (\S+)$} [statement $abstract SIZE] -> width height]
+      || ![string is double -strict $width] || ![string is double -strict $height]} {
+    error "$path has no readable SIZE"
+  }
+  dict set abstract width $width
+  dict set abstract height $height
   return $abstract
+}
+
+proc statement {abstract key} {
+  if {[dict exists $abstract macro $key]} {
+    return [dict get $abstract macro $key]
+  }
+  return absent
 }
 
 # Statements of a pin or of the obstructions, by layer
@@ -77,8 +109,16 @@ proc shape_change {old new} {
   set after [shapes $new]
   set notes {}
   foreach layer [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
-    set was [expr {[dict exists $before $layer] ? [dict get $before $layer] : {}}]
-    set now [expr {[dict exists $after $layer] ? [dict get $after $layer] : {}}]
+    if {![dict exists $after $layer]} {
+      lappend notes "no longer on $layer"
+      continue
+    }
+    if {![dict exists $before $layer]} {
+      lappend notes "now also on $layer"
+      continue
+    }
+    set was [dict get $before $layer]
+    set now [dict get $after $layer]
     if {$was eq $now} {
       continue
     }
@@ -87,9 +127,9 @@ proc shape_change {old new} {
       continue
     }
     set differ {}
-    foreach before $was after $now {
-      if {$before ne $after} {
-        lappend differ "[string trimright $before { ;}] became [string trimright $after { ;}]"
+    foreach shape_was $was shape_now $now {
+      if {$shape_was ne $shape_now} {
+        lappend differ "[string trimright $shape_was { ;}] became [string trimright $shape_now { ;}]"
       }
     }
     lappend notes "$layer [lindex $differ 0][expr {[llength $differ] > 1 ? ", [llength $differ] shapes in all" : ""}]"
@@ -97,20 +137,88 @@ proc shape_change {old new} {
   return $notes
 }
 
-set old [read_abstract $released_lef]
-set new [read_abstract $new_lef]
-set changes {}
+# Edge of a pin and its place along that edge, from the first shape that
+# touches the outline. Supply pins and pins inside the outline have no edge.
+proc pin_place {abstract statements} {
+  if {[lsearch -glob $statements "USE POWER*"] >= 0 || [lsearch -glob $statements "USE GROUND*"] >= 0} {
+    return {}
+  }
+  set width [dict get $abstract width]
+  set height [dict get $abstract height]
+  foreach statement $statements {
+    if {![regexp {^(RECT|POLYGON) (.*)$} $statement -> kind values]} {
+      continue
+    }
+    set numbers [lsearch -all -inline -regexp [regexp -all -inline {\S+} $values] {^-?[0-9.]+$}]
+    if {[string match "MASK *" $values]} {
+      set numbers [lrange $numbers 1 end]
+    }
+    set xs {}
+    set ys {}
+    foreach {x y} $numbers {
+      lappend xs $x
+      lappend ys $y
+    }
+    set left [tcl::mathfunc::min {*}$xs]
+    set right [tcl::mathfunc::max {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top [tcl::mathfunc::max {*}$ys]
+    if {abs($top - $height) < 1e-6} {
+      return [list north $left]
+    } elseif {abs($bottom) < 1e-6} {
+      return [list south $left]
+    } elseif {abs($left) < 1e-6} {
+      return [list west $bottom]
+    } elseif {abs($right - $width) < 1e-6} {
+      return [list east $bottom]
+    }
+  }
+  return {}
+}
 
-# Macro statements
-foreach key [lsort -unique [concat [dict keys [dict get $old macro]] [dict keys [dict get $new macro]]]] {
-  set was [expr {[dict exists $old macro $key] ? [dict get $old macro $key] : "absent"}]
-  set now [expr {[dict exists $new macro $key] ? [dict get $new macro $key] : "absent"}]
+# Pins of each edge in order, west to east or south to north
+proc edge_order {abstract} {
+  set places [dict create north {} south {} west {} east {}]
+  dict for {pin statements} [dict get $abstract pins] {
+    set place [pin_place $abstract $statements]
+    if {[llength $place] == 2} {
+      dict lappend places [lindex $place 0] [list $pin [lindex $place 1]]
+    }
+  }
+  set order [dict create]
+  dict for {edge pins} $places {
+    dict set order $edge [lmap entry [lsort -real -index 1 [lsort -dictionary -index 0 $pins]] {lindex $entry 0}]
+  }
+  return $order
+}
+
+set old [read_abstract $earlier_lef]
+set new [read_abstract $later_lef]
+set failures {}
+set others {}
+
+# Outline and name
+foreach key {SIZE ORIGIN} {
+  set was [statement $old $key]
+  set now [statement $new $key]
   if {$was ne $now} {
-    lappend changes "$key: $was became $now"
+    lappend failures "$key: $was became $now"
   }
 }
 if {[dict get $old name] ne [dict get $new name]} {
-  lappend changes "MACRO: [dict get $old name] became [dict get $new name]"
+  lappend failures "MACRO: [dict get $old name] became [dict get $new name]"
+}
+
+# Other macro statements
+foreach key [lsort -unique [concat [dict keys [dict get $old macro]] [dict keys [dict get $new macro]]]] {
+  if {$key in {SIZE ORIGIN}} {
+    continue
+  }
+  set was [statement $old $key]
+  set now [statement $new $key]
+  if {$was ne $now} {
+    lappend others "$key: $was became $now"
+  }
 }
 
 # Pins
@@ -119,9 +227,9 @@ set new_pins [dict get $new pins]
 set changed_pins 0
 foreach pin [lsort -dictionary [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]]] {
   if {![dict exists $new_pins $pin]} {
-    lappend changes "PIN $pin: removed"
+    lappend failures "PIN $pin: removed"
   } elseif {![dict exists $old_pins $pin]} {
-    lappend changes "PIN $pin: added"
+    lappend failures "PIN $pin: added"
   } elseif {[dict get $old_pins $pin] ne [dict get $new_pins $pin]} {
     incr changed_pins
     set was [dict get $old_pins $pin]
@@ -136,43 +244,88 @@ foreach pin [lsort -dictionary [lsort -unique [concat [dict keys $old_pins] [dic
     }
     lappend notes {*}[shape_change $was $now]
     if {[llength $notes] == 0} {
-      lappend notes "statements reordered"
+      lappend notes "statements changed or reordered"
     }
-    lappend changes "PIN $pin: [join $notes {; }]"
+    lappend failures "PIN $pin: [join $notes {; }]"
+  }
+}
+
+# Pin order along each edge
+set old_order [edge_order $old]
+set new_order [edge_order $new]
+set order_notes {}
+foreach edge {north east south west} {
+  set was [dict get $old_order $edge]
+  set now [dict get $new_order $edge]
+  if {[llength $was] > 0 || [llength $now] > 0} {
+    lappend order_notes "$edge [llength $was] and [llength $now]"
+  }
+  if {$was eq $now} {
+    continue
+  }
+  set position 0
+  foreach before $was after $now {
+    if {$before ne $after} {
+      break
+    }
+    incr position
+  }
+  if {[llength $was] != [llength $now]} {
+    lappend failures "ORDER $edge edge: [llength $was] pins became [llength $now]"
+  } else {
+    lappend failures "ORDER $edge edge: from place [expr {$position + 1}], [lindex $now $position] where $earlier_name has [lindex $was $position]"
   }
 }
 
 # Obstructions
-set obstruction_notes [shape_change [dict get $old obs] [dict get $new obs]]
-foreach note $obstruction_notes {
-  lappend changes "OBS $note"
+foreach note [shape_change [dict get $old obs] [dict get $new obs]] {
+  lappend others "OBS $note"
+}
+
+# Header
+foreach line [dict get $old header] {
+  if {$line ni [dict get $new header]} {
+    lappend others "HEADER: $line, only in $earlier_name"
+  }
+}
+foreach line [dict get $new header] {
+  if {$line ni [dict get $old header]} {
+    lappend others "HEADER: $line, only in $later_name"
+  }
 }
 
 # Report
-set stream [open $report_file w]
-puts $stream "Abstract of [dict get $new name], release 1.1 against release 1.0"
-puts $stream "Release 1.0: $released_lef"
-puts $stream "Release 1.1: $new_lef"
-puts $stream ""
-regexp {^(\S+) BY (\S+)} [dict get $new macro SIZE] -> width height
-puts $stream "Size: $width by $height um"
-puts $stream "Pins: [dict size $old_pins] in release 1.0 and [dict size $new_pins] in release 1.1, $changed_pins changed"
-puts $stream "Obstructions: [dict size [shapes [dict get $old obs]]] layers in release 1.0, [dict size [shapes [dict get $new obs]]] in release 1.1"
-if {[dict get $old header] eq [dict get $new header]} {
-  puts $stream "Header: the same"
-} else {
-  puts $stream "Header: differs, which is not counted as a change"
+proc changes {count} {
+  return [expr {$count == 1 ? "1 change" : "$count changes"}]
 }
+
+set stream [open $report_file w]
+puts $stream "Abstract of [dict get $new name], $later_name against $earlier_name"
+puts $stream "$earlier_name: $earlier_lef"
+puts $stream "$later_name: $later_lef"
 puts $stream ""
-if {[llength $changes] == 0} {
-  puts $stream "No change: every pin, shape, obstruction and macro statement is the same."
+puts $stream "Outline: [dict get $old width] by [dict get $old height] um in $earlier_name, [dict get $new width] by [dict get $new height] um in $later_name"
+puts $stream "Pins: [dict size $old_pins] in $earlier_name and [dict size $new_pins] in $later_name, $changed_pins changed"
+puts $stream "Pins on each edge ($earlier_name and $later_name): [join $order_notes {, }]"
+puts $stream "Obstructions: [dict size [shapes [dict get $old obs]]] layers in $earlier_name, [dict size [shapes [dict get $new obs]]] in $later_name"
+puts $stream ""
+if {[llength $failures] == 0} {
+  puts $stream "Pins, pin order, pin shapes and outline: the same."
 } else {
-  puts $stream "[llength $changes] changes:"
-  foreach change $changes {
+  puts $stream "[changes [llength $failures]] to pins, pin order, pin shapes or outline, which must not change:"
+  foreach change $failures {
+    puts $stream "  $change"
+  }
+}
+if {[llength $others] == 0} {
+  puts $stream "Other statements: the same."
+} else {
+  puts $stream "Other [changes [llength $others]]:"
+  foreach change $others {
     puts $stream "  $change"
   }
 }
 close $stream
 
-puts "lef_compare: [expr {[llength $changes] ? "[llength $changes] changes" : "no change"}], see $report_file"
-exit [expr {[llength $changes] > 0}]
+puts "lef_compare: [changes [llength $failures]] to pins, pin order or outline, [llength $others] other, see $report_file"
+exit [expr {[llength $failures] > 0}]

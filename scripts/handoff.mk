@@ -1,4 +1,4 @@
-# Hand-off reports from flat timing of both levels: make budgets, make insertion
+# Hand-off reports: make budgets, make insertion, make lef-compare
 
 HANDOFF ?= $(BUILD)/fvit_top/views
 HANDOFF_WORK := $(CHECKS)/handoff
@@ -12,11 +12,11 @@ FLAT_NETLIST_fvit_top = $(BUILD)/fvit_top/views/fvit_top.v
 flat_spef = $(BUILD)/$(1)/views/$(1)_$(2).spef
 endif
 
-.PHONY: handoff budgets insertion handoff-inputs
+.PHONY: handoff budgets insertion handoff-inputs lef-compare release-1.0-lef
 
 # Every hand-off view and report, from the routed databases
 handoff: views
-	$(MAKE) --no-print-directory budgets insertion FLAT_SOURCE=views
+	$(MAKE) --no-print-directory budgets insertion lef-compare FLAT_SOURCE=views
 
 budgets insertion: THREADS = $(CHECK_THREADS)
 
@@ -51,3 +51,27 @@ budgets: handoff-inputs
 insertion: handoff-inputs
 	$(foreach corner,SS FF,$(call handoff_session,clock_arrivals,func,$(corner),$(HANDOFF_WORK)/clock/$(corner)))
 	@tclsh scripts/insertion_report.tcl $(HANDOFF_WORK)/clock $(HANDOFF)
+
+# Lane abstract against release 1.0's
+# The lane must keep release 1.0's pins, pin order and outline. No built view
+# is kept in the repository, so release 1.0's lane LEF is built again from its
+# own commit, in a tree of its own under the build folder. Release 1.0's make
+# runs without this make's flags and settings, with the same thread count.
+RELEASE_1_0_COMMIT := 229d82d
+RELEASE_1_0 := $(abspath $(BUILD))/release-1.0
+RELEASE_1_0_LEF := $(RELEASE_1_0)/build/fvit_lane/views/fvit_lane.lef
+
+$(RELEASE_1_0)/src/Makefile:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive -o $(RELEASE_1_0)/src.tar $(RELEASE_1_0_COMMIT)
+	tar -x -f $(RELEASE_1_0)/src.tar -C $(@D)
+	rm $(RELEASE_1_0)/src.tar
+
+release-1.0-lef: $(RELEASE_1_0)/src/Makefile
+	cd $(RELEASE_1_0)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  make --no-print-directory BUILD=$(RELEASE_1_0)/build THREADS=$(THREADS) $(RELEASE_1_0_LEF)
+
+lef-compare: $(LANE_VIEW_DIR)/fvit_lane.lef release-1.0-lef
+	tclsh eco/lef_compare.tcl $(RELEASE_1_0_LEF) $(LANE_VIEW_DIR)/fvit_lane.lef $(LANE_VIEW_DIR)/lef_compare.txt \
+	  "release 1.0" "release 2.0"
