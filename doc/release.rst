@@ -1,38 +1,84 @@
 Releases
 ========
 
-A release is named by its commit, because tags do not travel with a clone
-of main. Every release builds from the commits that made it, and a later
-release never changes what an earlier one builds.
+The repository holds no tags, so a release is named by its commit. Each
+release is built from its own commit with the make target of that commit.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
      - Commit
+     - Make target
      - Content
+     - Release run
    * - 1.0
      - 229d82d
+     - ``make release``
      - the filter, both levels signed off
+     - runs/release-1.0.rst
    * - 1.1
      - 29fcc9b
+     - ``make release-1.1``
      - the MATCHES register, an ECO on the routed top of 1.0
+     - runs/release-1.1.rst
+   * - 2.0
+     -
+     - ``make release``
+     - new base layers of both levels with the function of 1.1 and spare
+       cells
+     -
+
+Rebuilding a release
+--------------------
+
+A release is rebuilt in a fresh clone of the repository, at the release's
+commit, with an empty build folder and an empty HOME and only the system's
+PATH, ``FLOW_HOME`` and ``PDK_ROOT`` set. For release 1.0:
+
+.. code-block:: sh
+
+   git checkout --detach 229d82d
+   rm -rf build
+   env -i PATH="$PATH" FLOW_HOME="$FLOW_HOME" PDK_ROOT="$PDK_ROOT" \
+     HOME="$(mktemp -d)" make release
+
+Release 1.1 is rebuilt the same way at 29fcc9b with ``make release-1.1``,
+and release 2.0 at its own commit with ``make release``. Each target runs all
+of its steps even when one before fails, and fails at the end if any did.
+
+The lock holds the RTL of the release under work, which is now release 2.0,
+and that RTL is release 1.1's patched copy. At 229d82d and at 29fcc9b,
+``rtl/`` still holds release 1.0's text, so a rebuild of 1.0 or 1.1 from its
+commit gives its layouts, views and reports again, but every ``signoff run``
+in its target fails at ``lock``. Under the release bars nothing may stay
+open, so neither release can be signed off again from its commit. Releases
+1.0 and 1.1 therefore stand on their recorded release runs, which passed
+``lock`` when they ran: runs/release-1.0.rst and runs/release-1.1.rst.
+
+To rebuild only the layouts and views, without the sign-off that now fails,
+use ``make gds handoff`` at 229d82d and ``make matches-build views-matches``
+at 29fcc9b.
+
+With the same tools the released layouts come back byte for byte, as both
+release runs found against their working builds. The stage stamps hold the
+tools' versions, so another version of a tool redoes every stage, and its
+layouts may differ.
 
 Release 1.0
 -----------
 
-Release 1.0 of Ferrierite-VIT is commit 229d82d (tag ``release-1.0``). It
-holds the RTL frozen at commit 32b65c3, the layouts lane-2 and top-18, and the
-hand-off views and reports that ``make handoff`` writes from them. Since the
-freeze only the SRAMs' simulation models have changed (commit 0dd307e), so
-that read data is scrambled wherever the macro leaves it undefined. Synthesis
-and layout read the macros' Liberty and LEF, so the layouts did not move
-(runs/function.rst).
+Release 1.0 of Ferrierite-VIT is commit 229d82d. It holds the RTL frozen at
+commit 32b65c3, the layouts lane-2 and top-18, and the hand-off views and
+reports that ``make handoff`` writes from them. Since the freeze only the
+SRAMs' simulation models have changed (commit 0dd307e), so that read data is
+scrambled wherever the macro leaves it undefined. Synthesis and layout read
+the macros' Liberty and LEF, so the layouts did not move (runs/function.rst).
 
-Building the release
+Building release 1.0
 ~~~~~~~~~~~~~~~~~~~~
 
-From a clean checkout, with the tools that the README names:
+At 229d82d, with the tools that the README names, the steps are:
 
 .. code-block:: sh
 
@@ -164,8 +210,9 @@ else that a user sees changes: the top's ports, pins and outline, the lanes'
 layouts and views, and every other register are those of release 1.0. The
 change is made as the specification's ECO (Verification and sign-off).
 
-- The RTL, scripts, constraints and databases of release 1.0 are unchanged,
-  and ``make signoff`` still rebuilds and signs off release 1.0.
+- At 29fcc9b the RTL, scripts, constraints and databases of release 1.0 are
+  those of 229d82d, so make there rebuilds release 1.0's layouts before the
+  ECO.
 - ``eco/matches/rtl.patch`` and ``eco/matches/tb.patch`` are applied to a
   copy under ``build/matches/src``. The patched bench adds the ``counters``
   run and checks MATCHES wherever it checks CHUNKS.
@@ -184,7 +231,7 @@ change is made as the specification's ECO (Verification and sign-off).
 Building release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-From a clean checkout:
+At 29fcc9b:
 
 .. code-block:: sh
 
@@ -276,3 +323,65 @@ of its damaged netlists over ``build/fvit_top/views/flat/func_SS`` and
 or ``make release`` of 229d82d leaves those two reports from a fault run. The
 layouts, views and verdicts are not affected. ``make checks
 FLAT_SOURCE=views`` on a build of 229d82d writes the correct reports.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of both levels for the SoC's next set of base
+layers. It has the function of release 1.1 and spare cells at both levels, so
+that a later fix can be made in metal alone (integration notes, Metal-only
+changes). ``rtl/`` and ``tb/`` equal release 1.1's patched copy exactly
+(commit 6c6ea0f), and the bench keeps every test of 1.1. The ports, pins and
+pin order, the registers, the outlines, the floorplan, the clock plan and
+every target are those of release 1.0, and the lane's LEF abstract keeps
+release 1.0's pins, pin order and outline. Against release 1.1 the layout
+changes in three ways:
+
+- Each level has about 24 spare groups of 16 cells. The floorplan script
+  places them at fixed points before global placement, and every register
+  lies within 20 um of a group (the specification, Release 2.0).
+- The timing ECO stage of both levels also repairs hold on the port paths at
+  SS, against the clock reference of flat timing, with about 5 ps of margin
+  in both modes (the specification, Link budget).
+- The MATCHES logic is synthesized and placed with the rest of the top
+  instead of being added to a routed database.
+
+The 1.1 ECO's patch, stage and sign-off configurations are not part of
+release 2.0's make, CI or sign-off, so release 1.1 is built only from
+29fcc9b. Its run records stay under ``runs/``.
+
+Building release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+At its commit, as under Rebuilding a release:
+
+.. code-block:: sh
+
+   make release
+
+``make release`` is ``make signoff`` with ``signoff run --release`` at both
+levels. It builds both levels from RTL to GDS with their spare groups, runs
+sign-off on ``signoff/fvit_lane.toml`` and then ``signoff/fvit_top.toml``,
+writes the hand-off views and reports, runs the project's own checks on the
+hand-off netlists and SPEF, the spare check among them, and plants the faults
+that each own check must catch. ``make signoff`` runs the same steps without
+the release bars. At HEAD, ``make``, CI and ``make signoff`` build release
+2.0.
+
+Hand-off
+~~~~~~~~
+
+The views of 2.0 are the same kinds of file as those of 1.0 (Release 1.0,
+Hand-off), written by the same scripts from the 2.0 databases under
+``build/NAME/views/``: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and
+SDC of each level, the per-lane port budgets, the insertion report at every
+lane clock pin and SRAM, and the flat timing reports.
+
+The lane's LEF abstract must keep release 1.0's pins, pin order and outline,
+so that a chip floorplan made for 1.0 takes it as it is. No built view is kept
+in the repository, so ``make lef-compare``, part of ``make handoff``, exports
+229d82d into ``build/release-1.0``, builds release 1.0's lane LEF there with
+that commit's own make (layout only, no sign-off), and compares the two. It
+fails on a change of pins, pin order along an edge, pin shapes or layers, or
+outline, and lists every other change (obstructions, header) in
+``build/fvit_lane/views/lef_compare.txt``.

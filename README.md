@@ -24,7 +24,7 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0 is commit 229d82d, tagged `release-1.0`. `make release` on a
+Release 1.0 is commit 229d82d. `make release` on a
 clean checkout of it, with an empty build folder and an empty HOME, rebuilt
 both levels to GDS and gave SIGNOFF PASS under the release bars at the lane
 (`fvit_lane`, lane-2, 30 checks) and at the top (`fvit_top`, top-18,
