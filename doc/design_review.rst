@@ -240,6 +240,61 @@ written. The plan was changed as each fix says.
        covers the branch.
      - sign-off ``frozen``; insertion and skew check on the ECO top
 
+Release 2.0 review
+==================
+
+The base-layer revision with spare cells (the specification, Release 2.0)
+was reviewed the same way, with the specification, the released design and
+the sign-off command's help, before the new layout was started. The plan was
+changed as each fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The lock now holds release 1.1's RTL, while ``make release`` at
+       229d82d and ``make release-1.1`` at 29fcc9b read ``rtl/`` with
+       release 1.0's text. Their ``lock`` check fails, and the release bars
+       leave nothing open, so neither earlier release can be signed off
+       again from its commit.
+     - medium
+     - The lock holds the RTL of the release under work, and releases 1.0
+       and 1.1 stand on their recorded release runs. A rebuild from a
+       release's commit gives its layouts and views, and the release notes
+       say that its ``lock`` check then fails.
+     - doc/release.rst, Rebuilding a release, which gives each release's
+       commit and make target
+   * - S2
+     - Flat port hold at SS on ``win_data`` into the dispatcher is +0.8 ps
+       in release 1.1, down from +1.9 ps after an ECO that added no cell on
+       the path, and no stage aims at it, because hold is repaired at FF
+       only. A new lane tree with 48 more sinks moves the target of the
+       top's branch, the trunk balance works in steps of about 26 ps, and a
+       top branch 1 ps later fails flat hold at SS.
+     - medium
+     - The timing ECO stage of both levels also repairs port-path hold at
+       SS, against the flat clock reference of both levels, with about
+       5 ps of margin.
+     - flat timing check, hold at SS in both modes (``make checks``);
+       sign-off ``slack`` at SS on the lane; the repair in the top's and the
+       lane's timing ECO stage (``flow/eco.tcl``)
+   * - S3
+     - With a 60 um reach, a fix that puts a spare NAND2 into the
+       ``win_first`` path (+44.9 ps at SS) adds 120 um of wire and a gate
+       driving 11 fF, at least 100 ps, and with the base layers kept no
+       cell can be resized.
+     - medium
+     - Reach is 20 um at both levels, with about 24 groups at the top, and
+       each group's NAND2 and NOR2 pairs hold one low-threshold gate.
+     - spare check (``scripts/check_spares.tcl``, ``make check-spares``),
+       which measures the reach at both levels
+
 Settled while writing the specification
 =======================================
 
