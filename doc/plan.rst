@@ -42,6 +42,9 @@ keep them.
    * - Lane SRAM instances
      - ``u_pore_model0`` to ``u_pore_model3``, ``u_window_params``,
        ``u_survivor0`` to ``u_survivor2``, ``u_events``
+   * - Spare cells (release 2.0)
+     - ``spare_<group>_<cell>`` at each level, for example
+       ``spare_07_nand2_lvt``
 
 Alignment
 =========
@@ -982,6 +985,25 @@ The top's own ports use the budgets of the Ferrierite-VIT block
 specification, Interfaces, which the interface specification repeats per
 port.
 
+Port hold at SS
+---------------
+
+Hold is repaired at FF in both modes, but on the top's input ports SS is the
+binding corner. A port's minimum input delay counts from the mean clock
+arrival over the registers, and the capture flop is clocked later than that
+mean by an amount that grows at the slower corner. Flat timing takes the mean
+over the registers of both levels, which the lanes dominate, so its reference
+is about 16 ps earlier than the one the top sees alone. In release 1.0 no
+stage aimed at this, and flat hold at SS on ``win_data`` into the dispatcher
+came to +0.8 ps (``runs/thin-margins.rst``), a margin that any new layout
+could move below zero.
+
+From release 2.0 the timing ECO stage of each level therefore also repairs
+hold on its port paths at SS, against the flat reference of both levels, and
+keeps about 5 ps of margin in both modes. The repair adds delay on the port
+paths only, and the release's run record names the paths it took and what
+they cost in setup and area.
+
 Power
 =====
 
@@ -1178,3 +1200,242 @@ The lane's sign-off cannot be reused, because its design reads every RTL file
 and the shared bench, which the patch changes. The lane therefore has an ECO
 configuration of its own on the patched copy, with the released GDS and
 views, and it runs whole before the ECO top, whose lane macro reads that run.
+
+Release 2.0: new base layers with spare cells
+=============================================
+
+The SoC's next tape-out takes a new set of base layers for this block, and
+after it a fix must be possible in metal alone. Releases 1.0 and 1.1 have no
+spare cells, so a metal-only change would have nothing to connect. Release
+2.0 is therefore a new layout of both levels with the function of release
+1.1 and spare cells designed in. The RTL is release 1.1's patched copy, and
+the ports, pins, registers, outlines, floorplan, clock plan and every target
+stay as they are. The lane's LEF abstract keeps release 1.0's pins, pin order
+and outline. The release notes say how each earlier release is rebuilt from
+its own commit.
+
+Spare groups
+------------
+
+A spare group holds what a fix in a register map or a control path usually
+needs: a flop or two, gates to form an enable or a decode, an inverter to
+correct a sense, and a buffer to carry a signal further. Every group at both
+levels has the same 16 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Cell in the name
+     - Master
+     - Inputs
+   * - ``flop0``, ``flop1``
+     - ``SDFHx1_ASAP7_75t_R``, the design's own scan flop
+     - D tied low, scan and clock as below
+   * - ``nand2_rvt``, ``nand2_lvt``
+     - ``NAND2x1_ASAP7_75t_R``, ``NAND2x1_ASAP7_75t_L``
+     - tied high
+   * - ``nor2_rvt``, ``nor2_lvt``
+     - ``NOR2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_L``
+     - tied low
+   * - ``inv0``, ``inv1``
+     - ``INVx2_ASAP7_75t_R``
+     - tied low
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - tied low
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - tied high
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - tied low
+   * - ``buf2``, ``buf4``
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - tied low
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - drive the group's tie nets
+
+Every cell is at the regular threshold except one NAND2 and one NOR2, which
+are low threshold so that a fix on a path with little slack has a faster
+gate. No cell is of a size that the flow marks don't-use, and none is SLVT.
+Groups are numbered from 00 at each level, and every spare instance is named
+``spare_<group>_<cell>`` (``spare_07_nand2_lvt``, for example), so that
+scripts and the frozen check find spares by name. A group is two abutting
+rows of cells, 3.8 um wide, and its position is the centre of the bounding
+box of its 16 cells. Its cells take 1.925 um2 in the Liberty.
+
+Each group's ``tielo`` drives ``spare_<group>_tie_low``, which goes to both
+flops' D pins and to every input of the NOR2s, the inverters, the AOI22, the
+XOR2 and the buffers. Its ``tiehi`` drives ``spare_<group>_tie_high``, which
+goes to every input of the NAND2s and the OAI22. So no spare input floats and
+no spare output toggles. Gate outputs stay unconnected, with no net. The two
+tie nets carry 16 and 8 loads, well under the fanout limit of 32. Gates, tie
+cells and tie nets are marked don't-touch so that repair never resizes or
+borrows them.
+
+The spare flops are ordinary members of the scan and clock structure. Each
+has SE on ``scan_en`` and CLK on the ungated ``clk`` branch nearest it: the
+net of port ``clk`` before the clock tree, then a leaf of the ``clk`` tree
+that is behind no clock gate, and at the top not behind the divider's gate.
+Scan stitching slices every scan flop by position, spares included, so each
+spare flop joins the nearest chain, and its QN drives the next element's SI.
+The chains stay within one flop of each other. D is tied low, so in the
+functional mode a spare flop holds 0 and its QN reaches only a scan input
+that ``scan_en`` low ignores. A fix that takes a spare flop finds it already
+clocked and scanned, and only D and the functional load on QN are rewired.
+The clock tree builder refuses a flop marked don't-touch, so the flops are
+marked only once the tree is built.
+
+Every spare cell is placed FIRM in the floorplan stage, before global
+placement, at the legal place nearest its group's point, and never moves
+afterwards. Placement flows around the groups.
+
+Reach
+-----
+
+A register (any flop of the level other than a spare, the synchronizers
+included; lane SRAMs are not registers) is reached when the straight line
+from the centre of its cell to the centre of the nearest group is at most
+20 um. Every register of both levels must be reached.
+
+The limit comes from delay. A spare gate at SS costs 70 to 100 ps wherever it
+stands, so a metal-only fix can only enter a path with at least that much
+slack. The wire out to the group and back adds about 15 ps at 20 um and
+about 45 ps at 60 um. With the gate, 60 um would exceed the slack of most of
+the top's control paths.
+
+Grid and counts
+---------------
+
+A group at 20 um reach covers a disc of about 1,260 um2, but discs must
+overlap to cover an area. The floorplan script places the points on
+staggered grids, whose alternate rows are shifted by half a step. With rows
+dy apart and points dx apart within a row, the point of the area farthest
+from every group is the centre of the circle through its three nearest
+groups, at a distance of::
+
+    r = (dx^2 / 4 + dy^2) / (2 dy)   for dx up to 2 dy
+    r = (dx^2 / 4 + dy^2) / dx       for dx from 2 dy up
+
+At best (dx = 1.73 r and dy = 1.5 r) each group serves about 2.6 r^2, or
+1,040 um2 at 20 um. The grids below keep r at 17.6 um or less, so that a
+group placed a little off its point, and a register moved by legalization or
+repair, stay within 20 um.
+
+The lane's logic is the core less its macros and the escape channel, about
+19,170 - 6,820 - 1,280 = 11,070 um2, so even an open plane would need at
+least 11 groups. The lane is not open, though. Its logic lies in a band of
+about 37 um along the spine edge and in strips of 36 to 61 um beside the
+macro columns, where much of each disc falls on a macro. The band holds the
+controller and the load, traceback and result logic, where most control
+fixes will land, so it gets the denser grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows
+     - dy (um)
+     - dx (um)
+     - r (um)
+     - Groups
+   * - Lane, band along the spine edge
+     - 3, from 5 um below the edge
+     - 14
+     - 30
+     - 14.0
+     - 12
+   * - Lane, beside the macro columns
+     - 6
+     - 22
+     - 34
+     - 17.6
+     - 11
+   * - Top, spine and slot at the inner corner
+     - 4
+     - 20
+     - 30
+     - 15.6
+     - 16
+   * - Top, strip between the northwest lanes and the notch edge
+     - a column of 2
+     - 20
+     -
+     -
+     - 2
+   * - Top, lane links outside the top slot
+     -
+     -
+     -
+     -
+     - 7
+
+In the lane, a point that falls on a macro or the escape channel moves 3 um
+past the nearer side of it if that is less than half a step away, and is
+dropped otherwise, and two points less than 8 um apart become one. Of the 21
+points of the six lower rows, 11 remain, so the lane has 23 groups.
+
+At the top, the register block, dispatcher, collector and chunk broadcast sit
+in the spine and the slot near the inner corner. A staggered grid covers the
+120 um west of the corner, from 20 um above the spine's middle to 40 um below
+it, and a column of two more groups stands in the 28 um strip east of the
+northwest lanes, beside the notch-edge ports. The top end of each lane link
+gets one group, 4 um into the spine from the middle of the lane's link pins
+(``ld_*``, ``rs_*``, ``rst_n``). Of the eight lanes, only ``u_lane7`` has its
+link pins above the slot, inside the corner grid, so seven lanes get a group
+of their own and the top has 25.
+
+The grids alone leave a few corners beside the macros and along the spines
+beyond 17 um. For example, the lane's logic above pore-model SRAM 3 and
+beside the event SRAM is about 23 um from the nearest point. Placement
+therefore moves any register that global placement left more than 17 um from
+every group along the line towards the nearest one, to 17 um, and
+legalization then shifts it by a site or two at most. The project's spare
+check (``make check-spares``) measures the reach of every register at both
+levels on the routed database, and checks each group's contents and tie-offs,
+that every spare flop is clocked and on a chain, and that no spare output is
+connected.
+
+Size and shares
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Spare area (um2)
+   * - ``fvit_lane``, each
+     - 23
+     - 368
+     - 44.3
+   * - ``fvit_top``
+     - 25
+     - 400
+     - 48.1
+   * - Block, eight lanes and the top
+     - 209
+     - 3,344
+     - 402.2
+
+A lane's spares are about 0.9% of its 5,075 um2 of cells in release 1.0.
+They serve no function of the specification, so they are reported apart from
+its cell estimate (``runs/size.rst``). Everywhere else they count as
+ordinary cells: in the hold-buffer share and the SLVT share, in utilization
+as placed area, and in power, where the spare flops are clock sinks. The
+lane's outline still follows from its synthesized netlist at 62%, since the
+spares are added after the outline is fixed.
+
+Sign-off of each level must hold with the spares in. Equivalence and the RTL
+match see the spare flops as registers that no functional output reads, and
+the structure check sees constant inputs and unread outputs on the spare
+gates. Each allowance that this needs must be listed in the level's sign-off
+configuration by the spare names, with its reason, and none may be a blanket.
+
+The next change of the block is expected as a metal-only ECO on the routed
+database of release 2.0, judged with a ``[frozen]`` table that keeps the base
+layers. The integration notes, Metal-only changes, say how it uses the
+spares.
