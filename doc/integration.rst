@@ -922,3 +922,84 @@ report of 1.0 still describe the links and lanes, which did not change. The
 the latest of them is clocked at 524.5 ps at SS, inside the window of the
 other top flops. Firmware that counts matches reads MATCHES at 0x038 in
 place of the match bits of the result words.
+
+Metal-only changes
+==================
+
+From release 2.0 both levels carry spare cells, so that a fix after the base
+layers are taped out can be made in metal and vias alone. Each level has
+groups of 16 spare cells (two scan flops, a regular and a low-threshold NAND2
+and NOR2, two inverters, an AOI22, an OAI22, an XOR2, a BUFx2, a BUFx4 and a
+tie-high and tie-low cell), 23 groups in each lane and 25 at the top. Every
+register of either level lies within 20 um of a group. The Ferrierite-VIT
+specification, Release 2.0, gives the contents and the grid.
+
+Finding a spare
+---------------
+
+Every spare instance is named ``spare_<group>_<cell>``, with the group in two
+digits from 00 at each level, for example ``spare_07_nand2_lvt`` or
+``spare_12_flop1``. A group's position is the centre of the bounding box of
+its 16 cells, so the groups can be listed from the routed database or the DEF
+by name. Take the group nearest the logic that the fix changes. Every
+register has one within 20 um, and a spare farther away costs more wire, about
+15 ps for 20 um out and back at SS on top of the gate's own 70 to 100 ps. On a
+path with little slack use the low-threshold gate (``nand2_lvt``,
+``nor2_lvt``) before the regular one.
+
+Using a gate
+------------
+
+Every input of a spare gate is tied, the NAND2s and the OAI22 to the group's
+``spare_<group>_tie_high`` and the rest to ``spare_<group>_tie_low``, and
+every output is unconnected. To use a gate, cut only the inputs that the fix
+drives from their tie net, at that gate's pins, and connect its output to the
+new net. The tie cell keeps driving the group's other inputs, and an input
+that the fix does not need stays tied. For example, a NAND2 used as an
+inverter keeps one input on the tie-high net.
+
+Using a flop
+------------
+
+A spare flop is already on the ungated ``clk`` branch nearest it and in the
+nearest scan chain, with D tied low. Only D and the functional load on its
+output are rewired: cut D from the tie-low net and connect the new data, and
+add the new loads to QN. SI, SE and CLK stay as they are. QN keeps driving the next scan input, so the flop
+keeps its place in the chain and the chain lengths and order do not change.
+``SDFHx1_ASAP7_75t_R`` has QN only, so the register's value comes out
+inverted. Either feed D with the inverted value or follow QN with a spare
+inverter. Like every flop of the design, a spare flop has no reset of its
+own. A fix that needs a reset builds it into D with a spare gate and the
+synchronized reset that the neighbouring registers use.
+
+Checking the change
+-------------------
+
+The cells and their places stay exactly as released, fill included, and only
+wires and vias change. So the fix must neither move nor resize a cell, nor
+take out or add fill, even where a new wire would route more easily. Note
+that the lane is one layout in eight copies, so a fix inside a lane changes
+every lane.
+
+Like release 1.1, the fix is made as the block specification's ECO on the
+routed database of release 2.0, with its own sign-off configuration, the same
+limits and a ``[frozen]`` table. That table keeps the base layers (``signoff
+help logic``, section frozen), together with the ports, pins, pin order,
+outline and clock tree, since a spare flop is already a clock sink:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/fvit_top/final.def"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+   reason = "metal-only fix with the spare cells of release 2.0"
+
+``start`` names the released layout of the level that the fix changes, and
+the ECO writes its results elsewhere. ``base_layers`` fails on any cell
+added, removed, moved or swapped, fill included.
+
+Sign-off at the top times the lanes by their Liberty views, so once the fix
+is routed, write the hand-off views of the changed level again and run flat
+timing across both levels (``make check-flat-timing FLAT_SOURCE=views``),
+setup and hold at SS and FF in both modes. A spare gate put into a path with
+little slack shows there first.
