@@ -337,12 +337,12 @@ every target are those of release 1.0, and the lane's LEF abstract keeps
 release 1.0's pins, pin order and outline. Against release 1.1 the layout
 changes in three ways:
 
-- Each level has about 24 spare groups of 16 cells. The floorplan script
-  places them at fixed points before global placement, and every register
-  lies within 20 um of a group (the specification, Release 2.0).
+- Each lane has 23 spare groups of 16 cells and the top 25. The floorplan
+  script places them at fixed points before global placement, and every
+  register lies within 20 um of a group (the specification, Release 2.0).
 - The timing ECO stage of both levels also repairs hold on the port paths at
   SS, against the clock reference of flat timing, with about 5 ps of margin
-  in both modes (the specification, Link budget).
+  in both modes (the specification, Link budget, Port hold at SS).
 - The MATCHES logic is synthesized and placed with the rest of the top
   instead of being added to a routed database.
 
