@@ -1432,8 +1432,13 @@ spares are added after the outline is fixed.
 Sign-off of each level must hold with the spares in. Equivalence and the RTL
 match see the spare flops as registers that no functional output reads, and
 the structure check sees constant inputs and unread outputs on the spare
-gates. Each allowance that this needs must be listed in the level's sign-off
+gates. Any allowance that this needs is listed in the level's sign-off
 configuration by the spare names, with its reason, and none may be a blanket.
+On the first layouts with spares, sign-off's ``size``, ``structure``,
+``equiv``, ``rtl`` and ``crossings`` checks passed at both levels with no
+allowance at all: the spare flops pair with no register and reach no output,
+the spare gates' outputs have no net, and their inputs are tied to cells
+rather than to constant nets. So the configurations list none.
 
 The next change of the block is expected as a metal-only ECO on the routed
 database of release 2.0, judged with a ``[frozen]`` table that keeps the base
