@@ -1,7 +1,7 @@
 Release 1.0: make release on a clean checkout
 =============================================
 
-Release 1.0 is commit 229d82d (tag ``release-1.0``). We cloned it into an
+Release 1.0 is commit 229d82d. We cloned it into an
 empty folder, pointed ``build/`` at an empty folder, and ran ``make release``
 with an empty HOME and only the system's PATH, ``FLOW_HOME`` and
 ``PDK_ROOT`` set. ``make release`` is ``make signoff`` with

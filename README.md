@@ -131,17 +131,15 @@ Tools the project needs, besides the ASAP7 platform of OpenROAD-flow-scripts
 | command | what it does |
 | --- | --- |
 | `make` | every level from RTL to GDS, with the lane's views for the top |
-| `make ci` | the test command: bench, mutants and coverage, the flow at full size through routing, early sign-off, floorplan and scan targets, slack, equivalence, four at a time ([runs/ci-time.rst](runs/ci-time.rst)) |
+| `make ci` | the test command: bench, mutants and coverage, the flow at full size through routing, early sign-off, floorplan and scan targets, the spare check, slack, equivalence, four at a time ([runs/ci-time.rst](runs/ci-time.rst)) |
 | `make views` | the hand-off views of both levels under `build/NAME/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, power-connected netlist, SPEF, SDC of each mode |
-| `make handoff` | the views, the per-lane port budgets and the insertion delay report |
+| `make handoff` | the views, the per-lane port budgets, the insertion delay report, and the lane's LEF compared with release 1.0's |
+| `make lef-compare` | rebuilds release 1.0's lane LEF from commit 229d82d under `build/release-1.0/` and fails on a change of pins, pin order, pin shapes or outline against this release's (`build/fvit_lane/views/lef_compare.txt`) |
 | `make signoff` | `signoff run` whole at every level, lane first, then `make handoff`, the project's own checks on the hand-off netlists and SPEF, and `make check-faults` |
 | `make release` | `make signoff` with `signoff run --release` at both levels |
 | `make checks` | the project's own checks (flat timing, insertion and skew, cell mix, utilization, combined IR drop, four-state run, scan shift, lane invariants); `FLAT_SOURCE=views` times the routed levels |
 | `make check-faults` | bad inputs that the flat timing, clock tree and combined IR drop checks must fail on; the other own checks' faults are `[[fault]]` entries of sign-off |
 | `make cases` | regenerates the reference model's test cases |
-| `make matches-eco` | release 1.1: applies the patch under `eco/matches/` to a copy, synthesizes the patched top and runs the MATCHES ECO on release 1.0's routed top, under `build/matches/` |
-| `make signoff-matches` | release 1.1: release 1.0's layouts and views, the ECO, `signoff run` of the lane and the ECO top on the patched copy, the own checks on the ECO top with their faults, and the hand-off views of 1.1 |
-| `make release-1.1` | `make signoff-matches` with `signoff run --release` |
 
 `build/` holds every result; a stage is redone when the content of its inputs
 changes. The reference model is in `model/`, the testbench in `tb/`, the
