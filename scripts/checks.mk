@@ -5,9 +5,9 @@ include tools/simulation.mk
 CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_TARGETS := check-flat-timing check-clock-tree check-cell-mix check-utilization check-ir-levels \
-  check-known-outputs check-scan-shift check-lane-invariants
+  check-known-outputs check-scan-shift check-lane-invariants check-spares
 
-.PHONY: checks $(CHECK_TARGETS) check-placed-views check-cell-models
+.PHONY: checks $(CHECK_TARGETS) check-placed-views check-cell-models check-spares-fvit_lane check-spares-fvit_top
 
 # Every check runs even when one before it fails
 checks:
@@ -103,6 +103,30 @@ check-utilization:
 	@NETLIST=$(BUILD)/fvit_lane/1_synth.v DEF_FILE=$(BUILD)/fvit_lane/2_floorplan.def \
 	  $(PNR) -log $(CHECKS)/utilization.log scripts/check_utilization.tcl > /dev/null; \
 	  status=$$?; grep -E '^(PASS|OPEN|FAIL) ' $(CHECKS)/utilization.log; exit $$status
+
+# Spare groups of each level, from its last DEF
+# Each level keeps the groups that its floorplan placed, and at least the
+# number that the specification derives for it.
+SPARES_DEF_fvit_lane ?= $(BUILD)/fvit_lane/final.def
+SPARES_DEF_fvit_top ?= $(BUILD)/fvit_top/final.def
+SPARES_START_DEF_fvit_lane ?= $(BUILD)/fvit_lane/2_floorplan.def
+SPARES_START_DEF_fvit_top ?= $(BUILD)/fvit_top/2_floorplan.def
+SPARE_GROUPS_fvit_lane ?= 23
+SPARE_GROUPS_fvit_top ?= 25
+
+check-spares:
+	@failed=0; \
+	for level in fvit_lane fvit_top; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-spares-$$level || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+check-spares-fvit_lane check-spares-fvit_top: check-spares-%:
+	@mkdir -p $(CHECKS)
+	@LEVEL=$* DEF_FILE=$(SPARES_DEF_$*) START_DEF=$(SPARES_START_DEF_$*) SPARE_GROUPS=$(SPARE_GROUPS_$*) \
+	  $(if $(filter fvit_top,$*),LANE_VIEWS=$(LANE_VIEWS)) \
+	  openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_spares.tcl > $(CHECKS)/spares_$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|OPEN|FAIL|figures|Error)' $(CHECKS)/spares_$*.log; exit $$status
 
 # IR drop of both levels together, from their sign-off reports
 IR_REPORT_fvit_lane ?= $(BUILD)/signoff/fvit_lane/report.json
