@@ -99,3 +99,17 @@ build = "make fault-lane-rvt-only THREADS=3"
 command = "make ci-slack-fvit_lane CI_THREADS=3"
 says = "FAIL routed_setup/fvit_lane/func/SS:"
 needs = ["build/fvit_lane/final.odb"]
+
+[[fault]]
+name = "own_lane_spare_group_removed"
+build = "tclsh tests/faults/remove_spare_group.tcl build/fvit_lane/final.def spare_11"
+command = "make check-spares-fvit_lane CHECK_THREADS=3"
+says = "FAIL spare_groups/fvit_lane:"
+needs = ["build/fvit_lane/final.def", "build/fvit_lane/2_floorplan.def"]
+
+[[fault]]
+name = "own_lane_spare_flop_unchained"
+build = "tclsh tests/faults/unchain_spare_flop.tcl build/fvit_lane/final.def spare_07_flop1"
+command = "make check-spares-fvit_lane CHECK_THREADS=3"
+says = "FAIL spare_chains/fvit_lane:"
+needs = ["build/fvit_lane/final.def", "build/fvit_lane/2_floorplan.def"]

@@ -175,3 +175,17 @@ name = "own_lane_result_reset"
 patch = "tests/faults/invariant_result_reset.patch"
 command = "make check-lane-invariants SIM_THREADS=3"
 says = "FAIL lane_invariants/power_on:"
+
+[[fault]]
+name = "own_top_spare_group_removed"
+build = "tclsh tests/faults/remove_spare_group.tcl build/fvit_top/final.def spare_10"
+command = "make check-spares-fvit_top CHECK_THREADS=3"
+says = "FAIL spare_groups/fvit_top:"
+needs = ["build/fvit_top/final.def", "build/fvit_top/2_floorplan.def"]
+
+[[fault]]
+name = "own_top_spare_flop_unchained"
+build = "tclsh tests/faults/unchain_spare_flop.tcl build/fvit_top/final.def spare_04_flop0"
+command = "make check-spares-fvit_top CHECK_THREADS=3"
+says = "FAIL spare_chains/fvit_top:"
+needs = ["build/fvit_top/final.def", "build/fvit_top/2_floorplan.def"]
