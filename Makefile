@@ -192,10 +192,21 @@ $(BUILD)/fvit_top/1_synth.v: $(LANE_VIEWS)/fvit_lane.lef
 
 FORCE:
 
-# README pictures: the routed levels, scaled down and committed
-doc-images: $(BUILD)/fvit_top/final.png $(BUILD)/fvit_lane/final.png
+# README pictures: the routed levels, scaled down, and the spare groups of
+# each level over its cells, registers and macros, drawn at their final size
+doc-images: $(BUILD)/fvit_top/final.png $(BUILD)/fvit_lane/final.png $(BUILD)/fvit_top/spares.png $(BUILD)/fvit_lane/spares.png
 	convert $(BUILD)/fvit_top/final.png -resize 800x -colors 64 doc/images/fvit_top.png
 	convert $(BUILD)/fvit_lane/final.png -resize 400x -colors 64 doc/images/fvit_lane.png
+	convert $(BUILD)/fvit_top/spares.png -colors 64 doc/images/fvit_top_spares.png
+	convert $(BUILD)/fvit_lane/spares.png -colors 64 doc/images/fvit_lane_spares.png
+
+$(BUILD)/%/spares.png: $(BUILD)/%/final.stamp flow/spare_picture.py | $(BUILD)/%/final.odb
+	DEF_FILE=$(BUILD)/$*/final.def IMAGE_FILE=$@ \
+	  $(if $(filter fvit_top,$*),IMAGE_WIDTH=800 LANE_LEF=$(abspath $(LANE_VIEWS)/fvit_lane.lef),IMAGE_WIDTH=400) \
+	  klayout -zz -r flow/spare_picture.py > $(BUILD)/$*/logs/spare_picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/$*/logs/spare_picture.log; exit 1; }
+
+$(BUILD)/fvit_top/spares.png: | $(LANE_VIEWS)/fvit_lane.lef
 
 # Bump feed points for the top's IR drop, from its power grid
 # The result is committed, since sign-off reads it from the checkout.
