@@ -164,4 +164,4 @@ foreach point $spare_points {
   $tie_low setDoNotTouch 1
   incr group
 }
-puts "spares: $group groups of 16 cells"
+puts "spares: $group groups of [expr {[llength [concat {*}$spare_rows]] / 2}] cells each"
