@@ -91,6 +91,18 @@ if {$level eq "fvit_lane"} {
       }
     }
     $pin connect $best
+
+    # An SRAM's clock pin loads a leaf as much as several registers, so a
+    # leaf that takes one is driven by the strongest buffer of the tree.
+    # The registers' clock slew on such a leaf reached 60 ps at TT with a
+    # BUFx8.
+    if {!$far} {
+      foreach driver [$best getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] ne "BUFx12f_ASAP7_75t_R"} {
+          [$driver getInst] swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+        }
+      }
+    }
     if {$far} {
       set sram [[$pin getInst] getName]
       insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins $sram/clk] \

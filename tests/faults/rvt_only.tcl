@@ -17,6 +17,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $name -> cell vt]} {
     continue
   }
+
+  # Spare gates are held, and their low-threshold NAND2 and NOR2 are
+  # meant to stay so
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   set twin [$db findMaster ${cell}_ASAP7_75t_R]
   if {$twin eq "NULL"} {
     error "$name has no RVT twin"
