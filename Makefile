@@ -127,7 +127,7 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp | $(BUILD)/$(1)/5_cts.odb
 	$$(call run_stage,$(1),route,6_route,CORNERS="SS FF" SHIFT_SDC_FILE=constraints/$(1).shift.sdc)
 
 $(BUILD)/$(1)/7_eco.stamp: $(BUILD)/$(1)/6_route.stamp FORCE
-	$$(call stamp,$$< flow/eco.tcl flow/modes.tcl constraints/$(1).shift.sdc $(if $(filter fvit_top,$(1)),flow/trunk_balance.tcl flow/port_hold.tcl flow/clock_delays.tcl) $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
+	$$(call stamp,$$< flow/eco.tcl flow/modes.tcl flow/port_hold_ss.tcl flow/clock_delays.tcl constraints/$(1).shift.sdc $(if $(filter fvit_top,$(1)),flow/trunk_balance.tcl flow/port_hold.tcl) $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.stamp | $(BUILD)/$(1)/6_route.odb
 	$$(call run_stage,$(1),eco,7_eco,CORNERS="SS FF" SHIFT_SDC_FILE=constraints/$(1).shift.sdc)
@@ -178,7 +178,7 @@ $(foreach level,fvit_lane fvit_top,$(eval $(call level_rules,$(level))))
 
 # Lane views for the top, from the routed lane, one corner a session
 $(BUILD)/fvit_lane/views.stamp: $(BUILD)/fvit_lane/final.stamp FORCE
-	$(call stamp,$< flow/views_lane.tcl $(FLOW_COMMON) $(fvit_lane_SDC) $(SDC_COMMON))
+	$(call stamp,$< flow/views_lane.tcl flow/clock_delays.tcl $(FLOW_COMMON) $(fvit_lane_SDC) $(SDC_COMMON))
 
 $(LANE_VIEWS)/fvit_lane.lef: $(BUILD)/fvit_lane/views.stamp | $(BUILD)/fvit_lane/final.odb
 	@mkdir -p $(LANE_VIEWS)

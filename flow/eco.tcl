@@ -7,6 +7,7 @@ source $flow_dir/libraries.tcl
 read_db $results/6_route.odb
 set ::clock_tree_built 1
 source $flow_dir/modes.tcl
+source $flow_dir/port_hold_ss.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
@@ -15,15 +16,18 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: before, setup %.2f ps, hold %.2f ps" $setup_before $hold_before]
+set input_offsets [input_hold_offsets]
+set input_hold_before [input_hold_worst $input_offsets]
+puts [format "eco: before, setup %.2f ps, hold %.2f ps, input hold at SS %.2f ps" $setup_before $hold_before $input_hold_before]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair and reroute
 # Only a routed database that misses is touched, since every round costs a
-# detailed route. The top always takes one round for the clock trunk.
+# detailed route. Input hold at SS under its margin counts as a miss. The top
+# always takes one round for the clock trunk.
 # Unchanged cells are locked so that only new and resized cells move in
 # legalization.
-if {$level eq "fvit_top" || $setup_before < 0 || $hold_before < 0} {
+if {$level eq "fvit_top" || $setup_before < 0 || $hold_before < 0 || $input_hold_before < $input_hold_margin} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -39,7 +43,44 @@ if {$level eq "fvit_top" || $setup_before < 0 || $hold_before < 0} {
     source $flow_dir/port_hold.tcl
     source $flow_dir/modes.tcl
   }
-  repair_timing -hold -hold_margin 2 -max_buffer_percent 2
+
+  # Input hold at SS
+  # The trunk balance has moved the top's clock, so the offsets are taken
+  # again. Each capture pin under the margin gets one delay buffer a round,
+  # of the fastest threshold that lifts it to the margin, so that the setup
+  # paths into the same pin (the window valid and enable paths at the top)
+  # lose as little as they can.
+  set input_offsets [input_hold_offsets]
+  set input_buffers 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends [input_hold_ends $input_offsets $input_hold_margin]
+    if {[dict size $ends] == 0} {
+      break
+    }
+    dict for {name entry} $ends {
+      lassign $entry slack pin
+      set setup [get_property $pin slack_max]
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -buffer_name hold_input -net_name hold_input_net]
+      foreach cell {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+        if {[dict size [input_hold_ends $input_offsets $input_hold_margin $pin]] == 0} {
+          break
+        }
+        replace_cell $buffer $cell
+      }
+      puts [format "input hold: %s at %.1f ps, %s added, setup %.1f ps before and %.1f ps after" $name $slack \
+        [get_property $buffer ref_name] $setup [get_property $pin slack_max]]
+      incr input_buffers
+    }
+  }
+  puts [format "input hold: %d buffers added, worst %.1f ps" $input_buffers [input_hold_worst $input_offsets]]
+
+  # Hold at FF
+  # Hold repair also pads the endpoints that meet hold narrowly, at the cost
+  # of setup on the link inputs, so a lane that takes the round for its input
+  # hold alone skips it.
+  if {$level eq "fvit_top" || $setup_before < 0 || $hold_before < 0} {
+    repair_timing -hold -hold_margin 2 -max_buffer_percent 2
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -57,8 +98,9 @@ if {$level eq "fvit_top" || $setup_before < 0 || $hold_before < 0} {
   check_antennas -report_file $results/7_antenna.rpt
 
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  puts [format "eco: after, setup %.2f ps, hold %.2f ps" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts [format "eco: after, setup %.2f ps, hold %.2f ps, input hold at SS %.2f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [input_hold_worst [input_hold_offsets]]]
   if {$level eq "fvit_top"} {
     foreach pin [get_pins u_lane*/clk] {
       puts [format "eco: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
