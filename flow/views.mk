@@ -66,13 +66,23 @@ endef
 $(foreach level,fvit_lane fvit_top,$(eval $(call view_rules,$(level))))
 
 # Top abstract and Liberty, one corner a session, on the hand-off parasitics
-$(BUILD)/fvit_top/views_abstract.stamp: $(BUILD)/fvit_top/views_spef.stamp FORCE
-	$(call stamp,$< flow/views_top.tcl $(FLOW_COMMON) $(fvit_top_SDC) $(SDC_COMMON) $(BUILD)/fvit_lane/views.stamp)
+# The functional views are fvit_top_SS.lib and so on, and the shift mode's
+# fvit_top_shift_SS.lib and so on.
+TOP_SHIFT_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/fvit_top_shift_$(corner).lib)
 
-$(TOP_VIEW_DIR)/fvit_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/fvit_top_$(corner).lib) &: \
+views: $(TOP_SHIFT_LIBS)
+
+$(BUILD)/fvit_top/views_abstract.stamp: $(BUILD)/fvit_top/views_spef.stamp FORCE
+	$(call stamp,$< flow/views_top.tcl $(FLOW_COMMON) $(fvit_top_SDC) constraints/fvit_top.shift.sdc $(SDC_COMMON) \
+	  $(BUILD)/fvit_lane/views.stamp)
+
+$(TOP_VIEW_DIR)/fvit_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/fvit_top_$(corner).lib) $(TOP_SHIFT_LIBS) &: \
   $(BUILD)/fvit_top/views_abstract.stamp | $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/fvit_top_$(corner).spef)
 	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner RESULTS_DIR=$(BUILD)/fvit_top SDC_FILE=$(fvit_top_SDC) LANE_VIEWS=$(LANE_VIEWS) \
-	    $(PNR) -log $(BUILD)/fvit_top/logs/views_$$corner.log flow/views_top.tcl > /dev/null \
-	    || { tail -5 $(BUILD)/fvit_top/logs/views_$$corner.log; exit 1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    sdc=$(fvit_top_SDC); test $$mode = func || sdc=constraints/fvit_top.$$mode.sdc; \
+	    MODE=$$mode CORNER=$$corner RESULTS_DIR=$(BUILD)/fvit_top SDC_FILE=$$sdc LANE_VIEWS=$(LANE_VIEWS) \
+	      $(PNR) -log $(BUILD)/fvit_top/logs/views_$${mode}_$$corner.log flow/views_top.tcl > /dev/null \
+	      || { tail -5 $(BUILD)/fvit_top/logs/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done

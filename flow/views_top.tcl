@@ -10,14 +10,19 @@ set views $results/views
 # Timing view
 # As for the lane, the clock port's driving cell is left out and the tree is
 # built. The lanes are macros here, timed by their own views, so the top's
-# hand-off SPEF alone covers the wires.
+# hand-off SPEF alone covers the wires. The shift mode's view takes the
+# mode's name (fvit_top_shift_SS). The lanes keep their functional views in
+# it, whose arcs already hold the scan inputs and outputs, since the scan
+# enable selects a flop input and gates no check.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set library [expr {$mode eq "func" ? "fvit_top_$corner" : "fvit_top_${mode}_$corner"}]
 read_spef $views/fvit_top_$corner.spef
 set ::writing_views 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-write_timing_model -library_name fvit_top_$corner $views/fvit_top_$corner.lib
+write_timing_model -library_name $library $views/$library.lib
 
-if {$corner eq "SS"} {
+if {$mode eq "func" && $corner eq "SS"} {
 
   # Outline
   # write_abstract_lef blocks every layer over the bounding box, notch
