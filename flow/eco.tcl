@@ -23,11 +23,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair and reroute
 # Only a routed database that misses is touched, since every round costs a
-# detailed route. Input hold at SS under its margin counts as a miss. The top
-# always takes one round for the clock trunk.
+# detailed route. Input hold at SS under its margin counts as a miss, and so
+# does setup under 10 ps, because sign-off's extraction read the lane's
+# setup about 4 ps worse than this session. The top always takes one round
+# for the clock trunk.
+set setup_margin 10.0
 # Unchanged cells are locked so that only new and resized cells move in
 # legalization.
-if {$level eq "fvit_top" || $setup_before < 0 || $hold_before < 0 || $input_hold_before < $input_hold_margin} {
+if {$level eq "fvit_top" || $setup_before < $setup_margin || $hold_before < 0 || $input_hold_before < $input_hold_margin} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -38,7 +41,7 @@ if {$level eq "fvit_top" || $setup_before < 0 || $hold_before < 0 || $input_hold
     source $flow_dir/trunk_balance.tcl
   }
   repair_design
-  repair_timing -setup -setup_margin 2
+  repair_timing -setup -setup_margin $setup_margin
   if {$level eq "fvit_top"} {
     source $flow_dir/port_hold.tcl
     source $flow_dir/modes.tcl
