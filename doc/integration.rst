@@ -324,8 +324,11 @@ come from ``make views`` at commit 42406cf on lane-2 and top-18.
      - ``NAME.lef``
      - outline, pins, supply pins and obstructions
    * - Liberty
-     - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
-     - port timing of the level, one corner a file
+     - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``, and at the top
+       ``fvit_top_shift_SS.lib``, ``fvit_top_shift_TT.lib``,
+       ``fvit_top_shift_FF.lib``
+     - port timing of the level, one corner a file, and of the top in scan
+       shift
    * - Netlist
      - ``NAME.v``
      - the final netlist without fill and tap cells
@@ -371,6 +374,15 @@ the inputs. Writing several corners in one session would give every view the
 slow delays and hide hold misses at the top, and a driving cell would be
 counted again into every arc. The top's views are timed on the top's hand-off
 SPEF of the same corner, with the lanes as macros timed by their own views.
+
+The top's views are also written in the shift mode, as
+``fvit_top_shift_SS.lib``, ``fvit_top_shift_TT.lib`` and
+``fvit_top_shift_FF.lib``, from the shift constraints in the same way. They
+differ from the functional views in two ways. The resets have no checks,
+since ``test_mode`` holds the derived resets off, and the AXI output arcs
+change (the early arc of ``s_axi_rvalid`` at SS is 563.3 ps in place of
+728.8 ps). Inside them the lanes keep their functional views, which already
+carry the scan ports' arcs.
 
 In the top's views every port check and output arc refers to ``clk``. The AXI
 ports are checked against ``clk`` as well, because ``clk_axi`` is generated
@@ -910,10 +922,10 @@ Release 1.1
 ===========
 
 Release 1.1 replaces only the top's views. Its GDS, netlists, SPEF, Liberty
-and SDC are written by ``make views-matches`` with the same scripts, from the
-ECO's database, under ``build/matches/fvit_top/views/``, and its flat worst
-paths go to ``build/matches/fvit_top/views/flat/``. The lanes' views are
-those of release 1.0.
+and SDC are written by ``make views-matches`` at commit 29fcc9b with the same
+scripts, from the ECO's database, under ``build/matches/fvit_top/views/``,
+and its flat worst paths go to ``build/matches/fvit_top/views/flat/``. The
+lanes' views are those of release 1.0.
 
 The top's LEF abstract of 1.1 equals 1.0's apart from its header, so a chip
 floorplan made for 1.0 takes 1.1 as it is. The port budgets and the insertion
