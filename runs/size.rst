@@ -46,3 +46,42 @@ the reduction that gives each event's minimum uses the rest of the event with
 no spare cycle, so any added stage in either breaks N = 12. The locked goal
 allows 328 cycles beyond the 2,048 of the recurrence; the workload run measured
 2,364 cycles per alignment (316 beyond), see the README's table.
+
+Spare cells of release 2.0
+--------------------------
+
+Release 2.0 adds spare groups at both levels (the specification, Release 2.0).
+They serve no function, so they are counted apart from the specification's
+cell estimate, which the synthesized netlists alone answer. Each group holds
+15 cells of 1.925 um2 in all. The figures come from the floorplans of the 2.0
+build (``make check-spares``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Spare area (um2)
+     - Share of the level's standard-cell area
+   * - ``fvit_lane``, each of eight
+     - 23
+     - 345
+     - 44.3
+     - 0.68%
+   * - ``fvit_top``
+     - 25
+     - 375
+     - 48.1
+     - 2.19%
+   * - Block
+     - 209
+     - 3,135
+     - 402.2
+     - 0.75%
+
+The top's share is above the plan's 1% because its own logic is small (about
+2,200 um2 of cells) while the reach rule sets the number of groups. The
+synthesized netlists are those of release 1.1, so the cell count against
+the estimate is unchanged: 32,930 cells a lane and 9,471 at the top as
+sign-off's ``size`` check and the synthesis report count them.
