@@ -952,7 +952,7 @@ Finding a spare
 Every spare instance is named ``spare_<group>_<cell>``, with the group in two
 digits from 00 at each level, for example ``spare_07_nand2_lvt`` or
 ``spare_12_flop1``. A group's position is the centre of the bounding box of
-its 16 cells, so the groups can be listed from the routed database or the DEF
+its 15 cells, so the groups can be listed from the routed database or the DEF
 by name. Take the group nearest the logic that the fix changes. Every
 register has one within 20 um, and a spare farther away costs more wire, about
 15 ps for 20 um out and back at SS on top of the gate's own 70 to 100 ps. On a

@@ -1220,7 +1220,7 @@ Spare groups
 A spare group holds what a fix in a register map or a control path usually
 needs: a flop or two, gates to form an enable or a decode, an inverter to
 correct a sense, and a buffer to carry a signal further. Every group at both
-levels has the same 16 cells:
+levels has the same 15 cells:
 
 .. list-table::
    :header-rows: 1
@@ -1264,7 +1264,7 @@ Groups are numbered from 00 at each level, and every spare instance is named
 ``spare_<group>_<cell>`` (``spare_07_nand2_lvt``, for example), so that
 scripts and the frozen check find spares by name. A group is two abutting
 rows of cells, 3.8 um wide, and its position is the centre of the bounding
-box of its 16 cells. Its cells take 1.925 um2 in the Liberty.
+box of its 15 cells. Its cells take 1.925 um2 in the Liberty.
 
 Each group's ``tielo`` drives ``spare_<group>_tie_low``, which goes to both
 flops' D pins and to every input of the NOR2s, the inverters, the AOI22, the
@@ -1410,18 +1410,20 @@ Size and shares
      - Spare area (um2)
    * - ``fvit_lane``, each
      - 23
-     - 368
+     - 345
      - 44.3
    * - ``fvit_top``
      - 25
-     - 400
+     - 375
      - 48.1
    * - Block, eight lanes and the top
      - 209
-     - 3,344
+     - 3,135
      - 402.2
 
-A lane's spares are about 0.9% of its 5,075 um2 of cells in release 1.0.
+A lane's spares are 0.68% of its 6,474 um2 of placed standard cells, and the
+top's 2.2% of its 2,195 um2, since the top's own logic is small while the
+reach sets the number of its groups.
 They serve no function of the specification, so they are reported apart from
 its cell estimate (``runs/size.rst``). Everywhere else they count as
 ordinary cells: in the hold-buffer share and the SLVT share, in utilization

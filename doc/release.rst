@@ -337,7 +337,7 @@ every target are those of release 1.0, and the lane's LEF abstract keeps
 release 1.0's pins, pin order and outline. Against release 1.1 the layout
 changes in three ways:
 
-- Each lane has 23 spare groups of 16 cells and the top 25. The floorplan
+- Each lane has 23 spare groups of 15 cells and the top 25. The floorplan
   script places them at fixed points before global placement, and every
   register lies within 20 um of a group (the specification, Release 2.0).
 - The timing ECO stage of both levels also repairs hold on the port paths at
