@@ -42,6 +42,7 @@ if {$level eq "fvit_top" || $setup_before < $setup_margin || $hold_before < 0 ||
   }
   repair_design
   repair_timing -setup -setup_margin $setup_margin
+
   if {$level eq "fvit_top"} {
     source $flow_dir/port_hold.tcl
     source $flow_dir/modes.tcl
@@ -83,6 +84,27 @@ if {$level eq "fvit_top" || $setup_before < $setup_margin || $hold_before < 0 ||
   # hold alone skips it.
   if {$level eq "fvit_top" || $setup_before < 0 || $hold_before < 0} {
     repair_timing -hold -hold_margin 2 -max_buffer_percent 2
+  }
+
+  # Lane output drivers
+  # Every lane output is a link to a top flop, timed from the register
+  # nearest the mean clock arrival. A BUFx2 output buffer took 53 ps at SS
+  # into the port's 5 fF, and the project's routed slack check read the
+  # result bus at -4.5 ps where this session's scenes read it above the
+  # margin. Hold repair pads these paths by downsizing the buffer, so after
+  # it every output driver goes back to the BUFx6f of the routing stage.
+  if {$level eq "fvit_lane"} {
+    set output_drivers 0
+    foreach port [get_ports -filter "direction == output"] {
+      foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+        set driver [get_cells -of_objects $pin]
+        if {[get_property $driver ref_name] ne "BUFx6f_ASAP7_75t_SL"} {
+          replace_cell $driver BUFx6f_ASAP7_75t_SL
+          incr output_drivers
+        }
+      }
+    }
+    puts "eco: $output_drivers output buffers made BUFx6f"
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
