@@ -373,8 +373,8 @@ Hand-off
 
 The views of 2.0 are the same kinds of file as those of 1.0 (Release 1.0,
 Hand-off), written by the same scripts from the 2.0 databases under
-``build/NAME/views/``: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and
-SDC of each level, the per-lane port budgets, the insertion report at every
+``build/NAME/views/``: GDS, LEF, Liberty at SS, TT and FF (the top's also in
+the shift mode), netlists, SPEF and SDC of each level, the per-lane port budgets, the insertion report at every
 lane clock pin and SRAM, and the flat timing reports.
 
 The lane's LEF abstract must keep release 1.0's pins, pin order and outline,

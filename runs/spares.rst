@@ -1,0 +1,122 @@
+Spare cells and port hold at SS: release 2.0
+============================================
+
+Release 2.0 is a new layout of both levels with the RTL of release 1.1 and
+spare groups at both levels (the specification, Release 2.0). This record
+covers how the groups were placed, what they and the new port-hold step cost,
+and the figures of 1.1 against 2.0. The 2.0 figures come from the layouts
+that ``make`` builds at the release commit (lane-4 and top-20 in
+``runs.csv``), which the release run rebuilt byte for byte; the sign-off
+figures are those of the release run (runs/release-2.0.rst).
+
+Placement of the groups
+-----------------------
+
+The floorplan scripts place 23 groups in each lane and 25 at the top, each of
+15 cells, FIRM, at the legal place nearest a point that they derive from the
+macro places (``flow/spares.tcl``, sourced by both floorplan scripts). The
+specification derives the grids. On the first layouts the grids alone left
+registers beyond the reach: in the lane a few corners beside the event SRAM
+and pore-model SRAM 3, and at the top the link registers that the placer
+pulls towards a lane's pins (``result_data``, ``result_valid`` and
+``lane_rst_n`` of the far lanes, up to 62 um from any group on the release
+1.0 placement). Placement therefore moves every register that global
+placement left farther than 17 um from every group along the line to the
+nearest one, before legalization. It moved 102 lane registers and 56 top
+registers. With a limit of 19 um the lane's worst came back at 19.96 um
+after legalization, and 18 um still left little room, so the limit is 17 um.
+
+``make check-spares`` on the routed layouts::
+
+    PASS spare_reach/fvit_lane: worst 18.16 um at u_loader.pore_address\[2\]$_DFF_P_, 0 of 9230 registers beyond 20 um of the nearest of 23 groups
+    PASS spare_reach/fvit_top: worst 17.85 um at g_link\[5\].u_link.ld_data\[38\]$_DFFE_PP_, 0 of 2245 registers beyond 20 um of the nearest of 25 groups
+    PASS spare_chains/fvit_lane: 46 of 46 spare flops on 2 chains
+    PASS spare_chains/fvit_top: 50 of 50 spare flops on 16 chains
+
+The chains stay balanced with the spare flops in: the lane's two chains hold
+4,638 flops each, and the top's segments 143 or 144 (the floorplan check's
+``scan/balance``).
+
+Sign-off needed no allowance for the spares. Its ``size``, ``structure``,
+``equiv``, ``rtl`` and ``crossings`` checks passed at both levels on the
+first layouts with spares, and the equivalence checker proved both final
+netlists equal to the RTL with the spare flops unpaired.
+
+Three things broke on the way, and each fix is in the flow:
+
+- The lane's ``clocks`` check failed on clock slew at TT, 60.04 ps against
+  60 at ``u_loader.pore_address[27]``, on a leaf that also drives the clock
+  pin of pore-model SRAM 3 (it was 41.5 ps in release 1.0). The SRAM's pin
+  loads a leaf as much as several registers, so a leaf that takes an SRAM
+  now gets the strongest tree buffer (BUFx12f in place of BUFx8). The worst
+  slew is now 44.3 ps.
+- The lane came out of the clock tree at -6.7 ps of setup and its ECO round
+  ended at +0.1 ps in the router's view, while sign-off read +4.6 ps. The
+  project's own routed slack check, which CI runs, read -4.5 ps on the
+  result bus outputs (``rs_data[35]``). Hold repair had padded those paths by
+  downsizing their output buffers from BUFx6f to BUFx2, because the ECO's
+  extra shift scene at SS picks another reference register, in whose view
+  the outputs had room. The lane's ECO now sets every output driver back to
+  the BUFx6f of the routing stage after hold repair, and it takes a round
+  whenever setup is under 10 ps. The routed slack check then read +7.1 ps
+  setup and +8.4 ps hold.
+- Sign-off's fault ``own_lane_rvt_only`` crashed, because it swaps every
+  low-threshold cell to RVT and the spare gates are held. The fault script
+  now leaves held cells alone.
+
+Port hold at SS
+---------------
+
+Flat hold at SS on ``win_data`` into the dispatcher was +0.8 ps in release
+1.1, and no stage aimed at it. The timing ECO of both levels now repairs
+input-port hold at SS in both modes (``flow/port_hold_ss.tcl``). At the top
+it takes the mean clock arrival over the registers of both levels (the top's
+own and, for each lane, its clock pin plus the lane's mean insertion, which
+the lane's view step writes beside its views), shifts each input path's SS
+hold slack by the difference to the top-alone reference, and puts a delay
+buffer at every capture pin under 8 ps in that view. The router reads these
+paths 2 to 3 ps better than sign-off and flat timing, so 8 ps there is about
+5 ps as flat timing reads it.
+
+On top-20 the step took 100 BUFx2 (97 SLVT) on dispatcher window inputs,
+7.3 um2 or 0.3% of the top's cell area. Each took 15 to 17 ps of setup from
+paths that had 70 to 80 ps, and the top's worst setup in the router's view
+went from 60.3 ps before the round to 57.4 ps after it. The lane's input hold
+at SS needed no buffer. Flat timing of the hand-off views
+(``make check-flat-timing FLAT_SOURCE=views``)::
+
+    PASS flat_hold/func/SS: worst hold slack 9.6 ps
+    PASS flat_hold/shift/SS: worst hold slack 9.3 ps
+    PASS flat_hold/func/FF: worst hold slack 9.1 ps
+    PASS flat_hold/shift/FF: worst hold slack 9.1 ps
+
+The flat check itself changed once. It read the SDC before the parasitics,
+so ``at_mean_arrival`` picked the port reference among the registers on
+unextracted wires, and the register it picked was up to 4.5 ps off the one
+that the extracted design gives (func SS hold read 18.8 ps with the early
+pick and 14.3 ps with the late one on the same layout). It now reads the
+parasitics first.
+
+The thinnest flat hold margin
+-----------------------------
+
+Release 1.1 left open why flat hold at SS on ``win_data`` moved from +1.9 ps
+(func) and +0.8 ps (shift) in 1.0 to +0.8 ps and +2.3 ps in 1.1, although
+the ECO added no cell on those paths. The cause is the reference pick above.
+The constraints time every port from the register nearest the mean clock
+arrival, and the flat check chose that register on unextracted wires. The
+33 flops of the MATCHES ECO moved the mean, another register became the
+nearest, and its extracted arrival stood about a picosecond away from the
+previous one, in opposite directions in the two modes.
+
+In 2.0 the thinnest flat hold margin is 9.1 ps at FF in both modes, a scan
+path inside the lanes (``u_result_tx.rs_data[49]`` QN to
+``u_result_tx.rs_data[39]`` SI, the same in every lane). The two flops sit on
+different leaves, the capture about 40 ps after the launch, and hold repair
+at FF left the path at its margin. Timed alone the lane reads 9.2 ps there,
+so the flat figure is the lane's own repair margin and not a port effect.
+The SS port paths now stand at 9.3 ps (shift) and 9.6 ps (func).
+
+Release 1.1 against 2.0
+-----------------------
+
