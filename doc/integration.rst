@@ -940,7 +940,7 @@ Metal-only changes
 
 From release 2.0 both levels carry spare cells, so that a fix after the base
 layers are taped out can be made in metal and vias alone. Each level has
-groups of 16 spare cells (two scan flops, a regular and a low-threshold NAND2
+groups of 15 spare cells (two scan flops, a regular and a low-threshold NAND2
 and NOR2, two inverters, an AOI22, an OAI22, an XOR2, a BUFx2, a BUFx4 and a
 tie-high and tie-low cell), 23 groups in each lane and 25 at the top. Every
 register of either level lies within 20 um of a group. The Ferrierite-VIT
@@ -1015,3 +1015,8 @@ is routed, write the hand-off views of the changed level again and run flat
 timing across both levels (``make check-flat-timing FLAT_SOURCE=views``),
 setup and hold at SS and FF in both modes. A spare gate put into a path with
 little slack shows there first.
+
+The project's spare check (``make check-spares``) holds every group to its
+released state, with every output unconnected and every input tied. On a
+fixed layout it fails on the cells that the fix used, and it has no list of
+used spares yet, so the ECO must give it one before it can judge the rest.
