@@ -122,3 +122,50 @@ The three function runs and the flow take the four job slots at once, and
 every later check starts when a slot frees. ``eco-matches`` started when the
 top's grid check ended, at about 12 minutes, and ended the run: the flow,
 the grid check and the ECO one after another make the longest path.
+
+Release 2.0
+-----------
+
+Release 2.0 takes the 1.1 ECO's two jobs out of CI (``eco-matches`` and the
+patched bench, whose tests are now in the bench itself) and adds the spare
+check of each level after the flow. A dry run of ``.ci/run`` on a clean
+clone of commit 87a518f, with an empty HOME, gave ``16 passed, 0 failed`` in
+895 s (15 minutes), while the release run's sign-off of the top used most of
+the machine beside it. A run at ace221e before it had failed one job, the
+lane's routed slack check (-4.5 ps on the result bus), which the lane's ECO
+then fixed (runs/spares.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Seconds
+     - Starts
+   * - ``function-fvit_top``
+     - 875
+     - at once
+   * - ``layout-fvit_top``
+     - 698
+     - after the flow
+   * - ``layout-grid-fvit_top``
+     - 671
+     - after the flow
+   * - ``function-fvit_lane``
+     - 282
+     - at once
+   * - ``flow``
+     - 196
+     - at once
+   * - ``early-fvit_lane``, ``early-fvit_top``
+     - 132, 128
+     - after the flow
+   * - ``spares-fvit_top``, ``spares-fvit_lane``
+     - 46, 12
+     - after the flow
+   * - the layout check of the lane and the six slack, equivalence and
+       floorplan checks
+     - 3 to 49 each
+     - after the flow
+
+The top's function run is the longest path now, and the top's two layout
+checks, which start after the flow, end just before it.
