@@ -167,5 +167,5 @@ then fixed (runs/spares.rst).
      - 3 to 49 each
      - after the flow
 
-The top's function run is the longest path now, and the top's two layout
-checks, which start after the flow, end just before it.
+The flow and then the top's layout check make the longest path (894 s), and
+the top's function run ends just before it.
