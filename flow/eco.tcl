@@ -86,6 +86,30 @@ if {$level eq "fvit_top" || $setup_before < $setup_margin || $hold_before < 0 ||
     repair_timing -hold -hold_margin 2 -max_buffer_percent 2
   }
 
+  # Input port buffers
+  # Repair may fold a port's input buffer into the gate behind it, and
+  # sign-off wants a buffer between every port and its logic: one top's
+  # clock tree stage rebuilt win_valid's buffer and the gate after it into
+  # one NAND2. Such a gate gets a buffer of its own again, in front of it
+  # alone, so that the port's other loads keep their timing. The clock port
+  # drives the tree's root buffer.
+  foreach port [get_ports -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [get_full_name $port] eq "clk"} {
+      continue
+    }
+    set logic {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {![regexp {^(BUF|INV)} [get_property [get_cells -of_objects $load] ref_name]]} {
+        lappend logic $load
+      }
+    }
+    if {[llength $logic] > 0} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $logic -buffer_name port_input -net_name port_input_net
+      puts "eco: [get_full_name $port] buffered again in front of [llength $logic] gates"
+    }
+  }
+
   # Lane output drivers
   # Every lane output is a link to a top flop, timed from the register
   # nearest the mean clock arrival. A BUFx2 output buffer took 53 ps at SS
