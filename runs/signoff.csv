@@ -36,17 +36,17 @@ fvit_top,bench_acs_cells,12
 fvit_top,bench_alignment_cycles,2364
 fvit_top,bench_traffic_end_ns,23406
 fvit_top,bench_traffic_start_ns,7656
-fvit_top,cell_area_um2,2183.62
+fvit_top,cell_area_um2,2297.37
 fvit_top,core_area_um2,323256
 fvit_top,die_area_um2,325867
 fvit_top,excepted_endpoints,20
 fvit_top,exceptions,8
-fvit_top,hold_slack_ns,0.008468
+fvit_top,hold_slack_ns,0.0099
 fvit_top,max_delays_ns,0.833
 fvit_top,period_ns,0.833
 fvit_top,power_mw,677.816
-fvit_top,setup_slack_ns,0.046897
-fvit_top,synth_cells,9471
+fvit_top,setup_slack_ns,0.03701
+fvit_top,synth_cells,9510
 fvit_top,timed_endpoints,10018
 fvit_top,wire_length_um,273472
 fvit_top_matches,alignment_cycles_beyond_recurrence,316
