@@ -23,11 +23,11 @@ release is built from its own commit with the make target of that commit.
      - the MATCHES register, an ECO on the routed top of 1.0
      - runs/release-1.1.rst
    * - 2.0
-     -
+     - 73e2249
      - ``make release``
      - new base layers of both levels with the function of 1.1 and spare
        cells
-     -
+     - runs/release-2.0.rst
 
 Rebuilding a release
 --------------------
@@ -327,7 +327,8 @@ FLAT_SOURCE=views`` on a build of 229d82d writes the correct reports.
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of both levels for the SoC's next set of base
+Release 2.0 is commit 73e2249, cut by ``make release`` on a clean checkout
+of it (runs/release-2.0.rst). It is a new layout of both levels for the SoC's next set of base
 layers. It has the function of release 1.1 and spare cells at both levels, so
 that a later fix can be made in metal alone (integration notes, Metal-only
 changes). ``rtl/`` and ``tb/`` equal release 1.1's patched copy exactly

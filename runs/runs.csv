@@ -20,3 +20,7 @@ top-16,fvit_top,final,5.0,0,9.9,0,0,,,,top-grid.rst
 top-17,fvit_top,final,17.6,0,9.9,0,0,,,,top-grid.rst
 top-18,fvit_top,final,45.0,0,10.1,0,0,161041,44.5,10.0,top-grid.rst
 top-18-matches,fvit_top,ECO (release 1.1),10.7,0,10.0,0,0,161064,24.1,10.0,eco-matches.rst
+lane-3,fvit_lane,final,6.1,0,6.0,0,0,13356,12.6,3.7,spares.rst
+top-19,fvit_top,final,20.3,0,9.0,1,0,160988,,,spares.rst
+lane-4,fvit_lane,final,0.1,0,8.4,2,0,13349,4.5,7.1,release-2.0.rst
+top-20,fvit_top,final,37.3,0,10.2,1,0,161138,37.0,9.9,release-2.0.rst
