@@ -169,3 +169,9 @@ then fixed (runs/spares.rst).
 
 The flow and then the top's layout check make the longest path (894 s), and
 the top's function run ends just before it.
+
+A second dry run of ``.ci/run``, on a clean clone of commit 7f48663 (whose
+build files equal those of release 2.0 at 73e2249; it adds only records) with
+an empty HOME, gave ``16 passed, 0 failed`` in 910 s (15 minutes), beside the
+release run of 73e2249. Counted from the end of the flow job, the last jobs
+to end were the top's function run (672 s) and its layout check (673 s).
