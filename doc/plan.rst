@@ -1421,8 +1421,8 @@ Size and shares
      - 3,135
      - 402.2
 
-A lane's spares are 0.68% of its 6,474 um2 of placed standard cells, and the
-top's 2.2% of its 2,195 um2, since the top's own logic is small while the
+A lane's spares are 0.69% of its 6,440 um2 of placed standard cells, and the
+top's 2.1% of its 2,297 um2 (release 2.0's release run), since the top's own logic is small while the
 reach sets the number of its groups.
 They serve no function of the specification, so they are reported apart from
 its cell estimate (``runs/size.rst``). Everywhere else they count as

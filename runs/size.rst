@@ -53,8 +53,9 @@ Spare cells of release 2.0
 Release 2.0 adds spare groups at both levels (the specification, Release 2.0).
 They serve no function, so they are counted apart from the specification's
 cell estimate, which the synthesized netlists alone answer. Each group holds
-15 cells of 1.925 um2 in all. The figures come from the floorplans of the 2.0
-build (``make check-spares``):
+15 cells of 1.925 um2 in all. The figures come from ``make check-spares`` in
+the release run of 2.0 (runs/release-2.0.rst), whose shares are of the final
+standard-cell area of each level:
 
 .. list-table::
    :header-rows: 1
@@ -68,20 +69,23 @@ build (``make check-spares``):
      - 23
      - 345
      - 44.3
-     - 0.68%
+     - 0.69%
    * - ``fvit_top``
      - 25
      - 375
      - 48.1
-     - 2.19%
+     - 2.09%
    * - Block
      - 209
      - 3,135
      - 402.2
      - 0.75%
 
-The top's share is above the plan's 1% because its own logic is small (about
-2,200 um2 of cells) while the reach rule sets the number of groups. The
-synthesized netlists are those of release 1.1, so the cell count against
-the estimate is unchanged: 32,930 cells a lane and 9,471 at the top as
-sign-off's ``size`` check and the synthesis report count them.
+The top's share is above the plan's 1% because its own logic is small
+(2,297 um2 of cells) while the reach rule sets the number of groups. The
+spares are added in the floorplan, after synthesis, so the count against the
+estimate is that of the synthesized netlists of release 1.1's RTL: sign-off's
+``size`` check in the release run of 2.0 counted 32,930 cells a lane and
+9,510 at the top, 272,950 in all. Release 1.1's top count, 9,461, was
+release 1.0's netlist with the ECO's cells, while 2.0 synthesizes the top
+anew from the patched RTL.

@@ -4,10 +4,10 @@ Spare cells and port hold at SS: release 2.0
 Release 2.0 is a new layout of both levels with the RTL of release 1.1 and
 spare groups at both levels (the specification, Release 2.0). This record
 covers how the groups were placed, what they and the new port-hold step cost,
-and the figures of 1.1 against 2.0. The 2.0 figures come from the layouts
-that ``make`` builds at the release commit (lane-4 and top-20 in
-``runs.csv``), which the release run rebuilt byte for byte; the sign-off
-figures are those of the release run (runs/release-2.0.rst).
+and the figures of 1.1 against 2.0. The 2.0 figures are those of lane-4 and
+top-20 in ``runs.csv``, the layouts of the release run (runs/release-2.0.rst).
+lane-3 and top-19 are the same RTL built without spares (commit 6c6ea0f),
+which the port-hold step was first tried on.
 
 Placement of the groups
 -----------------------
@@ -120,3 +120,65 @@ The SS port paths now stand at 9.3 ps (shift) and 9.6 ps (func).
 Release 1.1 against 2.0
 -----------------------
 
+Sign-off figures are those of the release run (``signoff run --release``),
+own-check figures those of the same run's ``make checks`` on the hand-off
+views. Figures through the typical-only SRAM views and the lanes' timing
+views are estimates, as in every release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (29fcc9b)
+     - Release 2.0
+   * - Setup, lane (sign-off, worst over modes and corners)
+     - +12.6 ps
+     - +4.5 ps (``scan_in[0]`` into the metric store)
+   * - Hold, lane
+     - +3.7 ps (``scan_in[1]`` at SS)
+     - +7.1 ps (``ld_data[15]`` at SS)
+   * - Setup, top (lanes by their views)
+     - +24.1 ps
+     - +37.0 ps
+   * - Hold, top
+     - +10.0 ps
+     - +9.9 ps
+   * - Flat setup at SS
+     - +18.5 ps
+     - +46.4 ps
+   * - Flat hold at SS, func and shift
+     - +0.8 and +2.3 ps
+     - +9.6 and +9.3 ps
+   * - Flat hold at FF
+     - +8.2 ps
+     - +9.1 ps
+   * - Insertion delay, clk and clk_axi
+     - 535.2 and 421.0 ps
+     - 517.4 and 429.5 ps
+   * - Skew within a lane and across the die
+     - 39.9 and 51.6 ps
+     - 44.6 and 60.8 ps
+   * - Lane utilization at the start, and the router's placed design area
+     - 62.1%, 13,356 um2 (70%)
+     - 62.1%, 13,349 um2 (70%)
+   * - Standard-cell area, lane and top
+     - 6,447 and 2,224 um2
+     - 6,440 and 2,297 um2
+   * - Power, lane and block
+     - 85.12 and 687.1 mW
+     - 83.93 and 677.8 mW
+   * - IR drop, both levels, VDD and VSS
+     - 1.76% and 2.05%
+     - 1.87% and 2.15%
+
+The lane lost 8 ps of setup. Its worst paths are the link inputs and scan
+inputs in the band along the spine edge, where the groups take room and the
+reach step moved 102 registers, and the ECO's hold padding and output
+drivers traded the rest. The top gained setup over 1.1, which had its worst
+path in the MATCHES counter that the ECO added; in 2.0 that logic is placed
+with the rest. Power fell by about 1 mW a lane, since the lane's ECO skips
+the general hold padding when it only repairs input hold. IR drop rose by
+0.1 point, mostly at the top.
+
+Not run: a metal-only ECO that uses the spares, so the reach has not been
+tried on a real fix, and the spare check takes no list of used spares yet.

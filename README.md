@@ -12,11 +12,14 @@ L-shaped outline of 807 by 404 um.
 
 ![Routed top level](doc/images/fvit_top.png)
 
-The routed top level (top-18): lanes 0 to 4 in the bottom row, lanes 5 to 7
-mirrored in the northwest quarter, the top logic in the spine and the slot at
-the inner corner, the notch to the northeast. Drawn from the routed database
-and scaled down by `make doc-images`; the lane alone is in
-[doc/images/fvit_lane.png](doc/images/fvit_lane.png).
+The routed top level of release 2.0 (top-20): lanes 0 to 4 in the bottom
+row, lanes 5 to 7 mirrored in the northwest quarter, the top logic in the
+spine and the slot at the inner corner, the notch to the northeast. Drawn from
+the routed database and scaled down by `make doc-images`; the lane alone is in
+[doc/images/fvit_lane.png](doc/images/fvit_lane.png), and both levels with
+their spare groups (red, with the 20 um reach) and registers (blue) in
+[doc/images/fvit_top_spares.png](doc/images/fvit_top_spares.png) and
+[doc/images/fvit_lane_spares.png](doc/images/fvit_lane_spares.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the integration notes are
@@ -24,45 +27,61 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0 is commit 229d82d. `make release` on a
-clean checkout of it, with an empty build folder and an empty HOME, rebuilt
-both levels to GDS and gave SIGNOFF PASS under the release bars at the lane
-(`fvit_lane`, lane-2, 30 checks) and at the top (`fvit_top`, top-18,
-31 checks, `record` included, so every recorded figure came back
-within 2%). It then wrote the hand-off views and reports, and all
-49 of the project's own checks and the 16 bad inputs that
-they must fail on passed ([runs/release-1.0.rst](runs/release-1.0.rst)). The
-design is signed off. The pending list [signoff/pending](signoff/pending) is
-empty. How to build the release and what it hands off are in
-[doc/release.rst](doc/release.rst).
+Release 2.0 is commit 73e2249. It is a new layout of both levels for the
+SoC's next base layers, with the function of release 1.1 and spare cells at
+both levels, so that a later fix can be made in metal alone. Ports, pins,
+registers, outlines, floorplan, clock plan and targets are those of release
+1.0, and the lane's LEF abstract keeps release 1.0's pins, pin order and
+outline. `make release` on a clean checkout of it, with an empty build
+folder and an empty HOME, rebuilt both levels to GDS and gave SIGNOFF PASS
+under the release bars at the lane (`fvit_lane`, lane-4, 30 checks) and at
+the top (`fvit_top`, top-20, 31 checks, `levels` and `record`
+included). It then wrote the hand-off views and reports, and the project's
+own checks, the spare check among them, and the faults that they must fail
+on passed ([runs/release-2.0.rst](runs/release-2.0.rst)). Release 2.0 is
+signed off, and the pending list [signoff/pending](signoff/pending) is
+empty.
 
-Release 1.1 is commit 29fcc9b. It adds the read-only register MATCHES
-(0x038), the number of results sent with the match bit set, and changes
-nothing else that a user sees. It is made as an ECO on the routed top of
-release 1.0: a patch under `eco/` that make applies to a copy, one scripted
-stage that adds 318 cells and removes 172 without moving a released cell,
-and sign-off configurations of its own
-([runs/eco-matches.rst](runs/eco-matches.rst)). `make release-1.1` on a
-clean checkout of it, with an empty build folder and an empty HOME, rebuilt
-release 1.0, applied the ECO and gave SIGNOFF PASS under the release bars for
-the released lane on the patched RTL (`fvit_lane_matches`, 30 checks) and for
-the ECO top (`fvit_top_matches`, 32 checks, `frozen`, `levels` and `record`
-included). The own checks on the ECO top and their 10 faults passed, and the
-top's LEF abstract equals release 1.0's
-([runs/release-1.1.rst](runs/release-1.1.rst)). Release 1.1 is signed off.
+Each lane holds 23 spare groups and the top 25, of 15 cells each (two scan
+flops, NAND2 and NOR2 at two thresholds, two inverters, AOI22, OAI22, XOR2,
+two buffers, tie-high and tie-low): 3,135 cells and 402 um2 in all. Every
+register lies within 20 um of a group, at most 18.2 um in the lane and
+17.9 um at the top ([runs/spares.rst](runs/spares.rst),
+[doc/images/fvit_lane_spares.png](doc/images/fvit_lane_spares.png),
+[doc/images/fvit_top_spares.png](doc/images/fvit_top_spares.png)).
+
+Release 1.0 is commit 229d82d and release 1.1 (the read-only register
+MATCHES, made as an ECO on the routed top of 1.0) is commit 29fcc9b. Both
+were signed off by their own release runs
+([runs/release-1.0.rst](runs/release-1.0.rst),
+[runs/release-1.1.rst](runs/release-1.1.rst)) and stand on them. Rebuilt
+from its commit with its own make target (`make release` at 229d82d,
+`make release-1.1` at 29fcc9b), each gives its layouts and views again, but
+its `lock` check then meets the RTL of release 2.0 and fails, so neither is
+signed off again. [doc/release.rst](doc/release.rst) says how each release
+is built and what it hands off.
 
 What the sign-off runs leave unchecked, and so stays open, is listed there too:
 
-- DRC ran on three draws of 665 of the top's 3,321 windows and three of 44
-  of the lane's 216, all clean ([runs/drc-draws.rst](runs/drc-draws.rst)).
-  The rest of both dies has not been through the deck.
+- Sign-off's DRC runs the deck on a draw of windows: on 2.0 the release
+  run's draw of 44 of the lane's 216 windows and 665 of the top's 3,321
+  windows were clean, as were three more draws of each on release 1.0
+  ([runs/drc-draws.rst](runs/drc-draws.rst)). The rest of both dies has not
+  been through the deck.
 - LVS traces metal and vias to the cells' pins, because ASAP7 has no device
   deck.
 - At the top, sign-off times the lanes by their Liberty views. The project's
-  flat check times both levels together, and its smallest margin is 0.8 ps of
-  hold at SS in the shift mode on `win_data` into the dispatcher. A rebuild
-  with the same tools reproduces it exactly, and one on another machine could
-  fail on it but not pass it unseen ([runs/thin-margins.rst](runs/thin-margins.rst)).
+  flat check times both levels together. Its smallest margin on 2.0 is
+  9.1 ps of hold at FF on a scan path inside every lane, the lane's own
+  repair margin, and the port paths at SS that release 1.1 left at 0.8 ps
+  now stand at 9.3 ps, repaired by the timing ECO
+  ([runs/spares.rst](runs/spares.rst)). A rebuild with the same tools
+  reproduces them exactly, and one on another machine could fail on them but
+  not pass them unseen ([runs/thin-margins.rst](runs/thin-margins.rst)).
+- The spare check holds every group to its released state, so after a
+  metal-only fix it fails on the spares that the fix used. It takes no list
+  of used spares yet. No metal-only fix has been made with the spares, so the
+  20 um reach has not been tried on a real change.
 - Five mutants survive sign-off's draw at the top and two at the lane. The
   lane invariants that each reason relies on are asserted in every bench run
   by `make check-lane-invariants`, but no proof was run, and the one at
@@ -80,8 +99,9 @@ changes need a reason from a report, a review or a failing test, recorded in
 
 Targets of the Ferrierite-VIT block specification against the measured
 figures of each release. Layouts are named by their row in [runs/runs.csv](runs/runs.csv);
-lane-2 and top-18 are the current ones, on the RTL frozen at commit 32b65c3.
-Every figure marked "release" comes from `make release` on a clean checkout
+lane-4 and top-20 are those of release 2.0, and lane-2 and top-18 those of
+release 1.0, on the RTL frozen at commit 32b65c3. Every figure of release 1.0
+marked "release" comes from `make release` on a clean checkout
 of commit 229d82d ([runs/release-1.0.rst](runs/release-1.0.rst)), with the
 sign-off figures from its `signoff run --release` at each level and the rest
 from the project's own checks in the same run. Figures that rest on the
@@ -89,29 +109,33 @@ SRAMs' typical-only Liberty or on the lanes' timing views are marked as
 estimates. The figures of release 1.1 come from `make release-1.1` on a clean
 checkout of commit 29fcc9b ([runs/release-1.1.rst](runs/release-1.1.rst)),
 with the same estimates, on the ECO top (top-18-matches) with the lanes of
-release 1.0.
+release 1.0. The figures of release 2.0 come from `make release` on a clean
+checkout of commit 73e2249 ([runs/release-2.0.rst](runs/release-2.0.rst)),
+with the same estimates, and count the spare cells as ordinary cells.
 
-| Target | Limit | Release 1.0 (229d82d) | Release 1.1 (29fcc9b) | Run |
-| --- | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C, 5% OCV, both modes | 833 ps, slack at least 0 | setup +12.6 ps lane, +44.5 ps top; hold +3.7 ps lane, +10.0 ps top (estimates: SRAM arcs, lanes by their views at the top) | setup +12.6 ps lane, +24.1 ps top (in the new counter); hold +3.7 ps lane, +10.0 ps top (estimates) | sign-off `slack`, release |
-| Flat timing across both levels, extracted | slack at least 0 | setup +18.5 ps at SS; hold +1.9 ps func and +0.8 ps shift at SS, +8.2 ps at FF (estimates: SRAM arcs) | setup +18.5 ps at SS; hold +0.8 ps func and +2.3 ps shift at SS, +8.2 ps at FF (estimates) | flat timing check, release |
-| Insertion delay, every flop and SRAM clock pin | 650 ps | 535.2 ps | 535.2 ps; added flops 524.5 ps | clock tree check, release |
-| Insertion delay, divided clock | 450 ps | 420.7 ps | 421.0 ps | clock tree check, release |
-| Skew within a lane | 60 ps | 39.9 ps | 39.9 ps | clock tree check, release |
-| Skew across lanes and top, flat | 120 ps | 51.6 ps | 51.6 ps | clock tree check, release |
-| Hold buffers | under 7% of cell area | 3.55% lane, 4.77% top, 3.60% overall | 3.55% lane, 4.72% top, 3.60% overall | cell mix check, release |
-| SLVT cells | at most 35% | 4.4% lane, 16.6% top, 5.0% overall | 4.4% lane, 16.4% top, 5.0% overall | cell mix check, release |
-| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top 1.32% VDD, 1.63% VSS; both levels 1.76% and 2.05% (estimates: SRAM power) | lane 0.44%, 0.42%; top 1.32%, 1.63%; both levels 1.76% and 2.05% (estimates) | sign-off `ir`, combined drop check, release |
-| Power | none | 85.14 mW lane, 687.2 mW block (estimates: SRAM power, no glitches) | 85.12 mW lane, 687.1 mW block (estimates) | sign-off `power`, release |
-| Alignment at N = 8 | 3,400 cycles, or 24,576 / N + 328 | 2,364 cycles at N = 12 (316 beyond the recurrence, limit 328) | 2,364 cycles (316 beyond the recurrence) | bench `workload`, release |
-| ACS cells per lane | 4 to 12 | 12 | 12 | bench `workload`, release |
-| Cells | about 280,000 | 272,807 (8 x 32,939 + 9,295) | 272,973 (8 x 32,939 + 9,461) | synthesis, [runs/size.rst](runs/size.rst) |
-| Lane starting utilization | 62% | 62.1% | the lane of 1.0 | utilization check, release |
-| Plain channels between lanes | under 12 um | 10 um | the floorplan of 1.0 | floorplan check, CI dry run at 12ed376 |
-| Coverage, lines and branches | 90% | 99.6% and 99.3% | 99.6% and 99.3% | sign-off `coverage`, release |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, lane 29 and 19 | top 27 and 18, lane 29 and 19 | sign-off `mutants`, release, [runs/function.rst](runs/function.rst) |
+| Target | Limit | Release 1.0 (229d82d) | Release 1.1 (29fcc9b) | Release 2.0 (73e2249) | Run |
+| --- | --- | --- | --- | --- | --- |
+| Clock, SS 0.63 V 100 C, 5% OCV, both modes | 833 ps, slack at least 0 | setup +12.6 ps lane, +44.5 ps top; hold +3.7 ps lane, +10.0 ps top (estimates: SRAM arcs, lanes by their views at the top) | setup +12.6 ps lane, +24.1 ps top (in the new counter); hold +3.7 ps lane, +10.0 ps top (estimates) | setup +4.5 ps lane, +37.0 ps top; hold +7.1 ps lane, +9.9 ps top (estimates) | sign-off `slack`, release |
+| Flat timing across both levels, extracted | slack at least 0 | setup +18.5 ps at SS; hold +1.9 ps func and +0.8 ps shift at SS, +8.2 ps at FF (estimates: SRAM arcs) | setup +18.5 ps at SS; hold +0.8 ps func and +2.3 ps shift at SS, +8.2 ps at FF (estimates) | setup +46.4 ps at SS; hold +9.6 ps func and +9.3 ps shift at SS, +9.1 ps at FF (estimates) | flat timing check, release |
+| Insertion delay, every flop and SRAM clock pin | 650 ps | 535.2 ps | 535.2 ps; added flops 524.5 ps | 517.4 ps | clock tree check, release |
+| Insertion delay, divided clock | 450 ps | 420.7 ps | 421.0 ps | 429.5 ps | clock tree check, release |
+| Skew within a lane | 60 ps | 39.9 ps | 39.9 ps | 44.6 ps | clock tree check, release |
+| Skew across lanes and top, flat | 120 ps | 51.6 ps | 51.6 ps | 60.8 ps | clock tree check, release |
+| Hold buffers | under 7% of cell area | 3.55% lane, 4.77% top, 3.60% overall | 3.55% lane, 4.72% top, 3.60% overall | 3.25% lane, 3.91% top, 3.27% overall | cell mix check, release |
+| SLVT cells | at most 35% | 4.4% lane, 16.6% top, 5.0% overall | 4.4% lane, 16.4% top, 5.0% overall | 6.0% lane, 16.7% top, 6.5% overall | cell mix check, release |
+| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top 1.32% VDD, 1.63% VSS; both levels 1.76% and 2.05% (estimates: SRAM power) | lane 0.44%, 0.42%; top 1.32%, 1.63%; both levels 1.76% and 2.05% (estimates) | lane 0.57% VDD, 0.54% VSS; top 1.30% VDD, 1.61% VSS; both levels 1.87% and 2.15% (estimates) | sign-off `ir`, combined drop check, release |
+| Power | none | 85.14 mW lane, 687.2 mW block (estimates: SRAM power, no glitches) | 85.12 mW lane, 687.1 mW block (estimates) | 83.93 mW lane, 677.8 mW block (estimates) | sign-off `power`, release |
+| Alignment at N = 8 | 3,400 cycles, or 24,576 / N + 328 | 2,364 cycles at N = 12 (316 beyond the recurrence, limit 328) | 2,364 cycles (316 beyond the recurrence) | 2,364 cycles (316 beyond the recurrence) | bench `workload`, release |
+| ACS cells per lane | 4 to 12 | 12 | 12 | 12 | bench `workload`, release |
+| Cells | about 280,000 | 272,807 (8 x 32,939 + 9,295) | 272,973 (8 x 32,939 + 9,461) | 272,950 (8 x 32,930 + 9,510, as sign-off's size check counts in the release run), and 3,135 spare cells apart | synthesis, [runs/size.rst](runs/size.rst) |
+| Lane starting utilization | 62% | 62.1% | the lane of 1.0 | 62.1% | utilization check, release |
+| Plain channels between lanes | under 12 um | 10 um | the floorplan of 1.0 | 10 um | floorplan check, CI dry runs at 12ed376 (1.0) and 87a518f (2.0) |
+| Coverage, lines and branches | 90% | 99.6% and 99.3% | 99.6% and 99.3% | 99.6% and 99.3% lane, 99.6% and 99.3% top | sign-off `coverage`, release |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, lane 29 and 19 | top 27 and 18, lane 29 and 19 | top 27 and 18, lane 29 and 19 | sign-off `mutants`, release, [runs/function.rst](runs/function.rst) |
 
 Short excerpts of the sign-off reports are in
+[runs/release-2.0.rst](runs/release-2.0.rst),
+[runs/spares.rst](runs/spares.rst),
 [runs/release-1.1.rst](runs/release-1.1.rst),
 [runs/eco-matches.rst](runs/eco-matches.rst),
 [runs/release-1.0.rst](runs/release-1.0.rst),
@@ -137,7 +161,8 @@ Tools the project needs, besides the ASAP7 platform of OpenROAD-flow-scripts
 | `make lef-compare` | rebuilds release 1.0's lane LEF from commit 229d82d under `build/release-1.0/` and fails on a change of pins, pin order, pin shapes or outline against this release's (`build/fvit_lane/views/lef_compare.txt`) |
 | `make signoff` | `signoff run` whole at every level, lane first, then `make handoff`, the project's own checks on the hand-off netlists and SPEF, and `make check-faults` |
 | `make release` | `make signoff` with `signoff run --release` at both levels |
-| `make checks` | the project's own checks (flat timing, insertion and skew, cell mix, utilization, combined IR drop, four-state run, scan shift, lane invariants); `FLAT_SOURCE=views` times the routed levels |
+| `make checks` | the project's own checks (flat timing, insertion and skew, cell mix, utilization, combined IR drop, four-state run, scan shift, lane invariants, spares); `FLAT_SOURCE=views` times the routed levels |
+| `make check-spares` | the spare check of both levels on the last DEF: group count, each group's 15 cells and masters, tie-offs, unconnected outputs, the spare flops' clock, scan enable and chains, fixed places, and every register within 20 um of a group |
 | `make check-faults` | bad inputs that the flat timing, clock tree and combined IR drop checks must fail on; the other own checks' faults are `[[fault]]` entries of sign-off |
 | `make cases` | regenerates the reference model's test cases |
 
