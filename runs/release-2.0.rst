@@ -43,11 +43,10 @@ Second run, commit 73e2249
 --------------------------
 
 It took 85 minutes (5,088 s) and passed every step: ``signoff: 0 of 5 steps
-failed``. The clone stood where the specification's lock folder was not
-beside it, so ``lock`` was not applicable at either level (``N/A lock``),
-and the lane passed 29 checks and the top 30. Since the release bars are
-meant to include the lock comparison, the release was cut again with the
-lock in place. The layouts of this run and the next are the same: both final
+failed``. The clone stood where sign-off found no locked limits to compare
+the project's copies with, so ``lock`` was not applicable at either level
+(``N/A lock``), and the lane passed 29 checks and the top 30. The release
+was cut again where sign-off finds the locked limits, so that ``lock`` runs. The layouts of this run and the next are the same: both final
 DEFs of each level are equal byte for byte, and the GDS files differ only in
 their time stamps.
 
@@ -55,8 +54,8 @@ Third run, commit 73e2249: the release
 --------------------------------------
 
 The same ``make release`` on a fresh clone of 73e2249, with an empty build
-folder and an empty HOME, this time with the specification's lock folder in
-place. It took 85 minutes (5,091 s) and ended ``signoff: 0 of 5 steps
+folder and an empty HOME, this time where sign-off finds the locked limits.
+It took 85 minutes (5,091 s) and ended ``signoff: 0 of 5 steps
 failed``. Release 2.0 is signed off on this run.
 
 The lane, lane-4::
