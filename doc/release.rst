@@ -386,3 +386,15 @@ that commit's own make (layout only, no sign-off), and compares the two. It
 fails on a change of pins, pin order along an edge, pin shapes or layers, or
 outline, and lists every other change (obstructions, header) in
 ``build/fvit_lane/views/lef_compare.txt``.
+
+The release run of 73e2249 found 0 changes of pins, pin order or outline, and
+0 other changes, against release 1.0's lane LEF.
+
+Release run
+~~~~~~~~~~~
+
+``make release`` on a clean clone of 73e2249, with an empty build folder and
+an empty HOME, gave SIGNOFF PASS for the lane (30 checks) and the top (31
+checks, ``lock``, ``levels`` and ``record`` among them), wrote the hand-off,
+and passed the own checks and their faults in 85 minutes
+(runs/release-2.0.rst). Release 2.0 is signed off on that run.
