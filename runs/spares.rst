@@ -171,14 +171,16 @@ views are estimates, as in every release.
      - 1.76% and 2.05%
      - 1.87% and 2.15%
 
-The lane lost 8 ps of setup. Its worst paths are the link inputs and scan
-inputs in the band along the spine edge, where the groups take room and the
-reach step moved 102 registers, and the ECO's hold padding and output
-drivers traded the rest. The top gained setup over 1.1, which had its worst
-path in the MATCHES counter that the ECO added; in 2.0 that logic is placed
-with the rest. Power fell by about 1 mW a lane, since the lane's ECO skips
-the general hold padding when it only repairs input hold. IR drop rose by
-0.1 point, mostly at the top.
+The lane lost 8 ps of setup. Its worst paths are now a scan input and the
+link inputs (``scan_in[0]`` into the metric store at SS, ``ld_data[20]`` at
+FF). The loss was not traced path by path against 1.1. The top gained setup over
+1.1, which had its worst path in the MATCHES counter that the ECO added; in
+2.0 that logic is synthesized and placed with the rest, and the worst path is
+``win_valid`` into the dispatcher. Power fell by about 1 mW a lane; the
+lane's ECO now skips the general hold padding when it only repairs input
+hold, which was not measured apart as the cause. The combined IR drop rose by
+0.1 point, from the lane (0.44% to 0.57% on VDD), while the top's fell from
+1.32% to 1.30%.
 
 Not run: a metal-only ECO that uses the spares, so the reach has not been
 tried on a real fix, and the spare check takes no list of used spares yet.
