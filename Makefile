@@ -221,3 +221,6 @@ model:
 
 cases:
 	tclsh model/gen_cases.tcl tests/cases
+
+# Release 2.1, STATUS.result_waiting in metal and vias
+include eco/status.mk
