@@ -334,7 +334,8 @@ with ``wstrb`` other than 4'hF ends with SLVERR and has no effect.
      - STATUS
      - RO
      -
-     - [0] drained, [1] main reset active
+     - [0] drained, [1] main reset active, [2] result waiting (new in
+       release 2.1)
    * - 0x008
      - COSTS
      - RW
@@ -408,6 +409,20 @@ STATUS.drained is set when run is clear, no chunk is open, every lane credit
 is home and no result waits to leave. A window held at the top for a chunk
 whose header has not been taken does not clear it.
 
+STATUS[2], result waiting, is new in release 2.1. In release 2.0 it reads 0.
+It is set while a result is offered on ``res_*`` (``res_valid`` high), so a
+host that reads drained low can tell results held back by a low
+``res_ready`` from alignments still running. Like drained, it is sampled on
+``clk`` by a register without reset. A read whose address is taken at
+``clk_axi`` edge E returns ``res_valid`` as it was just before ``clk`` edge
+E-1. The AXI reset alone does not change the bit. The main reset clears
+``res_valid`` at its first ``clk`` edge, so a read still returns 1 when E-1 is
+that edge, and 0 once E-1 is at or after the reset's second edge. For
+example, with a result offered and ``rst_n`` falling before ``clk`` edge 101,
+``res_valid`` is low from edge 101. A read whose address is taken at edge 102
+returns bits [2:1] = 11, and one taken at the next ``clk_axi`` edge, 104,
+returns 01.
+
 A write to MODEL_DATA ends with OKAY when STATUS.drained is set and the main
 reset is not active. It then writes the entry at MODEL_ADDR into every lane,
 and MODEL_ADDR increments, from 4095 to 0. Otherwise it ends with SLVERR,
@@ -479,6 +494,16 @@ Where requests meet
        ``rst_n`` falls. An AXI reset during a read abandons the read with no
        response. The counters are kept, and results taken during the AXI
        reset are counted.
+   * - STATUS read against a result taken on ``res_*`` (new in release 2.1)
+     - Bit 2 follows the sampling rule given with STATUS. With the address
+       taken at ``clk`` edge 102, for example, a result taken at edge 100 has
+       cleared the bit, and one taken at 101 or 102 has not. A result
+       offered from edge 100 on sets it for that read, and one offered from
+       101 on does not. When the next result is complete in the collector, it
+       is offered at the edge after the take, and only a read whose E-1 is
+       that edge returns 0. A take at 100 with the next result at 101 gives 0
+       at 102, and a take at 99 or 101 gives 1, so a host that polls STATUS
+       can miss the gap between two results.
 
 Resets
 ======

@@ -1,0 +1,36 @@
+{
+  "top": "fvit_lane",
+  "files": ["build/status/src/rtl/fvit_pkg.sv", "build/status/src/rtl/fvit_[!p]*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "fvit_tb",
+    "files": ["build/status/src/tb/fvit_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=random",
+      "+test=resets",
+      "+test=power_on",
+      "+test=reload",
+      "+test=ahead",
+      "+test=framing",
+      "+test=directed",
+      "+test=counters",
+      "+test=waiting",
+      "+test=reset_status"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fvit_model.tcl",
+  "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/fvit_lane.func.sdc"]},
+  "goal": {"figure": "bench_alignment_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["A High-Efficiency SoC for Next-Generation Mobile DNA Sequencing"]}
+}
