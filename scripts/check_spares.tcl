@@ -1,4 +1,4 @@
-# Spare groups of one level, named by LEVEL, DEF_FILE and SPARE_GROUPS in the environment, and START_DEF if given
+# Spare groups of one level, named by LEVEL, DEF_FILE and SPARE_GROUPS in the environment, and START_DEF and SPARES_LIST if given
 
 source [file join [file dirname [info script]] pending.tcl]
 set level $::env(LEVEL)
@@ -129,9 +129,7 @@ foreach name $strays {
 check_result spare_contents/$level [expr {[llength $wrong] == 0 && $count > 0}] \
   "[llength $wrong] cells missing or of another master in $count groups of $group_size[first_of $wrong]"
 
-# Tie-offs
-# Every input of a gate and each flop's D is on its own group's tie net, and
-# the two tie nets reach nothing else.
+# Tie nets of a group, as its tie cells drive them
 proc tie_net {group cell pin} {
   if {![dict exists $::groups $group $cell]} {
     return ""
@@ -143,13 +141,239 @@ proc tie_net {group cell pin} {
   return [$net getNet]
 }
 
+set tie_groups [dict create]
+foreach number $numbers {
+  foreach {cell pin} {tiehi H tielo L} {
+    set net [tie_net $number $cell $pin]
+    if {$net ne ""} {
+      dict set tie_groups [$net getName] $number
+    }
+  }
+}
+
+proc net_name {pin} {
+  return [expr {[$pin getNet] eq "NULL" ? "-" : [[$pin getNet] getName]}]
+}
+
+# List of used spares
+# SPARES_LIST names the list that a metal-only fix writes: the spares that it
+# used, the released pins that it moved and the nets that it changed. Without
+# a list every spare is held to its released state. A list that is given is
+# read strictly, because a line skipped there would excuse a spare.
+set list_file [expr {[info exists ::env(SPARES_LIST)] ? $::env(SPARES_LIST) : ""}]
+set used [dict create]
+set moved [dict create]
+set listed_nets {}
+set tie_loads [dict create]
+if {$list_file ne ""} {
+  set wrong {}
+  set lines {}
+  if {[catch {open $list_file} stream]} {
+    lappend wrong "not read: $stream"
+  } else {
+    set lines [split [read $stream] "\n"]
+    close $stream
+  }
+  set spare_lines [dict create]
+  set number 0
+  foreach line $lines {
+    incr number
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line " "]
+    if {"" in $fields} {
+      lappend wrong "line $number has an empty field"
+      continue
+    }
+    set rest [lassign $fields kind]
+    switch -- $kind {
+      spare {
+        set pins [lassign $rest name master]
+        if {[llength $pins] == 0} {
+          lappend wrong "line $number names no pins"
+        } elseif {[dict exists $spare_lines $name]} {
+          lappend wrong "$name listed twice"
+        } else {
+          dict set spare_lines $name [list $number $master $pins]
+        }
+      }
+      moved {
+        if {[llength $rest] != 4} {
+          lappend wrong "line $number is not moved INSTANCE PIN OLD_NET NEW_NET"
+        } elseif {[dict exists $moved [lindex $rest 0]/[lindex $rest 1]]} {
+          lappend wrong "[lindex $rest 0]/[lindex $rest 1] moved twice"
+        } else {
+          dict set moved [lindex $rest 0]/[lindex $rest 1] $rest
+        }
+      }
+      net {
+        if {[llength $rest] != 1} {
+          lappend wrong "line $number is not net NET"
+        } elseif {[lindex $rest 0] in $listed_nets} {
+          lappend wrong "net [lindex $rest 0] listed twice"
+        } else {
+          lappend listed_nets [lindex $rest 0]
+        }
+      }
+      default {
+        lappend wrong "line $number is of unknown kind $kind"
+      }
+    }
+  }
+  if {[dict size $spare_lines] == 0} {
+    lappend wrong "no spare line"
+  }
+
+  # Listed spares
+  # Every signal pin of the cell is listed, each once, and the cell is a
+  # gate or flop of a group, never a tie cell.
+  set changed {}
+  dict for {name line} $spare_lines {
+    lassign $line number master pins
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend wrong "$name does not exist"
+      continue
+    }
+    if {![regexp {^spare_(\d+)_(.+)$} $name -> group cell] || ![dict exists $groups $group $cell]} {
+      lappend wrong "$name is not a spare"
+      continue
+    }
+    if {$cell in {tiehi tielo}} {
+      lappend wrong "$name is a tie cell"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend wrong "$name listed as $master, is [[$inst getMaster] getName]"
+    }
+    set nets [dict create]
+    foreach field $pins {
+      if {![regexp {^([^=]+)=(.+)$} $field -> pin net]} {
+        lappend wrong "line $number: $field is not PIN=NET"
+      } elseif {[dict exists $nets $pin]} {
+        lappend wrong "$name/$pin listed twice"
+      } elseif {[$inst findITerm $pin] eq "NULL" || [[[$inst findITerm $pin] getMTerm] getSigType] in {POWER GROUND}} {
+        lappend wrong "$name has no signal pin $pin"
+      } else {
+        dict set nets $pin $net
+      }
+    }
+    foreach pin [$inst getITerms] {
+      set term [$pin getMTerm]
+      if {[$term getSigType] ni {POWER GROUND} && ![dict exists $nets [$term getName]]} {
+        lappend wrong "$name/[$term getName] not listed"
+      }
+    }
+    dict set used $name [dict create group $group cell $cell inst $inst nets $nets]
+
+    # Nets whose pins this spare changed
+    dict for {pin net} $nets {
+      if {$net ne "-" && ![dict exists $tie_groups $net] && (![string match flop* $cell] || $pin eq "D")} {
+        lappend changed $net
+      }
+    }
+  }
+
+  # Released pins moved
+  dict for {key line} $moved {
+    lassign $line name pin old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend wrong "$name of a moved pin does not exist"
+      continue
+    }
+    if {[string match spare_* $name]} {
+      lappend wrong "$key is a spare pin, listed as moved"
+      continue
+    }
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL"} {
+      lappend wrong "$name has no pin $pin"
+      continue
+    }
+    if {$old eq $new} {
+      lappend wrong "$key moved from $old to itself"
+    } elseif {[net_name $term] ne $new} {
+      lappend wrong "$key on [net_name $term], listed moved to $new"
+    }
+    if {[dict exists $tie_groups $new]} {
+      dict set tie_loads $key $new
+    }
+    lappend changed $old $new
+  }
+
+  # Changed nets
+  foreach net $listed_nets {
+    if {[$block findNet $net] eq "NULL"} {
+      lappend wrong "net $net does not exist"
+    }
+  }
+  foreach net [lsort -unique $changed] {
+    if {$net ne "-" && $net ni $listed_nets} {
+      lappend wrong "$net changed, but has no net line"
+    }
+  }
+  check_result spare_list/$level [expr {[llength $wrong] == 0}] \
+    "[llength $wrong] faults in [file tail $list_file] ([dict size $spare_lines] spares, [dict size $moved] moved pins, [llength $listed_nets] nets)[first_of $wrong]"
+
+  # Used spares
+  # Each pin is on exactly the net listed for it, and a tie net only where
+  # the list says so and only its own group's. A gate drives a load from its
+  # output and takes at least one input off the ties, and a flop's D is off
+  # its tie net. Clock, scan enable, chain and place are held to their
+  # released state below, as for every spare.
+  set wrong {}
+  dict for {name spare} $used {
+    dict with spare {}
+    set free 0
+    foreach pin [$inst getITerms] {
+      set pin_name [[$pin getMTerm] getName]
+      if {![dict exists $nets $pin_name]} {
+        continue
+      }
+      set listed [dict get $nets $pin_name]
+      set net [net_name $pin]
+      if {![$pin isOutputSignal] && $listed ne "-" && ![dict exists $tie_groups $listed] && $pin_name ni {CLK SE SI}} {
+        incr free
+      }
+      if {$net ne $listed} {
+        lappend wrong "$name/$pin_name on $net, listed $listed"
+        continue
+      }
+      if {[dict exists $tie_groups $net]} {
+        if {[dict get $tie_groups $net] ne $group} {
+          lappend wrong "$name/$pin_name on $net, another group's tie net"
+        }
+        dict set tie_loads $name/$pin_name $net
+      }
+      if {[$pin isOutputSignal] && ![string match flop* $cell]} {
+        if {$net eq "-"} {
+          lappend wrong "$name/$pin_name drives no net"
+        } elseif {[llength [[$pin getNet] getITerms]] + [llength [[$pin getNet] getBTerms]] < 2} {
+          lappend wrong "$name/$pin_name drives nothing on $net"
+        }
+      }
+    }
+    if {$free == 0} {
+      lappend wrong "$name is listed with every [expr {[string match flop* $cell] ? "data input" : "input"}] tied"
+    }
+  }
+  check_result spare_used/$level [expr {[llength $wrong] == 0 && [dict size $used] > 0}] \
+    "[llength $wrong] faults on [dict size $used] listed spares[first_of $wrong]"
+}
+
+# Tie-offs
+# Every input of a gate and each flop's D is on its own group's tie net, and
+# the two tie nets reach nothing else. Listed spares are judged above, and a
+# tie net may reach a pin that the list puts on it.
 set wrong {}
 foreach number $numbers {
   set ties [dict create high [tie_net $number tiehi H] low [tie_net $number tielo L]]
   set drivers [dict create high spare_${number}_tiehi/H low spare_${number}_tielo/L]
   set wanted [dict create]
   dict for {cell inst} [dict get $groups $number] {
-    if {$cell in {tiehi tielo}} {
+    if {$cell in {tiehi tielo} || [dict exists $used [$inst getName]]} {
       continue
     }
     set polarity [expr {$cell in $tied_high ? "high" : "low"}]
@@ -183,6 +407,8 @@ foreach number $numbers {
         if {$at ne [dict get $drivers $polarity]} {
           lappend wrong "[$tie getName] is also driven by $at"
         }
+      } elseif {[dict exists $tie_loads $at] && [dict get $tie_loads $at] eq [$tie getName]} {
+        continue
       } elseif {![dict exists $wanted $at] || [dict get $wanted $at] ne $polarity} {
         lappend wrong "[$tie getName] reaches $at"
       }
@@ -277,10 +503,13 @@ proc pin_name {pin} {
 
 # Outputs
 # Gate outputs stay without a net, or on a net of their own, and a flop's QN
-# reaches scan inputs only.
+# reaches scan inputs only, unless the spare is listed.
 set wrong {}
 foreach number $numbers {
   dict for {cell inst} [dict get $groups $number] {
+    if {[dict exists $used [$inst getName]]} {
+      continue
+    }
     foreach pin [$inst getITerms] {
       if {![$pin isOutputSignal] || [$pin getNet] eq "NULL" || $cell in {tiehi tielo}} {
         continue
@@ -474,8 +703,13 @@ foreach inst $spare_cells {
   set master [$inst getMaster]
   set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-puts [format "figures %s: %d groups, %d spare cells, %.2f um2 of spare area (%.2f%% of %.0f um2 of cells), worst reach %.2f um" \
+set figures [format "figures %s: %d groups, %d spare cells, %.2f um2 of spare area (%.2f%% of %.0f um2 of cells), worst reach %.2f um" \
   $level $count [llength $spare_cells] $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}] \
   $cell_area $worst]
+if {$list_file ne ""} {
+  append figures [format ", %d spares used (%s), %d released pins moved, %d nets changed" \
+    [dict size $used] [expr {[dict size $used] ? [join [lsort [dict keys $used]] " "] : "none"}] [dict size $moved] [llength $listed_nets]]
+}
+puts $figures
 
 check_finish "check_spares $level"

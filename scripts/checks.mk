@@ -114,6 +114,12 @@ SPARES_START_DEF_fvit_top ?= $(BUILD)/fvit_top/2_floorplan.def
 SPARE_GROUPS_fvit_lane ?= 23
 SPARE_GROUPS_fvit_top ?= 25
 
+# After a metal-only fix, SPARES_LIST_<level> names the fix's list of used
+# spares, and the check holds those to the list and every other spare to its
+# released state. Empty, every spare is held as released.
+SPARES_LIST_fvit_lane ?=
+SPARES_LIST_fvit_top ?=
+
 check-spares:
 	@failed=0; \
 	for level in fvit_lane fvit_top; do \
@@ -124,6 +130,7 @@ check-spares:
 check-spares-fvit_lane check-spares-fvit_top: check-spares-%:
 	@mkdir -p $(CHECKS)
 	@LEVEL=$* DEF_FILE=$(SPARES_DEF_$*) START_DEF=$(SPARES_START_DEF_$*) SPARE_GROUPS=$(SPARE_GROUPS_$*) \
+	  SPARES_LIST=$(SPARES_LIST_$*) \
 	  $(if $(filter fvit_top,$*),LANE_VIEWS=$(LANE_VIEWS)) \
 	  openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_spares.tcl > $(CHECKS)/spares_$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|OPEN|FAIL|figures|Error)' $(CHECKS)/spares_$*.log; exit $$status
