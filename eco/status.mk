@@ -94,3 +94,35 @@ $(STATUS_TOP)/eco_area.png: $(STATUS_TOP)/final.stamp eco/status/picture.py | $(
 	  IMAGE_FILE=$@ LANE_LEF=$(abspath $(LANE_VIEWS)/fvit_lane.lef) \
 	  klayout -zz -r eco/status/picture.py > $(STATUS_TOP)/logs/eco_picture.log 2>&1 \
 	  || { tail -5 $(STATUS_TOP)/logs/eco_picture.log; exit 1; }
+
+# Own checks, views and comparisons of release 2.1
+include eco/status-checks.mk
+
+# Masks that the fix changed, and the lane's GDS against the lane cell of the 2.1 top
+.PHONY: status-gds-compare status-drc-windows handoff-status
+
+status-gds-compare:
+	$(call require,$(BUILD)/fvit_top/final.gds $(STATUS_TOP)/final.gds $(BUILD)/fvit_lane/final.gds)
+	@mkdir -p $(STATUS_CHECKS)
+	@OLD_GDS=$(BUILD)/fvit_top/final.gds NEW_GDS=$(STATUS_TOP)/final.gds LANE_GDS=$(BUILD)/fvit_lane/final.gds \
+	  REPORT=$(STATUS_CHECKS)/gds_layers.txt klayout -zz -r scripts/gds_layers.py > $(STATUS_CHECKS)/gds_layers.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|figures|gds_layers)' $(STATUS_CHECKS)/gds_layers.log; exit $$status
+
+# DRC windows that the changed nets cross, against the draw of the 2.1 top's sign-off run
+STATUS_DRC ?= $(STATUS_RUNS)/fvit_top_status/drc
+
+status-drc-windows:
+	$(call require,$(STATUS_DEF) $(STATUS_LIST) $(BUILD)/fvit_top/final.def)
+	@mkdir -p $(STATUS_CHECKS)
+	@DEF_FILE=$(STATUS_DEF) OLD_DEF=$(BUILD)/fvit_top/final.def ECO_LIST=$(STATUS_LIST) DRC_DIR=$(STATUS_DRC) \
+	  REPORT=$(STATUS_CHECKS)/drc_windows.txt klayout -zz -r scripts/drc_windows.py > $(STATUS_CHECKS)/drc_windows.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|figures|drc_windows)' $(STATUS_CHECKS)/drc_windows.log; exit $$status
+
+# Hand-off of release 2.1: the views with their comparison against release
+# 2.0's, the masks that changed and the DRC windows of the changed nets
+handoff-status:
+	@failed=0; \
+	for step in views-status status-gds-compare status-drc-windows; do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "handoff-status: $$step FAILED"; }; \
+	done; \
+	test $$failed -eq 0
