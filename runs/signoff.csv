@@ -31,6 +31,22 @@ fvit_lane_matches,setup_slack_ns,0.012556
 fvit_lane_matches,synth_cells,32930
 fvit_lane_matches,timed_endpoints,38560
 fvit_lane_matches,wire_length_um,207364
+fvit_lane_status,bench_acs_cells,12
+fvit_lane_status,bench_alignment_cycles,2364
+fvit_lane_status,bench_traffic_end_ns,23406
+fvit_lane_status,bench_traffic_start_ns,7656
+fvit_lane_status,cell_area_um2,6439.91
+fvit_lane_status,core_area_um2,19173.2
+fvit_lane_status,die_area_um2,19788.3
+fvit_lane_status,excepted_endpoints,0
+fvit_lane_status,exceptions,2
+fvit_lane_status,hold_slack_ns,0.007074
+fvit_lane_status,period_ns,0.833
+fvit_lane_status,power_mw,83.9343
+fvit_lane_status,setup_slack_ns,0.00453
+fvit_lane_status,synth_cells,32930
+fvit_lane_status,timed_endpoints,38652
+fvit_lane_status,wire_length_um,208038
 fvit_top,alignment_cycles_beyond_recurrence,316
 fvit_top,bench_acs_cells,12
 fvit_top,bench_alignment_cycles,2364
