@@ -101,8 +101,7 @@ include eco/status-checks.mk
 # Masks that the fix changed, and the lane's GDS against the lane cell of the 2.1 top
 .PHONY: status-gds-compare status-drc-windows handoff-status
 
-status-gds-compare:
-	$(call require,$(BUILD)/fvit_top/final.gds $(STATUS_TOP)/final.gds $(BUILD)/fvit_lane/final.gds)
+status-gds-compare: $(BUILD)/fvit_top/final.gds $(STATUS_TOP)/final.gds $(BUILD)/fvit_lane/final.gds
 	@mkdir -p $(STATUS_CHECKS)
 	@OLD_GDS=$(BUILD)/fvit_top/final.gds NEW_GDS=$(STATUS_TOP)/final.gds LANE_GDS=$(BUILD)/fvit_lane/final.gds \
 	  REPORT=$(STATUS_CHECKS)/gds_layers.txt klayout -zz -r scripts/gds_layers.py > $(STATUS_CHECKS)/gds_layers.log 2>&1; \
