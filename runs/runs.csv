@@ -24,3 +24,4 @@ lane-3,fvit_lane,final,6.1,0,6.0,0,0,13356,12.6,3.7,spares.rst
 top-19,fvit_top,final,20.3,0,9.0,1,0,160988,,,spares.rst
 lane-4,fvit_lane,final,0.1,0,8.4,2,0,13349,4.5,7.1,release-2.0.rst
 top-20,fvit_top,final,37.3,0,10.2,1,0,161138,37.0,9.9,release-2.0.rst
+top-20-status,fvit_top,metal-only ECO (release 2.1),34.2,0,10.2,0,0,161138,37.0,9.9,eco-status.rst

@@ -83,3 +83,21 @@ fvit_top_matches,setup_slack_ns,0.024074
 fvit_top_matches,synth_cells,9461
 fvit_top_matches,timed_endpoints,9918
 fvit_top_matches,wire_length_um,271100
+fvit_top_status,alignment_cycles_beyond_recurrence,316
+fvit_top_status,bench_acs_cells,12
+fvit_top_status,bench_alignment_cycles,2364
+fvit_top_status,bench_traffic_end_ns,23406
+fvit_top_status,bench_traffic_start_ns,7656
+fvit_top_status,cell_area_um2,2297.37
+fvit_top_status,core_area_um2,323256
+fvit_top_status,die_area_um2,325867
+fvit_top_status,excepted_endpoints,20
+fvit_top_status,exceptions,8
+fvit_top_status,hold_slack_ns,0.0099
+fvit_top_status,max_delays_ns,0.833
+fvit_top_status,period_ns,0.833
+fvit_top_status,power_mw,677.827
+fvit_top_status,setup_slack_ns,0.03704
+fvit_top_status,synth_cells,9516
+fvit_top_status,timed_endpoints,10020
+fvit_top_status,wire_length_um,275151
