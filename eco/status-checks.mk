@@ -99,7 +99,7 @@ status-paths-sessions:
 	  rm -f $(STATUS_PATHS_DIR)/$(mode)_$(corner)/status_paths*; \
 	  ECO_LIST=$(STATUS_LIST) $(call flat_run,eco/status/paths.tcl,$(mode),$(corner),$(STATUS_PATHS_DIR)/$(mode)_$(corner)) \
 	    || failed=$$((failed + 1)); \
-	  grep -E '^(PASS|OPEN|FAIL|Error)' $(STATUS_PATHS_DIR)/$(mode)_$(corner)/status_paths.log;)) \
+	  grep -E '^(PASS|OPEN|FAIL|Error)' $(STATUS_PATHS_DIR)/$(mode)_$(corner)/paths.log;)) \
 	mkdir -p $(dir $(STATUS_PATHS_REPORT)); \
 	rm -f $(STATUS_PATHS_REPORT).rpt $(STATUS_PATHS_REPORT).csv; \
 	first=1; \
