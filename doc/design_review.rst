@@ -295,6 +295,69 @@ changed as each fix says.
      - spare check (``scripts/check_spares.tcl``, ``make check-spares``),
        which measures the reach at both levels
 
+Release 2.1 review
+==================
+
+STATUS.result_waiting as a metal-only fix with the spares of release 2.0
+(the specification, Release 2.1) was reviewed the same way, with the
+specification, the plan and the release 2.0 RTL, interface and integration
+notes, before the ECO was written. The plan was changed as each fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The lane's design reads every RTL file and the shared bench, which the
+       patch changes, so a 2.1 top whose lane points at release 2.0's lane
+       run fails ``levels``, as in release 1.1.
+     - high
+     - The lane gets ``signoff/fvit_lane_status.toml`` on the patched copy
+       with release 2.0's lane GDS and views, run whole before the 2.1 top,
+       whose lane macro reads that run's report.
+     - the release run's ``levels`` check at the 2.1 top
+       (runs/release-2.1.rst)
+   * - T2
+     - Connecting spare pins alone changes no function, because read data
+       bit 2 keeps release 2.0's cone, in which synthesis folded the old
+       constant 0. A result offered with ``res_ready`` low then reads
+       STATUS bit 2 as 0 where the patched RTL gives 1.
+     - medium
+     - The input pin that takes the old read term of bit 2 moves onto the
+       new gate's output, and the ECO's list names it beside the spares it
+       used.
+     - sign-off ``equiv`` and ``rtl``; ``make equiv-status``, which also
+       gave NOT-EQUIVALENT on the ECO netlist with that pin put back
+       (runs/eco-status.rst); the ``waiting`` bench run; the spare check on
+       the list
+   * - T3
+     - "Reads 0 from the second ``clk`` edge of the main reset" is one read
+       early. With a result offered and the reset asserted before edge 101,
+       ``res_valid`` clears at 101, but the sampling register, which has no
+       reset, takes 1 there, so a read whose address is taken at 102 returns
+       bits [2:1] = 11 and the first 0 is at 104.
+     - low
+     - The field reads 0 once E-1 is at or after the reset's second ``clk``
+       edge, and the register stays without reset, so that the spare flop
+       is equivalent to it.
+     - the ``reset_status`` bench run, reads at the reset's second edge
+       (expects 1) and at the fourth (expects 0)
+   * - T4
+     - Sign-off's DRC at the top runs the deck on a random fifth of the
+       10 um windows, and the fix's wires cross about eight of them, so a
+       draw checks none of them about one time in six.
+     - low
+     - The record lists the windows that the changed nets cross, which of
+       them the run's draw covered, and which were checked only by the
+       router's rules.
+     - ``make status-drc-windows`` in the release run
+       (runs/release-2.1.rst, runs/eco-status.rst)
+
 Settled while writing the specification
 =======================================
 

@@ -1017,6 +1017,82 @@ setup and hold at SS and FF in both modes. A spare gate put into a path with
 little slack shows there first.
 
 The project's spare check (``make check-spares``) holds every group to its
-released state, with every output unconnected and every input tied. On a
-fixed layout it fails on the cells that the fix used, and it has no list of
-used spares yet, so the ECO must give it one before it can judge the rest.
+released state, with every output unconnected and every input tied. After a
+fix it takes the fix's list of used spares (``SPARES_LIST_fvit_top`` or
+``SPARES_LIST_fvit_lane``), holds each listed spare to the connections that
+the list gives, and every other spare to its released state.
+
+The procedure as release 2.1 used it
+------------------------------------
+
+Release 2.1 (STATUS.result_waiting) is the first fix made this way, at the
+top. Its stage, ``eco/status/eco.tcl``, runs on release 2.0's routed
+database and does the following:
+
+1. It finds the nets that the fix joins by query: the register and gate
+   that capture read data bit 2 and the read term between them, the STATUS
+   decode by evaluating the read data cones at every address, and
+   ``res_valid`` behind the collector's register.
+2. It takes the unused group nearest those pins (group 10) and, from it, a
+   flop and the OAI22.
+3. It opens incremental global routing, then moves each spare pin that the
+   fix drives from its tie net onto its new net, lifting the spares'
+   dont_touch for that one connection. The one released pin that must
+   change, the read term's input of the capture gate, moves onto the
+   OAI22's output.
+4. It removes the wires of every net whose pins changed, closes the
+   incremental global route and runs the detailed router. Signal routing is
+   held to M2 to M5, so that V6 and above keep their masks.
+5. It extracts the routed top and times the new pins at SS and FF. A flop
+   whose hold came out under 10 ps would have taken the group's BUFx2 in
+   front of D. It then writes ``final.odb``, ``final.def``, ``final.v`` and
+   the list.
+
+The list, ``build/status/fvit_top/eco_list.txt``, has one line for each used
+spare with every signal pin and its net, one for each released pin that
+moved, and one for each net whose pins changed::
+
+   spare spare_10_flop1 SDFHx1_ASAP7_75t_R CLK=clknet_leaf_101_clknet_top_tap QN=spare_10_flop1_scan_qn D=net339 SE=net532 SI=net1200
+   spare spare_10_oai22 OAI22x1_ASAP7_75t_R A1=_03217_ A2=spare_10_tie_low B1=_03198_ B2=spare_10_flop1_scan_qn Y=eco_status_read_term
+   moved _10531_ B2 _03218_ eco_status_read_term
+   net _03198_
+   ...
+
+The spare check, the picture of the fix and the run record read it. After
+the stage, release 2.1 was judged as follows:
+
+- ``make equiv-status`` and sign-off's ``equiv`` and ``rtl`` checks prove
+  the ECO netlist equal to the patched RTL and its synthesis;
+- sign-off's ``frozen`` check compares the layout with release 2.0's, cell
+  by cell and on the layers that must not change;
+- the top's views are written again and timed flat with the lanes of release
+  2.0, at SS and FF in both modes;
+- a layer-by-layer comparison of the two top GDS files lists the masks that
+  change.
+
+Note that the released inverter that drove the old read term is still
+placed and still driven, with its output on a net of no load, because the
+OAI22 reads the term's complement ahead of it.
+
+Masks of release 2.1
+--------------------
+
+Against release 2.0's top GDS (``make status-gds-compare``), release 2.1
+changes these masks and no others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - Change
+   * - M1, M2, M3, M4, M5
+     - wires of the eight changed nets
+   * - V1, V2, V3, V4
+     - vias of the same nets
+   * - V5, M6
+     - one M6 segment of ``res_valid`` and its vias removed, since the new
+       route stays on M2 to M5
+
+Every base layer, V6, M7, V7, M8, V8 and M9 are release 2.0's, and so is the
+lane's GDS. A chip that moves from release 2.0 to 2.1 therefore changes eleven
+masks, all of them metal or via masks.

@@ -133,7 +133,7 @@ views are estimates, as in every release.
      - Release 2.0
    * - Setup, lane (sign-off, worst over modes and corners)
      - +12.6 ps
-     - +4.5 ps (``scan_in[0]`` into the metric store)
+     - +4.5 ps (``scan_in[0]`` into ``u_acs.quarter_metric[67]`` SI)
    * - Hold, lane
      - +3.7 ps (``scan_in[1]`` at SS)
      - +7.1 ps (``ld_data[15]`` at SS)
@@ -172,8 +172,8 @@ views are estimates, as in every release.
      - 1.87% and 2.15%
 
 The lane lost 8 ps of setup. Its worst paths are now a scan input and the
-link inputs (``scan_in[0]`` into the metric store at SS, ``ld_data[20]`` at
-FF). The loss was not traced path by path against 1.1. The top gained setup over
+link inputs (``scan_in[0]`` into ``u_acs.quarter_metric[67]`` at SS,
+``ld_data[20]`` at FF). The next section traces the loss. The top gained setup over
 1.1, which had its worst path in the MATCHES counter that the ECO added; in
 2.0 that logic is synthesized and placed with the rest, and the worst path is
 ``win_valid`` into the dispatcher. Power fell by about 1 mW a lane; the
@@ -182,5 +182,113 @@ hold, which was not measured apart as the cause. The combined IR drop rose by
 0.1 point, from the lane (0.44% to 0.57% on VDD), while the top's fell from
 1.32% to 1.30%.
 
-Not run: a metal-only ECO that uses the spares, so the reach has not been
-tried on a real fix, and the spare check takes no list of used spares yet.
+Where the lane's 8 ps went
+--------------------------
+
+Release 1.1 kept the lane of release 1.0, so we compared release 1.0's lane,
+rebuilt from 229d82d in the release run of 2.0
+(``build/release-1.0/build/fvit_lane``), with release 2.0's
+(``build/fvit_lane``). The figures here come from our own timing sessions on
+each final database, not from sign-off. Each session read the database, an
+SS SPEF from OpenROAD's ``extract_parasitics`` with the platform's
+``rcx_patterns.rules`` and the hand-off's via resistances, and then
+``constraints/fvit_lane.func.sdc``, which is the same file at both commits.
+The parasitics go in ahead of the constraints, as in sign-off, so the port
+reference register is picked on extracted wires. For 2.0 the SPEF is equal to
+sign-off's ``SS.spef`` past its header. The router timed both layouts at SS
+in the functional mode, and the same script in OpenROAD on the final DEFs
+gave sign-off's two figures back (+12.56 and +4.53 ps). We sorted every
+endpoint's worst path by kind, taking a path from a ``scan_in`` port or into
+an SI pin as a scan path and every other path as functional. Output paths
+are left out of the table, because the two timers part there (see the last
+paragraph).
+
+.. list-table:: Setup at SS, func mode (router, OpenROAD in brackets)
+   :header-rows: 1
+
+   * - Path
+     - Release 1.0 and 1.1
+     - Release 2.0
+   * - Worst functional, outputs aside
+     - +12.4 (+12.6) ps, ``ld_data[8]`` to ``u_rx.word[8]`` D
+     - +5.4 (+5.2) ps, ``ld_data[4]`` to ``u_rx.word[4]`` D
+   * - Worst scan input
+     - +31.2 (+31.4) ps, ``scan_in[0]`` to ``u_acs.metric_store[7][161]`` SI
+     - +4.7 (+4.5) ps, ``scan_in[0]`` to ``u_acs.quarter_metric[67]`` SI
+   * - The other release's worst functional endpoint
+     - +21.5 (+21.6) ps at ``u_rx.word[4]`` D
+     - +12.6 (+12.4) ps at ``u_rx.word[8]`` D
+   * - Worst register to register
+     - +18.5 (+18.5) ps
+     - +46.4 (+55.6) ps
+   * - Mean register clock arrival, and the router's port reference register (late arrival)
+     - 242.0 (242.1) ps, ``u_ctrl.tag_event[7][1]`` (262.8 ps)
+     - 224.1 (224.2) ps, ``u_loader.pore_enable[0]`` (244.9 ps)
+
+Point by point in the router's reports (ps)::
+
+                              scan_in[0]       ld_data[4]
+                              1.0     2.0      1.0     2.0
+    reference + 658 input     920.8   902.9    920.8   902.9
+    port pin                   10.4     7.8      4.2     4.0
+    input buffer               42.2    23.1     17.0    17.6
+    hold buffers                0.0    66.9     31.3    66.0
+    data arrival              973.4  1000.7    973.4   990.5
+    capture clock (early)     223.4   209.9    218.5   207.9
+    setup time                 26.8    12.5     31.6    20.1
+    slack                      31.2     4.7     21.5     5.4
+    hold at FF, func            7.5    21.9     13.9    20.6
+
+The input buffer of ``scan_in[0]`` is ``input43`` (BUFx4 RVT in 1.0, BUFx3
+SLVT in 2.0), the hold buffers are ``hold7555`` (BUFx2) and ``hold7556``
+(BUFx4), and its capture leaves are ``clkbuf_leaf_213_clk`` and
+``clkbuf_leaf_49_clk``. On ``ld_data[4]`` 1.0 has ``hold7919`` (BUFx4) and
+2.0 has ``hold7386`` (BUFx2) and ``hold7387`` (BUFx4). The worst edge is
+rising in 1.0 and falling in 2.0, which has the smaller setup time.
+
+The loss is not on one path. Release 1.0's worst path, ``ld_data[8]`` into
+``u_rx.word[8]``, reads +12.6 ps in 2.0 as well. What moved is which link
+inputs carry hold buffers. The 44 lane input ports have 82 hold buffers in
+2.0 against 45 in 1.0, and eight of them are now under 10 ps of setup, where
+none was in 1.0. ``scan_in[0]`` took two hold buffers (66.9 ps) where it had
+none, and ``ld_data[4]`` two (66.0 ps) where it had one (31.3 ps). The clock
+worked the other way. The 2.0 tree's mean arrival is 18 ps lower, the reference
+register's arrival came 18 ps earlier and the capture leaves 10.5 to 13.6 ps
+earlier, which gave these paths 4 to 7 ps. We found nothing on the paths
+themselves that the spares changed. The input budgets are the same (658 and
+20 ps), neither chain head is a spare flop, and both heads sit at the top
+edge about 1 um apart, 38 um from the ``scan_in[0]`` port. In the routed
+lane the padded paths keep 21 ps of hold at FF and 28 to 37 ps at SS, so the
+padding is more than the routed lane needs.
+
+Hold repair at the clock tree stage put the buffers in (10 ps past zero, at
+FF in both modes, on placement estimates). The routing stage resized
+``hold7556`` from BUFx2 to BUFx4. We timed each saved clock tree database as
+that stage does, with the constraints read before the estimates. There the
+port reference register is picked on unestimated wires. In 2.0 the pick was
+``u_acs.add_stay[205]``, which on the estimates stands 6.3 ps ahead of the
+mean arrival at FF (7.7 ps at SS). In 1.0 it was ``u_acs.add_group[3]``, 1.5
+ps ahead. Every minimum input delay counts from that register, so at that
+stage the link inputs' hold looked about 5 ps worse in 2.0. On
+``scan_in[0]`` the capture flop also stood 4 ps later against the mean, and
+``input43`` was still a BUFx2 (17.7 ps at FF) where 1.0 had already made it a
+BUFx4 (25.2 ps). 1.0's ``scan_in[0]`` met the margin with no buffer (10.6 ps),
+while 2.0's stood near -7 ps before repair and took two BUFx2 (16.4 ps
+after).
+
+Not traced: why the pick fell on an early register in 2.0. It depends on the
+unestimated arrivals of every register, the 46 spare flops among them, and
+on a tree that the builder left with 22.3 ps of skew, against 7.4 ps in 1.0
+(each layout's ``5_cts.log``). No layout was rebuilt with the
+constraints read after the estimates, so the setup that this would win back
+is not measured. Note also that the router and OpenROAD agree on input paths
+to 0.2 ps but not on output paths. For an output delay the router takes the
+reference register's early arrival plus reconvergence credit, and OpenROAD
+its late arrival, so the router reads every output about 32 ps tighter
+(``rs_data[17]`` in 1.0 at +1.6 against +33.8 ps). That holds in both
+layouts and does not enter the comparison above.
+
+The first metal-only fix with the spares, release 2.1 (runs/eco-status.rst),
+took its flop and OAI22 from one top group, 14 to 16 um from the capture
+gate that the fix changed, and the spare check now takes the fix's list of
+used spares.
