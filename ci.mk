@@ -12,7 +12,7 @@ CI_JOBS ?= 4
 # start once it ends, the longest first. The top's layout check is split in
 # two runs, since its two supply nets take most of its time.
 CI_FUNCTION_CHECKS := $(foreach level,$(LEVELS),function-$(level)) function-fvit_top_status
-CI_LAYOUT_CHECKS := layout-grid-fvit_top layout-fvit_top eco-status layout-fvit_lane \
+CI_LAYOUT_CHECKS := eco-status layout-grid-fvit_top layout-fvit_top layout-fvit_lane \
   $(foreach level,$(LEVELS),early-$(level) slack-$(level) equiv-$(level) floorplan-$(level) spares-$(level))
 CI_CHECKS := $(CI_FUNCTION_CHECKS) flow $(CI_LAYOUT_CHECKS)
 CI_RESULTS := $(BUILD)/ci/results

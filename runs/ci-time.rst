@@ -175,3 +175,52 @@ build files equal those of release 2.0 at 73e2249; it adds only records) with
 an empty HOME, gave ``16 passed, 0 failed`` in 910 s (15 minutes), beside the
 release run of 73e2249. Counted from the end of the flow job, the last jobs
 to end were the top's function run (672 s) and its layout check (673 s).
+
+Release 2.1
+-----------
+
+Release 2.1 adds two jobs: ``function-fvit_top_status``, the patched bench
+with mutants and coverage on the patched top, which starts with the flow,
+and ``eco-status``, which runs after the flow. ``eco-status`` builds the ECO
+on the flow's routed top at full size with the patched synthesis, proves
+its netlist against the patched RTL (``make equiv-status``), runs the spare
+check on the fix's list and the GDS layer comparison, and then sign-off's
+``equiv``, ``rtl`` and ``frozen`` checks on it.
+
+The first dry run of ``.ci/run``, on a clean clone of 7d3a973 with an empty
+HOME, gave ``17 passed, 1 failed`` in 1,453 s. ``status-gds-compare`` found
+no GDS of release 2.0's top, because CI's flow ends at the final database,
+so the comparison now builds that GDS itself (9776a12). ``make
+ci-eco-status`` alone then passed in the same clone.
+
+The second dry run, on a clean clone of fd92c3a, gave ``18 passed, 0
+failed`` in 2,185 s (36 minutes), at low priority beside the release run of
+the same commit. ``eco-status`` took 1,034 s and ended last, because it was
+the third check to start after the flow (at 610 s), behind the top's two
+layout runs. It is now the first, so that it starts as soon as the flow
+ends. That order has not been timed in a dry run of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Time (s), at fd92c3a
+     - Started
+   * - ``function-fvit_top_status``
+     - 1,232
+     - at once
+   * - ``function-fvit_top``
+     - 1,206
+     - at once
+   * - ``eco-status``
+     - 1,034
+     - after the flow
+   * - ``function-fvit_lane``
+     - 641
+     - at once
+   * - ``flow``
+     - 610
+     - at once
+   * - ``layout-fvit_top``, ``layout-grid-fvit_top``
+     - 594, 540
+     - after the flow

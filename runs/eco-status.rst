@@ -135,6 +135,56 @@ working build (``--only`` timing checks) read ``win_valid`` into
 release 2.0. The stage's own session read 34.2 and 10.2 ps. The flat figures
 of the release run are in runs/release-2.1.rst.
 
+Flat timing of the fix's paths
+------------------------------
+
+``make status-paths`` times both levels flat on the hand-off views (the 2.1
+top's and release 2.0's lane), at SS and FF in both modes, through every pin
+that the fix connected, found from its list. Worst slack through each pin in
+the functional mode, on the working build (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup at SS
+     - Hold at FF
+   * - ``u_collector.res_valid`` into ``spare_10_flop1/D``
+     - 603.5
+     - 43.8
+   * - ``spare_10_flop1/QN`` through ``spare_10_oai22/B2`` into
+       ``u_axi_regs.read_data[2]``
+     - 465.1
+     - 69.3
+   * - STATUS decode, ``s_axi_araddr[8]`` (setup) and ``s_axi_araddr[3]``
+       (hold) through ``spare_10_oai22/B1``
+     - 458.9
+     - 88.1
+   * - old term through ``spare_10_oai22/A1`` and ``_10531_/B2`` (from
+       ``u_axi_regs.model_address[2]``)
+     - 306.1
+     - 69.3
+
+The flop-to-read path crosses from ``clk`` to ``clk_axi``, whose tree is
+built about 90 ps shorter, and keeps 465 ps at SS. Across the whole die the
+flat check gave setup +46.4 ps at SS and hold +10.1 ps (func) and +8.6 ps
+(shift) at SS and +9.1 ps at FF, against +46.4, +9.6, +9.3 and +9.1 ps on
+release 2.0. The port path of least hold at SS, ``win_data[67]`` into the
+dispatcher, moved by the reference of its budget alone: the clock arrival
+that its input delay counts from, that of the register nearest the mean
+arrival, is 403.84 ps in 2.1 against 404.52 ps in 2.0, and its data and
+capture clock are the same to 0.01 ps. Which register that is was not
+traced.
+
+Abstract
+--------
+
+The 2.1 top's LEF equals release 2.0's (``lef_compare.txt``: 410 pins, 0
+changed, the same outline and the same obstructions on 17 layers), byte for
+byte. The comparison script lists pins by edge from pins on the outline, and
+the top's pins stand 0.1 um inside it, so pin order is covered here by the
+identical pin shapes.
+
 ECO figures
 -----------
 
@@ -162,6 +212,36 @@ The masks that change are M1 to M6 and V1 to V5. M6 and V5 change only by
 removal: ``net339`` had one M6 segment in release 2.0, and the ECO routes on
 M2 to M5. V6, M7, V7, M8, V8 and M9, every base layer and the lane's GDS are
 those of release 2.0.
+
+DRC windows
+-----------
+
+Sign-off's ``drc`` at the top runs the kit's deck on a draw of 665 of the
+die's 3,321 windows (81 by 41, about 10 um square). ``make
+status-drc-windows`` lists the windows that the changed nets' wires cross
+and looks each one up in the draw of the whole ``fvit_top_status`` run on
+the working build::
+
+   window     box_um                             drawn            wiring nets
+    34,21     (338.867,206.748;348.833,216.593)  window9.gds      same    net339
+    35,21     (348.833,206.748;358.800,216.593)  window30.gds     changed net339
+    36,21     (358.800,206.748;368.767,216.593)  window4.gds      changed _03198_ _03217_ net339
+    37,21     (368.767,206.748;378.733,216.593)  window15.gds     changed _03198_ net339
+    38,21     (378.733,206.748;388.700,216.593)  not drawn        changed net339
+    39,21     (388.700,206.748;398.667,216.593)  window160.gds    changed net339
+    36,22     (358.800,216.593;368.767,226.438)  window28.gds     changed _03217_ _03218_ eco_status_read_term
+    37,22     (368.767,216.593;378.733,226.438)  window23.gds     changed _03198_ _03217_ eco_status_read_term net339 spare_10_flop1_scan_qn spare_10_tie_high spare_10_tie_low
+    38,22     (378.733,216.593;388.700,226.438)  window46.gds     changed _03198_ _03217_ eco_status_read_term spare_10_flop1_scan_qn spare_10_tie_high spare_10_tie_low
+
+The deck ran on eight of the nine windows and found nothing judged in them.
+Window 38,21, where ``res_valid``'s new route runs on M4 and M5 towards its
+buffer, was not drawn, so its changed wiring was checked only by the
+router's own rules (0 violations after detailed routing). Release 2.0's
+draw, read the same way, also left out 38,21 and covered the other eight.
+Window 34,21 holds
+a piece of ``res_valid`` whose wiring is the same as in release 2.0. The
+window grid is not written by sign-off; the script infers it from the drawn
+windows' files and checks it against the count in the run's report.
 
 Equivalence
 -----------
