@@ -198,29 +198,36 @@ failed`` in 2,185 s (36 minutes), at low priority beside the release run of
 the same commit. ``eco-status`` took 1,034 s and ended last, because it was
 the third check to start after the flow (at 610 s), behind the top's two
 layout runs. It is now the first, so that it starts as soon as the flow
-ends. That order has not been timed in a dry run of its own.
+ends (4159940).
+
+A third dry run, on a clean clone of 4159940 (whose build files equal
+fd92c3a's apart from that order and a log name in the fix-path check), gave
+``18 passed, 0 failed`` in 1,123 s (19 minutes), again at low priority beside
+the release run, which was then in the top's sign-off. ``eco-status`` started
+when the flow ended at 180 s and took 483 s, so the last jobs to end were the
+top's two function runs (685 and 710 s).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Time (s), at fd92c3a
+     - Time (s), at fd92c3a and at 4159940
      - Started
    * - ``function-fvit_top_status``
-     - 1,232
+     - 1,232 and 710
      - at once
    * - ``function-fvit_top``
-     - 1,206
+     - 1,206 and 685
      - at once
    * - ``eco-status``
-     - 1,034
+     - 1,034 and 483
      - after the flow
    * - ``function-fvit_lane``
-     - 641
+     - 641 and 228
      - at once
    * - ``flow``
-     - 610
+     - 610 and 180
      - at once
    * - ``layout-fvit_top``, ``layout-grid-fvit_top``
-     - 594, 540
+     - 594, 540 and 460, 447
      - after the flow
