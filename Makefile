@@ -10,7 +10,7 @@ include tools/tools.mk
 
 LEVELS := fvit_lane fvit_top
 
-all: gds pictures status-gds
+all: gds pictures
 
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.odb)
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_cts.odb)
@@ -23,17 +23,14 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.png $(BUILD)/$(lev
 
 # Sign-off of every level, lane first, then the hand-off views and reports,
 # the project's own checks on those views, and the faults that each own check
-# must catch. Release 2.1 follows in the same order: the lane on the patched
-# copy, the ECO top, its hand-off and comparisons, and its own checks and
-# faults. Each step runs even when one before it fails, and the target fails
-# at the end if any of them did.
-SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) handoff checks check-faults \
-  signoff-fvit_lane_status signoff-fvit_top_status handoff-status signoff-status-checks
+# must catch. Each step runs even when one before it fails, and the target
+# fails at the end if any of them did.
+SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) handoff checks check-faults
 
 signoff:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step FLAT_SOURCE=views STATUS_FLAT_SOURCE=views || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
+	  $(MAKE) --no-print-directory $$step FLAT_SOURCE=views || { failed=$$((failed + 1)); echo "signoff: $$step FAILED"; }; \
 	done; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
 	test $$failed -eq 0
@@ -224,6 +221,3 @@ model:
 
 cases:
 	tclsh model/gen_cases.tcl tests/cases
-
-# Release 2.1, STATUS.result_waiting in metal and vias
-include eco/status.mk

@@ -11,8 +11,8 @@ CI_JOBS ?= 4
 # The function checks run beside the flow, and the checks of its results
 # start once it ends, the longest first. The top's layout check is split in
 # two runs, since its two supply nets take most of its time.
-CI_FUNCTION_CHECKS := $(foreach level,$(LEVELS),function-$(level)) function-fvit_top_status
-CI_LAYOUT_CHECKS := eco-status layout-grid-fvit_top layout-fvit_top layout-fvit_lane \
+CI_FUNCTION_CHECKS := $(foreach level,$(LEVELS),function-$(level))
+CI_LAYOUT_CHECKS := layout-grid-fvit_top layout-fvit_top layout-fvit_lane \
   $(foreach level,$(LEVELS),early-$(level) slack-$(level) equiv-$(level) floorplan-$(level) spares-$(level))
 CI_CHECKS := $(CI_FUNCTION_CHECKS) flow $(CI_LAYOUT_CHECKS)
 CI_RESULTS := $(BUILD)/ci/results
@@ -51,12 +51,9 @@ $(addprefix ci-job-,$(CI_CHECKS)): ci-job-%:
 $(addprefix ci-job-,$(CI_LAYOUT_CHECKS)): ci-job-flow
 
 # Testbench on the RTL
-# Mutants run since the bench first passed, coverage since RTL freeze. The
-# patched bench of release 2.1 runs on the patched RTL.
-$(addprefix ci-function-,$(LEVELS) fvit_top_status): ci-function-%:
+# Mutants run since the bench first passed, coverage since RTL freeze.
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml -j $(CI_THREADS) --only $(CI_FUNCTION) --out $(BUILD)/ci/function-$*
-
-ci-function-fvit_top_status: status-src
 
 # The flow at full size at every level, through detailed routing, the ECO and fill
 ci-flow:
@@ -100,16 +97,3 @@ $(addprefix ci-slack-,$(LEVELS)): ci-slack-%:
 # Equivalence of the last netlist with the RTL
 $(addprefix ci-equiv-,$(LEVELS)): ci-equiv-%:
 	$(MAKE) equiv-$*
-
-# Release 2.1: the STATUS ECO on the routed top at full size, the proof of
-# its netlist against the patched RTL, the spare check on its list, the
-# comparison of the two top GDS files, and sign-off's equivalence and frozen
-# checks on its result
-ci-eco-status:
-	@failed=0; \
-	$(MAKE) status-gds status-synth || failed=1; \
-	$(MAKE) equiv-status || failed=1; \
-	$(MAKE) check-spares-status THREADS=$(CI_THREADS) CHECK_THREADS=$(CI_THREADS) || failed=1; \
-	$(MAKE) status-gds-compare || failed=1; \
-	signoff run signoff/fvit_top_status.toml -j $(CI_THREADS) --only equiv,rtl,frozen --out $(BUILD)/ci/eco-status || failed=1; \
-	test $$failed -eq 0

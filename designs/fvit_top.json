@@ -21,7 +21,9 @@
       "+test=ahead",
       "+test=framing",
       "+test=directed",
-      "+test=counters"
+      "+test=counters",
+      "+test=waiting",
+      "+test=reset_status"
     ]
   },
   "spec": "doc/interface.rst",

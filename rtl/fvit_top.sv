@@ -168,6 +168,7 @@ module fvit_top
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
     .drained(drained),
+    .result_waiting(res_valid),
     .event_framing(event_framing),
     .window_framing(window_framing),
     .window_dropped(window_dropped),
