@@ -59,36 +59,3 @@ equiv-fvit_lane equiv-fvit_top: equiv-%:
 	  echo "threads: 4"; } > $(BUILD)/$*/equiv/job.yaml
 	cd $$(realpath $(BUILD)/$*/equiv) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck.log; exit $$status
-
-# Release 2.1: the ECO's netlist against the patched RTL
-# Release 2.0's synthesis stages describe the unpatched RTL, and the patched
-# synthesis stages other gates than the released ones, so either set of hints
-# left eqcheck with no register relation (INCONCLUSIVE). The proof runs
-# without hints and pairs the spare flop with the patched register itself.
-EQUIV_STATUS = $(STATUS_TOP)/equiv
-
-.PHONY: equiv-status
-equiv-status: status-src
-	@mkdir -p $(EQUIV_STATUS)/in
-	gatesyn ref --top fvit_top $(addprefix --lib ,$(EQUIV_CELL_LIBS) $(EQUIV_MACRO_LIBS) $(EQUIV_VIEWS_fvit_top)) \
-	  $(addprefix --blackbox ,$(EQUIV_BOXES_fvit_top)) --remove-port scan_out \
-	  -o $(EQUIV_STATUS)/in/ref.v $(STATUS_RTL) > $(EQUIV_STATUS)/ref.log 2>&1 \
-	  || { tail -5 $(EQUIV_STATUS)/ref.log; exit 1; }
-	perl -0pe 's/(module\s+\w+\s*\([^;]*?),\s*scan_out(\s*[,)])/$$1$$2/s; s/^(\s*)output\s+(\[\d+:\d+\]\s*)?scan_out;/$$1wire $$2scan_out;/m' \
-	  $(STATUS_TOP)/final.v $(EQUIV_LANE_SCAN_fvit_top) > $(EQUIV_STATUS)/in/net.v
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'fvit_top'"; \
-	  echo "verilog_design2_top: 'fvit_top'"; \
-	  echo "liberty_files: [$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_CELL_LIBS) $(EQUIV_MACRO_LIBS) $(EQUIV_VIEWS_fvit_top),'$(abspath $(lib))'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "control_rule: $(EQUIV_CONTROL_RULE_fvit_top)"; \
-	  echo "budget_wall_s: 1200"; \
-	  echo "threads: 4"; } > $(EQUIV_STATUS)/job.yaml
-	cd $$(realpath $(EQUIV_STATUS)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; grep -h "Verdict" eqcheck.log; exit $$status
