@@ -239,9 +239,9 @@ synchronizers inside the block, so the chip need not align them to a clock.
    least four ``clk`` cycles. This is the power-on reset. It clears the
    configuration registers, and ``axi_clk`` is stopped while it lasts.
 #. Release both, in either order. ``axi_clk`` starts as soon as either rises.
-#. The AXI port answers from the third ``clk_axi`` edge at which
-   ``axi_rst_n`` is high, and the streams start from the third ``clk`` edge
-   after ``rst_n`` rises. STATUS[1] reads 1 until the main reset ends.
+#. The AXI port first takes a transfer at the fourth ``clk_axi`` edge at
+   which ``axi_rst_n`` is high, and the streams first take a beat at the
+   fourth ``clk`` edge after ``rst_n`` rises. STATUS[1] reads 1 until the main reset ends.
 
 Later, either reset can be used alone. ``axi_rst_n`` alone resets only the
 AXI interface, and the filter runs on. ``rst_n`` alone clears the streams,
@@ -252,8 +252,9 @@ takes new chunks straight after a main reset with the old settings.
 Programming
 ===========
 
-After power-on the pore model is undefined and CTRL.run is clear, so the block
-takes no chunk until it is programmed.
+When the supply comes up, the pore model is undefined and CTRL.run is clear
+after the power-on reset, so the block takes no chunk until it is programmed.
+The model's contents survive every reset, the power-on reset included.
 
 #. Wait for ``rst_n`` to be released and STATUS to read 0x1 (drained, main
    reset inactive).

@@ -181,12 +181,15 @@ A chunk is exactly one header beat and 64 data beats.
      - 0
      - event 4i+j in [16j+15:16j], j = 0 to 3
 
-A header is taken only when CTRL.run is set, an event slot and a collector
-entry are free, and the main reset is not active. A clear run bit holds back
-only headers, so the rest of a chunk whose header was taken is still accepted.
-Each data beat becomes two event words to the lanes, which go out at most
-every other cycle, so the sustained rate is one data beat in four cycles and a
-chunk takes at least about 260 cycles. The pattern of ``ev_ready`` is
+Outside a chunk, a beat is taken only when CTRL.run is set, an event slot
+and a collector entry are free, and the main reset is not active. This holds
+for a data beat too, because a beat is not seen before it is taken. Inside a
+chunk a clear run bit holds back nothing, so the rest of a chunk whose header
+was taken is still accepted. A header in mid-chunk is taken at once (see
+Framing). Each data beat becomes two event words to the lanes, which go out at
+most every other cycle. Once a header is taken, the block takes a data beat
+every four cycles whatever the window traffic, so a chunk offered without
+gaps goes in within 260 cycles of its header. The pattern of ``ev_ready`` is
 otherwise free.
 
 Framing
@@ -203,12 +206,18 @@ FRAMING) however many beats are then discarded.
    * - Beat seen
      - Outcome
    * - data beat where a header was expected
-     - discarded, with every beat up to the next header
+     - taken only once a header could be taken, and discarded with every beat
+       up to the next header
    * - header where a data beat was expected
-     - the chunk in progress is broken and gets an error result. The header is
-       not discarded and starts the next chunk once it can be taken.
+     - taken at once. The chunk in progress is broken, and the header is held
+       inside. Its chunk opens once CTRL.run is set and an event slot and a
+       collector entry are free, and ``ev_ready`` stays low until then.
 
-A broken chunk also sets ERRORS[3].
+A broken chunk also sets ERRORS[3]. It stays open for its windows until its
+``last`` window, and its error result follows then. A chunk closed by an
+``empty`` window can send its result before its last data beat. If a header
+then breaks it, it gets no second result, and only the framing error,
+ERRORS[0] and ERRORS[3] show the break.
 
 Candidate windows
 =================
@@ -235,9 +244,10 @@ for the host and not used by the filter. An ``empty`` window always has
 ``last`` set and says that the chunk has no candidate. Windows arrive in the
 order of their chunks.
 
-A beat 1 where beat 0 was expected is discarded. A beat 0 where beat 1 was
-expected discards the partial window and starts a new one. Either counts one
-window framing error (ERRORS[1] and FRAMING).
+A run of beats 1 where beat 0 was expected is discarded up to the next
+beat 0, as a stray run on ``ev_*`` is. A beat 0 where beat 1 was expected
+discards the partial window and starts a new one. Either counts one window
+framing error (ERRORS[1] and FRAMING).
 
 Tag matching
 ------------
@@ -334,8 +344,7 @@ with ``wstrb`` other than 4'hF ends with SLVERR and has no effect.
      - STATUS
      - RO
      -
-     - [0] drained, [1] main reset active, [2] result waiting (new in
-       release 2.1)
+     - [0] drained, [1] main reset active, [2] result waiting
    * - 0x008
      - COSTS
      - RW
@@ -355,8 +364,9 @@ with ``wstrb`` other than 4'hF ends with SLVERR and has no effect.
      - ERRORS
      - RW1C
      - main reset
-     - [0] event framing, [1] window framing, [2] window dropped, [3] chunk
-       broken, [4] model write refused
+     - [0] event framing, [1] window framing, [2] window dropped, [3] error
+       result (a broken chunk or one closed for a lost ``last`` window),
+       [4] model write refused
    * - 0x020
      - CHUNKS
      - RO
@@ -409,8 +419,7 @@ STATUS.drained is set when run is clear, no chunk is open, every lane credit
 is home and no result waits to leave. A window held at the top for a chunk
 whose header has not been taken does not clear it.
 
-STATUS[2], result waiting, is new in release 2.1. In release 2.0 it reads 0.
-It is set while a result is offered on ``res_*`` (``res_valid`` high), so a
+STATUS[2], result waiting, reads 0 in release 2.0 and earlier. It is set while a result is offered on ``res_*`` (``res_valid`` high), so a
 host that reads drained low can tell results held back by a low
 ``res_ready`` from alignments still running. Like drained, it is sampled on
 ``clk`` by a register without reset. A read whose address is taken at
@@ -468,7 +477,8 @@ Where requests meet
    * - two open chunks with the same read tag
      - a window goes to the older one that has not seen ``last``
    * - header offered with no free event slot or collector entry
-     - ``ev_ready`` stays low until both are free
+     - ``ev_ready`` stays low until both are free. A header that breaks a
+       chunk is the exception given under Framing.
    * - ``res_ready`` held low
      - results wait in the collector. Once its four entries are full, no new
        header is taken and the next windows are held, so no result is lost.
@@ -494,7 +504,7 @@ Where requests meet
        ``rst_n`` falls. An AXI reset during a read abandons the read with no
        response. The counters are kept, and results taken during the AXI
        reset are counted.
-   * - STATUS read against a result taken on ``res_*`` (new in release 2.1)
+   * - STATUS read against a result taken on ``res_*``
      - Bit 2 follows the sampling rule given with STATUS. With the address
        taken at ``clk`` edge 102, for example, a result taken at edge 100 has
        cleared the bit, and one taken at 101 or 102 has not. A result
@@ -510,9 +520,12 @@ Resets
 
 The derived resets assert as soon as their inputs fall. Each ends at the
 second rising edge of its clock after its input rises. No port takes a
-transfer while the logic behind it is in reset. The first transfer may
-complete at the next rising edge after the reset ends, and a transfer offered
-in that cycle is handled like any other.
+transfer while the logic behind it is in reset. Each port first takes a
+transfer at the second rising edge of its clock after its reset ends: a
+header or window beat at the fourth ``clk`` edge after ``rst_n`` rises, and an
+AXI transfer at the fourth ``clk_axi`` edge at which ``axi_rst_n`` is high. A
+transfer offered from the first cycle after the reset ends is taken at that
+edge.
 
 .. list-table::
    :header-rows: 1
