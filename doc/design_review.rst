@@ -299,9 +299,11 @@ Release 2.1 review
 ==================
 
 STATUS.result_waiting as a metal-only fix with the spares of release 2.0
-(the specification, Release 2.1) was reviewed the same way, with the
-specification, the plan and the release 2.0 RTL, interface and integration
-notes, before the ECO was written. The plan was changed as each fix says.
+was reviewed the same way, with the specification, the plan and the release
+2.0 RTL, interface and integration notes, before the ECO was written. The
+plan was changed as each fix says. The ECO was built and judged at commit
+6372147 and not released, and STATUS[2] now stands in the RTL (the
+specification, STATUS.result_waiting), so these rows hold for that commit.
 
 .. list-table::
    :header-rows: 1

@@ -995,7 +995,7 @@ that the lane is one layout in eight copies, so a fix inside a lane changes
 every lane.
 
 Like release 1.1, the fix is made as the block specification's ECO on the
-routed database of release 2.0, with its own sign-off configuration, the same
+released routed database, with its own sign-off configuration, the same
 limits and a ``[frozen]`` table. That table keeps the base layers (``signoff
 help logic``, section frozen), together with the ports, pins, pin order,
 outline and clock tree, since a spare flop is already a clock sink:
@@ -1023,12 +1023,14 @@ fix it takes the fix's list of used spares (``SPARES_LIST_fvit_top`` or
 ``SPARES_LIST_fvit_lane``), holds each listed spare to the connections that
 the list gives, and every other spare to its released state.
 
-The procedure as release 2.1 used it
+An example: STATUS[2] on release 2.0
 ------------------------------------
 
-Release 2.1 (STATUS.result_waiting) is the first fix made this way, at the
-top. Its stage, ``eco/status/eco.tcl``, runs on release 2.0's routed
-database and does the following:
+STATUS[2], result waiting, was first made this way, at the top of release
+2.0 (commit 6372147). That release, 2.1, was not cut, and STATUS[2] now
+stands in the RTL, but the fix shows the procedure on a real change. Its
+stage, ``eco/status/eco.tcl``, runs on release 2.0's routed database and
+does the following:
 
 1. It finds the nets that the fix joins by query: the register and gate
    that capture read data bit 2 and the read term between them, the STATUS
@@ -1060,7 +1062,7 @@ moved, and one for each net whose pins changed::
    ...
 
 The spare check, the picture of the fix and the run record read it. After
-the stage, release 2.1 was judged as follows:
+the stage, the fix was judged as follows:
 
 - ``make equiv-status`` and sign-off's ``equiv`` and ``rtl`` checks prove
   the ECO netlist equal to the patched RTL and its synthesis;
@@ -1075,11 +1077,11 @@ Note that the released inverter that drove the old read term is still
 placed and still driven, with its output on a net of no load, because the
 OAI22 reads the term's complement ahead of it.
 
-Masks of release 2.1
+Masks of the example
 --------------------
 
-Against release 2.0's top GDS (``make status-gds-compare``), release 2.1
-changes these masks and no others:
+Against release 2.0's top GDS (``make status-gds-compare``), the fix
+changed these masks and no others:
 
 .. list-table::
    :header-rows: 1
@@ -1095,5 +1097,5 @@ changes these masks and no others:
        route stays on M2 to M5
 
 Every base layer, V6, M7, V7, M8, V8 and M9 are release 2.0's, and so is the
-lane's GDS. A chip that moves from release 2.0 to 2.1 therefore changes eleven
-masks, all of them metal or via masks.
+lane's GDS. A chip that took the fix on release 2.0 would therefore have
+changed eleven masks, all of them metal or via masks.

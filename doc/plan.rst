@@ -1442,117 +1442,28 @@ allowance at all: the spare flops pair with no register and reach no output,
 the spare gates' outputs have no net, and their inputs are tied to cells
 rather than to constant nets. So the configurations list none.
 
-The next change of the block is expected as a metal-only ECO on the routed
-database of release 2.0, judged with a ``[frozen]`` table that keeps the base
-layers. The integration notes, Metal-only changes, say how it uses the
-spares.
+A change that must keep the base layers is made as a metal-only ECO on the
+routed database, judged with a ``[frozen]`` table that keeps them. The
+integration notes, Metal-only changes, say how it uses the spares.
 
-Release 2.1: STATUS.result_waiting in metal
-===========================================
+STATUS.result_waiting
+=====================
 
 With STATUS.drained low the host driver cannot tell whether the block is
 still aligning or whether results wait on ``res_*`` because the DMA has
-stopped taking them. Release 2.1 adds STATUS[2], result waiting, which reads
-1 while the collector offers a result (``res_valid`` high). One register
-samples ``res_valid`` on ``clk`` and the field is read like drained: a read
-whose address is taken at ``clk_axi`` edge E returns ``res_valid`` as it was
-just before ``clk`` edge E-1. The register has no reset, like the one behind
-drained, because the spare flop that makes it has none. The main reset clears
-``res_valid`` at its first ``clk`` edge, so a read still returns 1 when E-1
-is that edge and 0 once E-1 is at or after the second. The interface
-specification gives the read timing with an example.
+stopped taking them. STATUS[2], result waiting, reads 1 while the collector
+offers a result (``res_valid`` high). One register samples ``res_valid`` on
+``clk`` and the field is read like drained: a read whose address is taken at
+``clk_axi`` edge E returns ``res_valid`` as it was just before ``clk`` edge
+E-1. The register has no reset, like the one behind drained. The main reset
+clears ``res_valid`` at its first ``clk`` edge, so a read still returns 1
+when E-1 is that edge and 0 once E-1 is at or after the second. The
+interface specification gives the read timing with an example.
 
-Release 2.0's base layers are the ones the SoC keeps, so the change is made
-in metal and vias alone with release 2.0's spare cells, as the block
-specification's ECO. ``rtl/`` and ``tb/`` stay at release 2.0, and
-``eco/status/rtl.patch`` and ``eco/status/tb.patch`` change a copy under
-``build/status/src``. The lane does not change at all, so release 2.1 is
-release 2.0's lane GDS and views with a new top.
-
-The fix
--------
-
-In release 2.0 synthesis folded the constant 0 of STATUS bit 2 into read data
-bit 2's read term, the AND4 and inverter that end its OR tree, and the
-register captures that term through an AO32 that holds the old value between
-reads. The new term has to enter ahead of that capture, so that the read data
-register still holds, and it has to reach a released cell, since connected
-spare pins alone change nothing. We therefore move exactly one released pin,
-the AO32 input that takes the read term, onto the output of a spare OAI22::
-
-   read term (new) = !((!term | 0) & (!decode | QN))
-                   = term | (decode & res_valid sampled)
-
-The OAI22 reads the complement of the old term (the AND4 output), a tie-low
-input, the complement of the STATUS decode and the spare flop's QN. QN is the
-flop's only output, so D takes ``res_valid`` itself and the inversion folds
-into the OAI22. The decode's complement already exists: it is the OR4 whose
-output the read terms of bits 0 and 1 use. The ECO stage finds each of these nets
-by query, never by a typed name:
-
-- read data bit 2 is the register named ``u_axi_regs.read_data[2]``, and its
-  read term is the one input of its D gate whose cone reads the address ports
-  and neither the handshake register nor the register itself;
-- the decode is the net of the read data cones that, evaluated at all 4,096
-  addresses from the cells' Liberty functions, is low at STATUS (0x004, taken
-  from the patched RTL) alone;
-- ``res_valid`` is the inverter output behind the collector's register whose
-  buffers reach the ``res_valid`` port.
-
-The spare group is the unused one nearest these five pins (the sum of the
-Manhattan distances), and both cells come from it: group 10, at 379, 222 um,
-whose OAI22 sits 16 um from the AO32 (Manhattan distance between cell
-centres). The flop is the group's flop nearer
-its OAI22. It keeps its SI, SE and clock, so it stays in its chain and on its
-clock branch.
-
-No cell is added, removed, moved or resized, and fill stays. Only the changed
-nets lose their wires and are routed again, incrementally, on M2 to M5. One of
-them, ``res_valid``, had an M6 wire in release 2.0, so M6 and V5 change by the
-removal, and V6 and every layer above keep release 2.0's masks. Timing
-repair may only use spare cells: where the flop's hold at FF comes out under
-10 ps on global routes, the group's BUFx2 goes in front of D as a delay. On
-release 2.0's top the flop had about 45 ps, so no buffer is needed.
-
-ECO targets
------------
-
-The fix changes the pins of eight nets: ``res_valid``, the flop's QN, the
-decode's complement, the read term and its complement, the new term, and the
-group's tie-high and tie-low nets. A hold delay buffer would add a ninth.
-The router may reroute no other net, so the bound on ``nets_rerouted`` is 9.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Release 2.1 target
-     - Value
-   * - Every limit of both levels
-     - as for release 2.0, whole and under the release bars
-   * - Function
-     - release 2.0's, and STATUS[2] as above, by the patched bench
-   * - Cells added, removed, moved and resized (``frozen`` figures)
-     - 0 each, fill unchanged
-   * - Nets rerouted
-     - at most 9
-   * - Frozen
-     - base layers, ports, pins, pin order, outline and clock tree from
-       release 2.0's routed top, and the wires and vias of V6, M7, V7, M8,
-       V8 and M9
-   * - Masks that change
-     - metal and via layers only, listed from a layer-by-layer comparison
-       of the two top GDS files, and the lane's GDS unchanged
-   * - Spares
-     - every unused spare as released, every used one connected as the
-       fix's list says
-   * - Flat timing across both levels
-     - slack at least 0 at SS and FF in both modes, with about 5 ps on the
-       port paths at SS as in release 2.0
-   * - Top abstract
-     - the pins, pin order and outline of release 2.0
-
-The lane's design reads every RTL file and the bench, which the patch
-changes, so the lane is signed off again on the patched copy by its own
-configuration, ``signoff/fvit_lane_status.toml``, with release 2.0's lane
-GDS and views. The 2.1 top, ``signoff/fvit_top_status.toml``, reads that run
-as its lane's report, so the lane runs first.
+STATUS[2] was first made as a metal-only ECO with release 2.0's spare cells
+on release 2.0's routed top (release 2.1, not cut). That fix, its targets and
+its results are in runs/eco-status.rst, and its stage, patches
+and sign-off configurations (``eco/status/``, ``eco/status.mk``,
+``eco/status-checks.mk``, ``signoff/fvit_lane_status.toml`` and
+``signoff/fvit_top_status.toml``) run at commit 6372147 only. STATUS[2] now
+stands in the RTL and is laid out with both levels.

@@ -29,7 +29,7 @@ release is built from its own commit with the make target of that commit.
        cells
      - runs/release-2.0.rst
    * - 2.1
-     - not cut (candidate fd92c3a)
+     - not cut (last built at 6372147)
      - ``make release``
      - STATUS[2], result waiting, in metal and vias with the spares of 2.0
        on the routed top of 2.0, with the lane of 2.0
@@ -373,8 +373,7 @@ writes the hand-off views and reports, runs the project's own checks on the
 hand-off netlists and SPEF, the spare check among them, and plants the faults
 that each own check must catch. ``make signoff`` runs the same steps without
 the release bars. At 73e2249 itself, ``make``, CI and ``make signoff`` build
-release 2.0 alone. From release 2.1 on they build release 2.0 and then the
-2.1 ECO on it (Release 2.1).
+release 2.0 alone.
 
 Hand-off
 ~~~~~~~~
@@ -409,56 +408,29 @@ and passed the own checks and their faults in 85 minutes
 Release 2.1
 -----------
 
-Release 2.1 is not cut yet. Its candidate commit is fd92c3a, whose release run
-passed every sign-off run but missed one own-check fault (runs/release-2.1.rst). It adds STATUS[2], result waiting
-(doc/interface.rst), and makes it in metal and vias alone with release 2.0's
-spare cells, on release 2.0's routed top and with release 2.0's lane. The
-base layers are release 2.0's, which the SoC keeps: no cell is added,
-removed, moved or resized, and fill is unchanged. Nothing else that a user
-sees changes. The change is made as the specification's ECO:
+Release 2.1 was not cut. It added STATUS[2], result waiting, in metal and
+vias alone with release 2.0's spare cells, on release 2.0's routed top and
+with release 2.0's lane. Its release run at fd92c3a passed every sign-off
+run but missed one own-check fault, since mended (runs/release-2.1.rst), and
+STATUS[2] then moved into the RTL together with the repairs that followed, so
+the ECO is no longer built. Its patches, stage, checks and sign-off
+configurations stay in the tree (``eco/status/``, ``eco/status.mk``,
+``eco/status-checks.mk``, ``signoff/fvit_lane_status.toml``,
+``signoff/fvit_top_status.toml``) and run at commit 6372147, the last that
+builds it.
 
-- ``rtl/`` and ``tb/`` stay at release 2.0, and ``eco/status/rtl.patch``
-  and ``eco/status/tb.patch`` change a copy under ``build/status/src``;
-- the stage ``eco/status/eco.tcl`` runs on release 2.0's routed top, which
-  make builds from the released scripts, and writes only under
-  ``build/status/fvit_top``;
-- the lane is signed off again on the patched copy by
-  ``signoff/fvit_lane_status.toml`` with release 2.0's GDS and views, and the
-  ECO top by ``signoff/fvit_top_status.toml``, which freezes release 2.0's
-  base layers, ports, pins, pin order, outline, clock tree and every layer
-  from V6 up.
+The fix used ``spare_10_flop1`` and ``spare_10_oai22`` and moved one
+released pin, ``_10531_/B2``. It changed masks M1 to M6 and V1 to V5
+(the integration notes, Metal-only changes).
 
-The fix uses ``spare_10_flop1`` and ``spare_10_oai22`` and moves one released
-pin, ``_10531_/B2``. The masks that change are M1 to M6 and V1 to V5; the
-integration notes (Metal-only changes) list them for the mask shop.
-
-Building release 2.1
+Building the 2.1 ECO
 ~~~~~~~~~~~~~~~~~~~~
 
-At its commit, as under Rebuilding a release:
-
-.. code-block:: sh
-
-   make release
-
-It runs every step of release 2.0 and then, in this order, ``signoff run
---release`` on ``fvit_lane_status`` and ``fvit_top_status``, the hand-off of
-2.1 (``make handoff-status``: the views, their comparison with release 2.0's,
-the masks that changed and the DRC windows of the changed nets), and the own
-checks of 2.1 with their faults (``make signoff-status-checks``). Release 2.0
-is the same layouts at either commit, so a rebuild at a 2.1 commit also signs
-off release 2.0 again. ``make signoff`` runs the same steps without the
-release bars, and ``make status-eco`` builds the ECO alone.
-
-Hand-off
-~~~~~~~~
-
-The views of the 2.1 top are written by the released scripts from the ECO's
-database under ``build/status/fvit_top/views/``: GDS (with the lanes of
-2.0), LEF, Liberty at SS, TT and FF in both modes, the netlist and the
-power-connected netlist, SPEF of each corner, SDC of each mode, the port
-budgets and insertion report, and the flat timing reports with the fix's
-paths (``flat/status_paths.rpt``). The lane's views are release 2.0's.
-``lef_compare.txt`` compares the top's LEF with release 2.0's, and
-``build/status/checks/gds_layers.txt`` lists every layer of the two top GDS
-files.
+At commit 6372147, as under Rebuilding a release, ``make release`` runs
+every step of release 2.0 and then, in this order, ``signoff run --release``
+on ``fvit_lane_status`` and ``fvit_top_status``, the hand-off of the ECO top
+(``make handoff-status``: its views under ``build/status/fvit_top/views/``,
+their comparison with release 2.0's, the masks that changed and the DRC
+windows of the changed nets), and the own checks of the ECO with their
+faults (``make signoff-status-checks``). ``make status-eco`` builds the ECO
+alone.

@@ -1,4 +1,5 @@
 # Release 2.1: own checks on the ECO top with the lanes of release 2.0, and its hand-off views
+# The Makefile includes this only up to commit 6372147, the last that builds the ECO.
 # Each check is the released target, handed the ECO's DEF, netlist, list,
 # patched copy and sign-off runs through its make variables. No rule here
 # rebuilds a layout, and a missing input fails.

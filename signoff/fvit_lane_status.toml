@@ -1,4 +1,5 @@
 # Ferrierite-VIT lane partition, release 2.1
+# It runs at commit 6372147, the last that builds the ECO.
 # The lane's layout and views of release 2.0, judged on the patched copy of the RTL and the bench
 include = "signoff/fvit_lane.limits.toml"
 design = "designs/fvit_lane_status.json"

@@ -1,4 +1,5 @@
 # Ferrierite-VIT top level, release 2.1: STATUS.result_waiting in metal and vias on the routed top of release 2.0
+# It runs at commit 6372147, the last that builds the ECO.
 include = ["signoff/fvit_top.limits.toml", "signoff/fvit_top.bumps.toml"]
 design = "designs/fvit_top_status.json"
 
