@@ -1,6 +1,6 @@
 # Release 2.1: STATUS.result_waiting, made in metal and vias alone with the
-# The Makefile includes this only up to commit 6372147, the last that builds the ECO.
 # spare cells of release 2.0
+# The Makefile includes this only up to commit 6372147, the last that builds the ECO.
 # The released RTL, bench and stage outputs are never written here. The patch
 # is applied to a copy under $(STATUS), and every result of the ECO lands there.
 
