@@ -346,7 +346,7 @@ module fvit_dispatch
       close_entry[s] = slot_entry[s];
       close_count[s] = slot_windows[s];
       close_broken[s] = slot_broken[s];
-      close_empty[s] = slot_windows[s] == 9'd0 && !slot_broken[s];
+      close_empty[s] = slot_windows[s] == 9'd0;
     end
   end
 

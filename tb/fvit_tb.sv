@@ -184,6 +184,7 @@ module fvit_tb;
   logic [23:0] window_costs [MAX_WINDOWS];
   int window_score [MAX_WINDOWS];
   int window_start [MAX_WINDOWS];
+  bit window_dropped [MAX_WINDOWS];
 
   logic [23:0] costs_value = 24'h0;
   logic [16:0] threshold_value = 17'h0;
@@ -328,6 +329,11 @@ module fvit_tb;
     windows = chunk_window_list[c].size();
     empty = (windows == 1) && window_empty[chunk_window_list[c][0]];
     if (chunk_broken[c]) begin
+      // empty when none of its windows was aligned
+      value[17] = 1'b1;
+      for (int i = 0; i < windows; i++) begin
+        if (!window_empty[chunk_window_list[c][i]] && !window_dropped[chunk_window_list[c][i]]) value[17] = 1'b0;
+      end
       value[18] = 1'b1;
       chunk_mask[c] = 64'h0000_0000_00FF_FFFF;
     end else if (empty) begin
@@ -411,6 +417,7 @@ module fvit_tb;
     window_position[w] = $urandom;
     window_last[w] = 1'b0;
     window_empty[w] = 1'b0;
+    window_dropped[w] = 1'b0;
     window_chunk[w] = c;
     window_costs[w] = costs_value;
     chunk_window_list[c].push_back(w);
@@ -427,6 +434,7 @@ module fvit_tb;
     window_position[w] = $urandom;
     window_last[w] = 1'b0;
     window_empty[w] = 1'b0;
+    window_dropped[w] = 1'b0;
     window_chunk[w] = c;
     window_costs[w] = costs_value;
     chunk_window_list[c].push_back(w);
@@ -442,6 +450,7 @@ module fvit_tb;
     window_position[w] = $urandom;
     window_last[w] = 1'b1;
     window_empty[w] = 1'b1;
+    window_dropped[w] = 1'b0;
     window_chunk[w] = c;
     window_costs[w] = costs_value;
     chunk_window_list[c].push_back(w);
@@ -1355,6 +1364,7 @@ module fvit_tb;
       window_position[w] = case_windows[2 * i + 1][121:90];
       window_last[w] = case_windows[2 * i + 1][122];
       window_empty[w] = case_windows[2 * i + 1][123];
+      window_dropped[w] = 1'b0;
       window_costs[w] = costs_value;
       if (c > last || window_tag[w] !== chunk_tag[c]) fail($sformatf("case %s window %0d has no chunk", name, i));
       window_chunk[w] = c;
@@ -1922,17 +1932,31 @@ module fvit_tb;
   // Framing: resets inside a chunk and a window, a truncated chunk, lost last windows
   task automatic test_framing();
     logic [31:0] value;
+    int c;
+    int w;
     cycle_limit = 110000;
     new_pore_table();
     new_genome();
     costs_value = 24'h06_02_01;
     threshold_value = 17'd3000;
     for (int i = 0; i < 8; i++) plan_chunk(2, 0, planned);
-    for (int c = 0; c < 8; c++) align_chunk(c);
+
+    // Chunks 8 and 10 have no window, and each is closed by the window of the chunk after it
+    for (int i = 0; i < 4; i++) begin
+      c = new_chunk();
+      random_events(c);
+      if (i % 2 == 1) begin
+        w = copy_window(c, chunk_window_list[i][0]);
+        window_last[w] = 1'b1;
+      end
+    end
+    for (c = 0; c < 12; c++) align_chunk(c);
     chunk_broken[2] = 1'b1;
     chunk_broken[4] = 1'b1;
     chunk_broken[6] = 1'b1;
-    for (int c = 0; c < 8; c++) expect_chunk(c);
+    chunk_broken[8] = 1'b1;
+    chunk_broken[10] = 1'b1;
+    for (c = 0; c < 12; c++) expect_chunk(c);
     power_on(1'b1);
     start_filter();
 
@@ -1995,6 +2019,28 @@ module fvit_tb;
     reg_expect(ERRORS, 32'hA, 32'h1F);
     reg_expect(DROPPED, 32'h0, 32'hFFFF);
     reg_expect(CHUNKS, 32'd7, 32'hFFFF_FFFF);
+    reg_expect_count(MATCHES);
+    clear_errors();
+
+    // The error result of a chunk with nothing aligned must also be empty
+    phase = "chunk with no window, closed by the next chunk's window";
+    queue_chunk(8, 0);
+    queue_chunk(9, 0);
+    queue_chunk_windows(9, 0);
+    wait_results(9, 15000);
+    reg_expect(ERRORS, 32'h8, 32'h1F);
+    clear_errors();
+
+    phase = "cut chunk with no window, closed by the next chunk's window";
+    queue_header(10);
+    queue_beats(10, 0, 29, 0);
+    queue_chunk(11, 0);
+    wait (chunk_taken[11]);
+    queue_chunk_windows(11, 0);
+    wait_results(11, 15000);
+    reg_expect(ERRORS, 32'h9, 32'h1F);
+    reg_expect(DROPPED, 32'h0, 32'hFFFF);
+    reg_expect(CHUNKS, 32'd11, 32'hFFFF_FFFF);
     reg_expect_count(MATCHES);
   endtask
 
