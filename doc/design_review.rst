@@ -358,6 +358,36 @@ notes, before the ECO was written. The plan was changed as each fix says.
      - ``make status-drc-windows`` in the release run
        (runs/release-2.1.rst, runs/eco-status.rst)
 
+Window matching
+===============
+
+The rule for windows that match no open chunk (the specification, Windows)
+changes the architecture, so the case that led to it is kept here in the same
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Headers run a chunk ahead of the windows. A window whose tag no chunk
+       has comes once chunk B's header is taken and before B's windows. It
+       closes B with an error, B's first window then matches nothing and
+       closes C, and so on, so every later chunk ends with an error result
+       for as long as headers stay ahead.
+     - high
+     - The top keeps the tags of the last two chunks closed by an unmatched
+       window and drops their windows, which close nothing. A window that
+       matches an open chunk clears them.
+     - ``directed`` (a stray in front of a waiting chunk's windows, a stray
+       against a header one edge on either side, and a stray with two chunks
+       waiting)
+
 Settled while writing the specification
 =======================================
 

@@ -254,11 +254,12 @@ yet seen their ``last`` window, oldest first.
    * - matches an open chunk
      - aligned for that chunk. Any older open chunk still waiting for its
        ``last`` is closed with an error result.
-   * - matches nothing, every open chunk has seen ``last``
-     - held at the top with ``win_ready`` low until the next header is taken,
-       then matched again
-   * - matches nothing, some open chunk still waits for ``last``
-     - those chunks are closed with an error result, then as the row above
+   * - matches nothing, with the tag of a chunk that the next row closed
+     - dropped (ERRORS[2], DROPPED), closes nothing
+   * - matches nothing otherwise
+     - every open chunk still waiting for ``last`` is closed with an error
+       result, and its tag is kept. The window is held with ``win_ready`` low
+       until the next header is taken, then matched again.
    * - held window still matches nothing after the next header
      - dropped (ERRORS[2], DROPPED)
    * - 257th or later window of one chunk
@@ -266,10 +267,25 @@ yet seen their ``last`` window, oldest first.
    * - ``empty``
      - closes the chunk, nothing aligned
 
+The tags of the last two chunks closed by an unmatched window are kept until
+a window matches an open chunk. The main reset clears them with the chunks.
+
 For example, with both event slots full the seed lookup may already send the
 first window of chunk C while C's header waits on ``ev_*``. The window is held,
 ``win_ready`` stays low, and when C's header is taken the window is aligned
 for C. Nothing is dropped.
+
+A window whose tag no chunk has (a stray) costs only the chunks still waiting
+for ``last`` when it comes. If chunk B is waiting, B ends with an error result,
+which is empty if none of B's windows had arrived. B's later windows are
+dropped as they come, the stray is dropped at the next header, and later
+chunks are aligned as usual. When headers run two chunks ahead, both waiting
+chunks are lost in the same way. If no chunk waits, the stray is only dropped.
+
+A chunk A whose ``last`` window is lost ends with an error result when the
+first window of a later chunk comes, whether that chunk's header was taken
+before the window or after it. A's other windows are aligned, so the result is
+empty only if none came.
 
 Results
 =======
@@ -467,6 +483,15 @@ Where requests meet
        any arrival order.
    * - two open chunks with the same read tag
      - a window goes to the older one that has not seen ``last``
+   * - window that matches no open chunk, and a header with another tag
+       taken on ``ev_*`` in the same few cycles
+     - Let E be the ``clk`` edge that takes the window's second beat. A
+       header taken at E-1 or earlier opens its chunk before the window is
+       matched, so the chunk is closed with an error result as under Tag
+       matching and its windows are dropped. A header taken at E or later
+       comes after the window, which is matched again against the new chunk
+       and dropped if it still matches nothing. The new chunk is then aligned
+       as usual.
    * - header offered with no free event slot or collector entry
      - ``ev_ready`` stays low until both are free
    * - ``res_ready`` held low

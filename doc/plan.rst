@@ -319,15 +319,30 @@ when they do not line up with the headers.
 * A matched window is dispatched to a lane. Any older open chunk that still
   waits for its ``last`` window has lost it, and is closed with an error
   result.
-* An unmatched window while every open chunk has seen its ``last`` belongs to
-  the next chunk. The top holds it and keeps ``win_ready`` low until the next
-  header is taken, then matches it again.
-* An unmatched window while some open chunk still waits for its ``last`` first
-  closes those chunks with an error result, then is treated as above.
+* An unmatched window with the tag of a chunk that an unmatched window has
+  closed (next item) is a late window of that chunk. It is dropped and
+  flagged, and closes nothing.
+* Any other unmatched window is either a stray or a window of the next chunk,
+  and the top cannot tell which before the next header. It closes every open
+  chunk still waiting for its ``last`` with an error result and keeps their
+  tags. Then the top holds it, keeps ``win_ready`` low until the next header
+  is taken, and matches it again.
 * A held window that still matches nothing after the next header is taken is
   dropped and flagged.
 * A chunk takes at most 256 windows. Later windows of it are dropped and
   flagged.
+
+The top keeps the tags of the last two chunks closed by an unmatched window,
+which is as many as the event slots can hold waiting. A matched window clears
+them, because windows arrive in chunk order, so every window of those chunks
+came before it. A stray window therefore costs at most the chunks that were
+waiting for their windows when it came. For example, say chunk B is open and
+no window of it has arrived when a stray window comes. B is closed with an
+error, and the stray is held until C's header is taken and then dropped. B's
+own windows then carry a kept tag and are dropped, and C's windows match C. A
+chunk that has truly lost its ``last`` window is still closed by the first
+window of a later chunk, whether that chunk's header was taken or not, so no
+chunk waits for a window that will never come.
 
 A window flagged ``empty`` (always with ``last``) says the chunk has no
 candidate. It closes the chunk with nothing aligned for it, and the result

@@ -1,10 +1,11 @@
 // Window intake, chunk matching and dispatch to the lanes.
 // We match each window by read tag against the open chunks still waiting for
 // their last window, then send it to a lane with credit as WIN_HEAD and seven
-// WIN_BASES words. A window that matches nothing is held until the next header
-// is taken, and dropped if it still matches nothing. When a window of a later
-// chunk arrives, an older chunk still waiting has lost its last window and is
-// closed as broken.
+// WIN_BASES words. A matched window closes any older chunk still waiting as
+// broken. A window that matches nothing closes every waiting chunk as broken,
+// is held until the next header is taken, and is dropped if it still matches
+// nothing. We keep the tags of the last two chunks closed that way and drop
+// their windows, so that they cannot close the chunks after them.
 module fvit_dispatch
   import fvit_pkg::*;
 (
@@ -75,6 +76,8 @@ module fvit_dispatch
   logic [1:0][8:0] slot_windows;
   logic [1:0][8:0] slot_outstanding;
   logic older_slot;
+  logic [1:0] kept_valid;
+  logic [1:0][TAG_W-1:0] kept_tag;
 
   logic send_slot;
   logic [1:0] send_entry;
@@ -104,6 +107,9 @@ module fvit_dispatch
   logic [1:0] waited;
   logic matched;
   logic match_slot;
+  logic [1:0] kept_hit;
+  logic kept;
+  logic keep_closed;
   logic window_full;
   logic [1:0] close_lost;
   logic assign_window;
@@ -153,11 +159,19 @@ module fvit_dispatch
     end
   end
 
+  // Kept tags of chunks closed by an unmatched window
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      kept_hit[k] = kept_valid[k] && kept_tag[k] == window_tag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == MATCH) begin
       waited <= waiting;
       matched <= hit != 2'b00;
       match_slot <= (hit == 2'b11) ? older_slot : hit[1];
+      kept <= kept_hit != 2'b00;
     end
   end
 
@@ -169,7 +183,7 @@ module fvit_dispatch
         if (matched) begin
           close_lost[s] = match_slot != s[0] && older_slot == s[0];
         end else begin
-          close_lost[s] = !held_once;
+          close_lost[s] = !held_once && !kept;
         end
       end
     end
@@ -178,7 +192,29 @@ module fvit_dispatch
   assign window_full = slot_windows[match_slot][8];
   assign assign_window = state == DECIDE && matched && !window_empty && !window_full;
   assign set_last = state == DECIDE && matched && (window_last || window_empty);
-  assign drop_window = state == DECIDE && ((matched && !window_empty && window_full) || (!matched && held_once));
+  assign drop_window = state == DECIDE && ((matched && !window_empty && window_full) || (!matched && (held_once || kept)));
+  assign keep_closed = state == DECIDE && !matched && close_lost != 2'b00;
+
+  // Tags of the chunks that unmatched windows closed, newest in entry 0.
+  // A window that matches an open chunk comes after all their windows, so it
+  // clears them.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      kept_valid <= '0;
+    end else if (state == DECIDE && matched) begin
+      kept_valid <= '0;
+    end else if (keep_closed) begin
+      kept_valid[0] <= 1'b1;
+      kept_valid[1] <= close_lost == 2'b11 || kept_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep_closed) begin
+      kept_tag[0] <= close_lost[0] ? slot_tag[0] : slot_tag[1];
+      kept_tag[1] <= (close_lost == 2'b11) ? slot_tag[1] : kept_tag[0];
+    end
+  end
 
   // State
   always_comb begin
@@ -200,7 +236,7 @@ module fvit_dispatch
       DECIDE: begin
         if (assign_window) begin
           state_next = WAIT_LANE;
-        end else if (!matched && !held_once) begin
+        end else if (!matched && !held_once && !kept) begin
           state_next = HELD;
         end else begin
           state_next = EXPECT_FIRST;

@@ -173,6 +173,7 @@ module fvit_tb;
   logic [63:0] chunk_expected [MAX_CHUNKS];
   logic [63:0] chunk_mask [MAX_CHUNKS];
   bit chunk_taken [MAX_CHUNKS];
+  longint chunk_taken_edge [MAX_CHUNKS];
 
   int window_count = 0;
   logic [201:0] window_bases [MAX_WINDOWS];
@@ -185,6 +186,7 @@ module fvit_tb;
   int window_score [MAX_WINDOWS];
   int window_start [MAX_WINDOWS];
   bit window_dropped [MAX_WINDOWS];
+  longint window_taken_edge [MAX_WINDOWS];
 
   logic [23:0] costs_value = 24'h0;
   logic [16:0] threshold_value = 17'h0;
@@ -725,6 +727,7 @@ module fvit_tb;
         if (ev_ready === 1'b1 && rst_n === 1'b1) begin
           if (item >= 0) begin
             chunk_taken[item] = 1'b1;
+            chunk_taken_edge[item] = cycle + 1;
             result_order.push_back(item);
           end
           if (generation == ev_generation) begin
@@ -811,6 +814,7 @@ module fvit_tb;
         #(sample_ns);
         if (win_ready === 1'b1 && rst_n === 1'b1) begin
           if (item % 2 == 0 && first_window_cycle < 0) first_window_cycle = cycle;
+          if (item % 2 == 1) window_taken_edge[item / 2] = cycle + 1;
           if (generation == win_generation) begin
             void'(win_item.pop_front());
             void'(win_word.pop_front());
@@ -2044,7 +2048,7 @@ module fvit_tb;
     reg_expect_count(MATCHES);
   endtask
 
-  // Slow events, costs changed between windows, equal scores, an empty chunk, an unknown tag
+  // Slow events, costs changed between windows, equal scores, an empty chunk, unknown tags
   task automatic test_directed();
     int slow;
     int costly;
@@ -2057,6 +2061,16 @@ module fvit_tb;
     int aligned;
     int skipper;
     int uniform;
+    int cascade;
+    int header_first;
+    int after_header_first;
+    int window_first;
+    int two_waiting;
+    int stray;
+    int stray_two;
+    int stray_after;
+    int stray_before;
+    int later_aligned;
     logic [15:0] entry_before;
     logic [15:0] entry_after;
     cycle_limit = 120000;
@@ -2111,13 +2125,53 @@ module fvit_tb;
     window_last[stranger] = 1'b1;
     window_tag[stranger] = unused_tag();
     plan_chunk(2, 1, final_chunk);
+
+    // Six chunks of two windows for a stray window in front of the second
+    // one's windows. The second chunk ends with an error and its windows are
+    // dropped, and the others must be untouched.
+    plan_chunk(2, 0, cascade);
+    for (int i = 1; i < 6; i++) plan_chunk(2, 1, planned);
+    chunk_broken[cascade + 1] = 1'b1;
+    foreach (chunk_window_list[cascade + 1][i]) window_dropped[chunk_window_list[cascade + 1][i]] = 1'b1;
+
+    // A stray window against a header, one clk edge on either side. Taken
+    // first, the header's chunk is open when the window is matched, so it is
+    // closed with an error and its window dropped.
+    plan_chunk(1, 0, header_first);
+    plan_chunk(1, 0, after_header_first);
+    plan_chunk(1, 0, window_first);
+    chunk_broken[header_first] = 1'b1;
+    window_dropped[chunk_window_list[header_first][0]] = 1'b1;
+
+    // A stray while two chunks wait, both of which it closes, and a third
+    // chunk that must be untouched
+    plan_chunk(1, 0, two_waiting);
+    plan_chunk(1, 0, planned);
+    plan_chunk(1, 0, planned);
+    for (int c = two_waiting; c < two_waiting + 2; c++) begin
+      chunk_broken[c] = 1'b1;
+      window_dropped[chunk_window_list[c][0]] = 1'b1;
+    end
+
+    stray = copy_window(plain, chunk_window_list[plain][0]);
+    stray_after = copy_window(plain, chunk_window_list[plain][0]);
+    stray_before = copy_window(plain, chunk_window_list[plain][0]);
+    stray_two = copy_window(plain, chunk_window_list[plain][0]);
+    repeat (4) void'(chunk_window_list[plain].pop_back());
+    window_last[stray] = 1'b1;
+    window_last[stray_after] = 1'b1;
+    window_tag[stray] = unused_tag();
+    window_tag[stray_after] = unused_tag();
+    window_tag[stray_before] = unused_tag();
+    window_tag[stray_two] = unused_tag();
+
     aligned = 0;
-    for (int c = skipper; c <= final_chunk; c++) begin
+    for (int c = skipper; c <= two_waiting + 2; c++) begin
       align_chunk(c);
-      if (chunk_expected[c][17] == 1'b0) aligned += chunk_window_list[c].size();
+      if (c <= final_chunk && chunk_expected[c][17] == 1'b0) aligned += chunk_window_list[c].size();
     end
     if (window_start[chunk_window_list[skipper][0]] != 21) fail("skip case does not start at position 21");
-    pick_threshold(skipper, final_chunk);
+    pick_threshold(skipper, two_waiting + 2);
     power_on(1'b1);
     read_configuration();
     costs_value = 24'h01_14_01;
@@ -2180,6 +2234,71 @@ module fvit_tb;
     end
     reg_expect(ERRORS, 32'h4, 32'h1F);
     expect_counters(8, aligned, 0, 1);
+    clear_errors();
+
+    // Headers run a chunk ahead of the windows, and the stray comes once the
+    // second chunk is open
+    phase = "stray window in front of a waiting chunk's windows";
+    for (int c = cascade; c < cascade + 6; c++) queue_chunk(c, 0);
+    queue_chunk_windows(cascade, 0);
+    wait (chunk_taken[cascade + 1]);
+    queue_window(stray, 0);
+    for (int c = cascade + 1; c < cascade + 6; c++) queue_chunk_windows(c, 0);
+    wait_results(14, 30000);
+    reg_expect(ERRORS, 32'hC, 32'h1F);
+    later_aligned = 10;
+    expect_counters(14, aligned + later_aligned, 0, 4);
+    clear_errors();
+
+    // Both buses are idle and ready, so the queues start at the same falling
+    // edge. The header is taken with the stray's first beat, one edge before
+    // its second. The stray then waits for the next header.
+    phase = "stray window against a header, header first";
+    @(posedge clk);
+    queue_chunk(header_first, 0);
+    queue_chunk(after_header_first, 0);
+    queue_window(stray_after, 0);
+    queue_chunk_windows(header_first, 0);
+    queue_chunk_windows(after_header_first, 0);
+    wait_results(16, 20000);
+    if (chunk_taken_edge[header_first] != window_taken_edge[stray_after] - 1) begin
+      fail($sformatf("header taken at clk edge %0d, stray's second beat at %0d", chunk_taken_edge[header_first],
+                     window_taken_edge[stray_after]));
+    end
+    reg_expect(ERRORS, 32'hC, 32'h1F);
+    later_aligned += 1;
+    expect_counters(16, aligned + later_aligned, 0, 6);
+    clear_errors();
+
+    // The header is taken with the stray's second beat, so the stray is
+    // matched against it, found in no chunk and dropped
+    phase = "stray window against a header, window first";
+    @(posedge clk);
+    ev_gap(1);
+    queue_chunk(window_first, 0);
+    queue_window(stray_before, 0);
+    queue_chunk_windows(window_first, 0);
+    wait_results(17, 15000);
+    if (chunk_taken_edge[window_first] != window_taken_edge[stray_before]) begin
+      fail($sformatf("header taken at clk edge %0d, stray's second beat at %0d", chunk_taken_edge[window_first],
+                     window_taken_edge[stray_before]));
+    end
+    reg_expect(ERRORS, 32'h4, 32'h1F);
+    later_aligned += 1;
+    expect_counters(17, aligned + later_aligned, 0, 7);
+    clear_errors();
+
+    // Both headers are taken before any of their windows, so both chunks wait
+    // when the stray comes, and the kept tags must cover the windows of both
+    phase = "stray window with two chunks waiting";
+    for (int c = two_waiting; c < two_waiting + 3; c++) queue_chunk(c, 0);
+    wait (chunk_taken[two_waiting + 1]);
+    queue_window(stray_two, 0);
+    for (int c = two_waiting; c < two_waiting + 3; c++) queue_chunk_windows(c, 0);
+    wait_results(20, 20000);
+    reg_expect(ERRORS, 32'hC, 32'h1F);
+    later_aligned += 1;
+    expect_counters(20, aligned + later_aligned, 0, 10);
   endtask
 
   // Counter reads against results taken around the read
