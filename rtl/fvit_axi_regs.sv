@@ -51,19 +51,20 @@ module fvit_axi_regs
   output logic [ENTRY_W-1:0] model_entry
 );
 
-  localparam logic [11:0] CTRL = 12'h000;
-  localparam logic [11:0] STATUS = 12'h004;
-  localparam logic [11:0] COSTS = 12'h008;
-  localparam logic [11:0] THRESHOLD = 12'h00C;
-  localparam logic [11:0] CONFIG = 12'h010;
-  localparam logic [11:0] ERRORS = 12'h014;
-  localparam logic [11:0] CHUNKS = 12'h020;
-  localparam logic [11:0] WINDOWS = 12'h024;
-  localparam logic [11:0] FRAMING = 12'h028;
-  localparam logic [11:0] DROPPED = 12'h02C;
-  localparam logic [11:0] MODEL_ADDR = 12'h030;
-  localparam logic [11:0] MODEL_DATA = 12'h034;
-  localparam logic [11:0] MATCHES = 12'h038;
+  // Word addresses, byte offset over four
+  localparam logic [9:0] CTRL = 10'h000;
+  localparam logic [9:0] STATUS = 10'h001;
+  localparam logic [9:0] COSTS = 10'h002;
+  localparam logic [9:0] THRESHOLD = 10'h003;
+  localparam logic [9:0] CONFIG = 10'h004;
+  localparam logic [9:0] ERRORS = 10'h005;
+  localparam logic [9:0] CHUNKS = 10'h008;
+  localparam logic [9:0] WINDOWS = 10'h009;
+  localparam logic [9:0] FRAMING = 10'h00A;
+  localparam logic [9:0] DROPPED = 10'h00B;
+  localparam logic [9:0] MODEL_ADDR = 10'h00C;
+  localparam logic [9:0] MODEL_DATA = 10'h00D;
+  localparam logic [9:0] MATCHES = 10'h00E;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -83,7 +84,7 @@ module fvit_axi_regs
   logic [31:0] read_data;
 
   logic request_valid;
-  logic [11:0] request_address;
+  logic [9:0] request_address;
   logic [31:0] request_data;
   logic request_model_ok;
 
@@ -120,7 +121,7 @@ module fvit_axi_regs
   assign model_ok = drained_flop && main_reset_n;
 
   always_comb begin
-    case (s_axi_awaddr)
+    case (s_axi_awaddr[11:2])
       CTRL, COSTS, THRESHOLD, ERRORS, MODEL_ADDR: write_known = 1'b1;
       MODEL_DATA: write_known = model_ok;
       default: write_known = 1'b0;
@@ -147,7 +148,7 @@ module fvit_axi_regs
 
   always_ff @(posedge clk_axi) begin
     if (write_handshake) begin
-      request_address <= s_axi_awaddr;
+      request_address <= s_axi_awaddr[11:2];
       request_data <= s_axi_wdata;
       request_model_ok <= model_ok;
     end
@@ -164,7 +165,7 @@ module fvit_axi_regs
   always_comb begin
     read_known = 1'b1;
     read_value = '0;
-    case (s_axi_araddr)
+    case (s_axi_araddr[11:2])
       CTRL: read_value[0] = run;
       STATUS: read_value[2:0] = {result_waiting_flop, !main_reset_n, drained_flop};
       COSTS: read_value[23:0] = costs;

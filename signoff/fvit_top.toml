@@ -69,6 +69,11 @@ what = "unread_input"
 names = ["s_axi_wdata[31]", "s_axi_wdata[30]", "s_axi_wdata[29]", "s_axi_wdata[28]", "s_axi_wdata[27]", "s_axi_wdata[26]", "s_axi_wdata[25]", "s_axi_wdata[24]"]
 reason = "no register takes bits 31:24 of a write; the widest, COSTS, has 24 bits"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
+reason = "registers are 32-bit words and the interface ignores byte address bits 1:0"
+
 # Design rules, as the SDC sets them
 [timing]
 max_slew_ns = 0.160

@@ -1727,6 +1727,45 @@ module fvit_tb;
     set_run(1'b0);
     reg_expect(STATUS, 32'h1, 32'h3);
 
+    // Addresses are of 32-bit words, so bits 1:0 of awaddr and araddr are ignored
+    phase = "address bits 1:0";
+    for (int offset = 1; offset < 4; offset++) begin
+      logic [11:0] low;
+      low = 12'(offset);
+      reg_expect(CONFIG | low, {16'h0, 8'd8, 8'(acs_cells)}, 32'hFFFF_FFFF);
+      reg_write(THRESHOLD | low, 32'h0000_1230 + 32'(offset));
+      reg_expect(THRESHOLD, 32'h0000_1230 + 32'(offset), 32'h0001_FFFF);
+      reg_write(COSTS | (12'h3 ^ low), 32'h0045_6700 + 32'(offset));
+      reg_expect(COSTS | low, 32'h0045_6700 + 32'(offset), 32'h00FF_FFFF);
+      reg_write(MODEL_ADDR | low, 32'h0000_0900 + 32'(offset));
+      reg_expect(MODEL_ADDR | low, 32'h0000_0900 + 32'(offset), 32'h0000_0FFF);
+      reg_write(CTRL | low, 32'h1);
+      reg_expect(CTRL | (12'h3 ^ low), 32'h1, 32'h1);
+      reg_expect(STATUS | low, 32'h0, 32'h3);
+      reg_write_expect(MODEL_DATA | low, 32'h0000_2222, SLVERR);
+      reg_expect(MODEL_ADDR, 32'h0000_0900 + 32'(offset), 32'h0000_0FFF);
+      reg_expect(ERRORS | low, 32'h10, 32'h1F);
+      reg_write(ERRORS | (12'h3 ^ low), 32'h10);
+      reg_expect(ERRORS, 32'h0, 32'h1F);
+      reg_write(CTRL | low, 32'h0);
+      reg_expect(STATUS | low, 32'h1, 32'h3);
+      reg_write(MODEL_DATA | low, 32'h0000_3333);
+      reg_expect(MODEL_ADDR, 32'h0000_0901 + 32'(offset), 32'h0000_0FFF);
+      reg_expect(MODEL_DATA | low, 32'h0, 32'hFFFF_FFFF);
+      reg_expect(CHUNKS | low, 32'h0, 32'hFFFF_FFFF);
+      reg_expect(WINDOWS | low, 32'h0, 32'hFFFF_FFFF);
+      reg_expect(FRAMING | low, 32'h0, 32'h0000_FFFF);
+      reg_expect(DROPPED | low, 32'h0, 32'h0000_FFFF);
+      reg_expect(MATCHES | low, 32'h0, 32'hFFFF_FFFF);
+      reg_write_expect(CONFIG | low, 32'h0, SLVERR);
+      reg_write_expect(MATCHES | low, 32'h0, SLVERR);
+      reg_write_expect(12'h040 | low, 32'h1, SLVERR);
+      axi_read(12'h018 | low, value, response);
+      if (response !== SLVERR || value !== 32'h0) begin
+        fail($sformatf("read of %h gives %h, response %b", 12'h018 | low, value, response));
+      end
+    end
+
     phase = "configuration during rst_n";
     reg_write(MODEL_ADDR, 32'h0000_0080);
     assert_main_reset();
