@@ -90,6 +90,7 @@ module fvit_axi_regs
 
   logic drained_flop;
   logic result_waiting_flop;
+  logic requests_cleared;
   logic model_ok;
   logic write_handshake;
   logic write_known;
@@ -211,10 +212,20 @@ module fvit_axi_regs
   assign s_axi_rresp = read_response;
 
   // Apply on clk. request_valid holds for two clk cycles, and axi_phase is low
-  // in the first of them only. clk_axi is stopped through power-on, so the
-  // request flops are not reset until it runs: the AXI reset, which asserts
-  // with power-on and releases two clk_axi edges later, blocks their value.
-  assign apply = request_valid && !axi_phase && axi_reset_n;
+  // in the first of them only. While clk_axi is stopped in the power-on reset
+  // the request flops keep whatever they held, so requests are applied only
+  // from the first clk_axi edge after it, at which the AXI reset still clears
+  // them. The AXI reset itself never reaches a clk flop, so a write taken
+  // before it asserts is applied whole.
+  always_ff @(posedge clk) begin
+    if (!power_on_reset_n) begin
+      requests_cleared <= 1'b0;
+    end else if (axi_phase) begin
+      requests_cleared <= 1'b1;
+    end
+  end
+
+  assign apply = request_valid && !axi_phase && requests_cleared;
 
   // Status samples
   always_ff @(posedge clk) begin

@@ -1268,6 +1268,36 @@ module fvit_tb;
     res_block = 1'b0;
   endtask
 
+  // A write whose address and data are taken together at clk_axi edge E,
+  // with bready low, and axi_rst_n falling in the low phase of clk after E.
+  // With power_on set, rst_n falls with it. The pins are driven here, with
+  // the master idle, and the reset is left asserted.
+  task automatic write_before_reset(input logic [11:0] address, input logic [31:0] data, input bit power_on);
+    longint taken;
+    @(negedge axi_clk);
+    s_axi_bready = 1'b0;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    taken = -1;
+    // awready rises at a clk_axi edge, and the next one takes the write
+    for (int i = 0; i < 16 && taken < 0; i++) begin
+      @(negedge clk);
+      if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) taken = cycle + 2;
+    end
+    if (taken < 0) fail($sformatf("write to %h not taken", address));
+    writes_open++;
+    while (cycle < taken) @(negedge clk);
+    #(sample_ns / 2.0);
+    axi_rst_n = 1'b0;
+    if (power_on) rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    writes_open--;
+  endtask
+
   task automatic expect_power_on_values();
     reg_expect(CTRL, 32'h0, 32'h1);
     reg_expect(COSTS, 32'h0, 32'h00FF_FFFF);
@@ -1664,7 +1694,40 @@ module fvit_tb;
     reg_expect(CTRL, 32'h1, 32'h1);
     wait_results(3, 15000);
     expect_counters(3, 10, 0, 0);
+
+    // Each register that a write reaches, with the AXI reset asserting in
+    // the clk cycle after the write is taken. ERRORS[4] is set first, by a
+    // refused model write, and the write to MODEL_DATA must advance MODEL_ADDR.
+    phase = "AXI reset just after a write is taken";
+    set_run(1'b0);
+    wait_drained(20000);
+    reg_write(MODEL_ADDR, 32'h0000_0A00);
+    for (int i = 0; i < 6; i++) begin
+      logic [11:0] address;
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic [31:0] mask;
+      case (i)
+        0: {address, data, expected, mask} = {COSTS, 32'h0012_3457, 32'h0012_3457, 32'h00FF_FFFF};
+        1: {address, data, expected, mask} = {THRESHOLD, 32'h0000_4567, 32'h0000_4567, 32'h0001_FFFF};
+        2: {address, data, expected, mask} = {MODEL_DATA, 32'h0000_5678, 32'h0000_0A01, 32'h0000_0FFF};
+        3: {address, data, expected, mask} = {MODEL_ADDR, 32'h0000_0ABC, 32'h0000_0ABC, 32'h0000_0FFF};
+        4: {address, data, expected, mask} = {CTRL, 32'h0000_0001, 32'h0000_0001, 32'h0000_0001};
+        default: {address, data, expected, mask} = {ERRORS, 32'h0000_0010, 32'h0000_0000, 32'h0000_001F};
+      endcase
+      if (address == ERRORS) begin
+        reg_write_expect(MODEL_DATA, 32'h0000_1111, SLVERR);
+        reg_expect(ERRORS, 32'h10, 32'h1F);
+      end
+      write_before_reset(address, data, 1'b0);
+      repeat (6) @(negedge axi_clk);
+      axi_rst_n = 1'b1;
+      reg_expect((address == MODEL_DATA) ? MODEL_ADDR : address, expected, mask);
+    end
+    set_run(1'b0);
+    wait_drained(5000);
   endtask
+
 
   // Power-on in both release orders, configuration and model writes in rst_n, registers
   task automatic test_power_on();
@@ -1816,7 +1879,17 @@ module fvit_tb;
     repeat (8) @(negedge clk);
     if (axi_cycle - edges != 8) fail($sformatf("%0d axi_clk edges in 8 cycles of test mode", axi_cycle - edges));
     test_mode = 1'b0;
+
+    // clk_axi stops with the write still in the request flops, which must not
+    // apply it once power-on ends
+    phase = "power-on right after a write is taken";
+    reg_write(THRESHOLD, 32'h0000_0765);
+    write_before_reset(COSTS, 32'h0012_3457, 1'b1);
+    power_on(1'b1);
+    expect_power_on_values();
+    reg_expect(THRESHOLD, 32'h0, 32'h0001_FFFF);
   endtask
+
 
   // Pore-model reload through the drained state, run bit cleared inside a chunk
   task automatic test_reload();
