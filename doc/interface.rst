@@ -424,8 +424,10 @@ returns bits [2:1] = 11, and one taken at the next ``clk_axi`` edge, 104,
 returns 01.
 
 A write to MODEL_DATA ends with OKAY when STATUS.drained is set and the main
-reset is not active. It then writes the entry at MODEL_ADDR into every lane,
-and MODEL_ADDR increments, from 4095 to 0. Otherwise it ends with SLVERR,
+reset is not active, both as they were just before ``clk`` edge E-1, where E
+is the ``clk_axi`` edge that takes the write. It then writes the entry at
+MODEL_ADDR into every lane, and MODEL_ADDR increments, from 4095 to 0,
+whatever the main reset does after edge E-1. Otherwise it ends with SLVERR,
 sets ERRORS[4] and changes nothing. Entries must be written in groups of four
 in ascending order, starting at a multiple of four. A group written otherwise
 leaves its four entries undefined. The entry format is mean[11:0] in bits 15:4
@@ -529,7 +531,8 @@ in that cycle is handled like any other.
        result, and a result offered on ``res_*`` is withdrawn. Counters and
        ERRORS are cleared. Both receivers then expect a first beat, so the
        rest of an interrupted chunk or window is discarded and counted as
-       framing. Configuration and the pore model are kept.
+       framing. Configuration and the pore model are kept, and a group of
+       pore-model entries can be continued at MODEL_ADDR.
    * - AXI (``axi_rst_n``)
      - the AXI ready and valid outputs are low. Streams and alignment run on.
      - a write whose address and data were both taken has taken effect, and

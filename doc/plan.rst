@@ -650,11 +650,13 @@ running clock.
      - Clock
    * - power-on
      - ``rst_n`` and ``axi_rst_n`` are both low
-     - divider phase, CTRL, COSTS, THRESHOLD, MODEL_ADDR
+     - divider phase, CTRL, COSTS, THRESHOLD, MODEL_ADDR, model load and
+       load bus valid flops
      - ``clk`` (``clk_axi`` is stopped)
    * - main
      - ``rst_n`` is low
-     - lanes, broadcast, dispatcher, collector, model load, counters, ERRORS
+     - lanes (not their pore-model writes), broadcast, dispatcher, collector,
+       counters, ERRORS
      - ``clk``
    * - AXI
      - ``axi_rst_n`` is low
@@ -668,7 +670,10 @@ stopped. When either reset input rises, the power-on reset ends and
 two ``clk_axi`` edges, so the AXI flops see reset on a running clock in either
 release order. Configuration survives a main or AXI reset alone. The lanes get
 their ``rst_n`` from a top flop driven by the main reset, one cycle later than
-the top, and the top sends no load word until that flop has released.
+the top, and the top sends no event or window word until that flop has
+released. A MODEL word that has left the register port reaches the lanes
+whatever the main reset does, and a lane in reset still writes it, so a model
+write answered OKAY is never lost.
 
 ``test_mode`` forces every derived reset inactive and holds the divider gate
 open. Every flop but the synchronizers is a scan flop. Scan shift runs at

@@ -90,6 +90,7 @@ module fvit_axi_regs
 
   logic drained_flop;
   logic result_waiting_flop;
+  logic main_released_flop;
   logic requests_cleared;
   logic model_ok;
   logic write_handshake;
@@ -119,7 +120,7 @@ module fvit_axi_regs
 
   // Write channel
   assign write_handshake = write_ready && s_axi_awvalid && s_axi_wvalid;
-  assign model_ok = drained_flop && main_reset_n;
+  assign model_ok = drained_flop && main_released_flop;
 
   always_comb begin
     case (s_axi_awaddr[11:2])
@@ -234,6 +235,14 @@ module fvit_axi_regs
 
   always_ff @(posedge clk) begin
     result_waiting_flop <= result_waiting;
+  end
+
+  // One flop gives both the response and the MODEL_ADDR increment their view
+  // of the main reset, so the two agree however close rst_n falls to the edge
+  // that takes the write. An accepted MODEL word reaches every lane through a
+  // later main reset.
+  always_ff @(posedge clk) begin
+    main_released_flop <= main_reset_n;
   end
 
   // Configuration

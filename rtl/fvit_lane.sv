@@ -50,7 +50,6 @@ module fvit_lane
   fvit_lane_rx u_rx (
     .clk(clk),
     .rst_n(reset_n),
-    .bus_rst_n(rst_n),
     .scan_en(scan_en),
     .ld_valid(ld_valid),
     .ld_data(ld_data),

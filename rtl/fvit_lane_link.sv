@@ -2,6 +2,7 @@
 module fvit_lane_link (
   input  logic clk,
   input  logic reset_n,
+  input  logic power_on_reset_n,
   input  logic load_valid,
   input  logic [39:0] load_word,
   output logic result_valid,
@@ -24,11 +25,14 @@ module fvit_lane_link (
   // The launch flops below may be placed far toward their lane, so the
   // dispatch and broadcast logic ends in this stage beside the top and the
   // launch flop takes it over a plain wire.
+  // Both valid flops take only the power-on reset, so a MODEL word already on
+  // its way reaches the lane through a main reset. Any other word that passes
+  // arrives while the lane is in reset, which drops it.
   logic staged_valid;
   logic [39:0] staged_word;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!power_on_reset_n) begin
       staged_valid <= 1'b0;
     end else begin
       staged_valid <= load_valid;
@@ -43,7 +47,7 @@ module fvit_lane_link (
 
   // Load bus launch
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!power_on_reset_n) begin
       ld_valid <= 1'b0;
     end else begin
       ld_valid <= staged_valid;

@@ -7,7 +7,6 @@ module fvit_lane_rx
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic bus_rst_n,
   input  logic scan_en,
 
   input  logic ld_valid,
@@ -35,17 +34,14 @@ module fvit_lane_rx
 
   localparam int SLOT_WORDS = EVENTS / 2;
 
-  // Edge registers. The lane's own reset is one cycle behind the port, so the valid flop takes the port
-  // reset to keep a word sent in the first cycle after reset.
+  // Edge registers. The valid flop has no reset, because the pore model outlives every reset and a MODEL
+  // word may arrive while the lane is in reset. Any other word met in reset is dropped by the reset of the
+  // state it would change.
   logic word_valid;
   logic [39:0] word;
 
   always_ff @(posedge clk) begin
-    if (!bus_rst_n) begin
-      word_valid <= 1'b0;
-    end else begin
-      word_valid <= ld_valid;
-    end
+    word_valid <= ld_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -214,12 +210,9 @@ module fvit_lane_rx
     model_address <= kmer[9:2];
   end
 
+  // No reset here either, so that a group completes when a main reset falls between its entries
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      model_write <= 1'b0;
-    end else begin
-      model_write <= is_model && kmer[1:0] == 2'd3;
-    end
+    model_write <= is_model && kmer[1:0] == 2'd3;
   end
 
 endmodule

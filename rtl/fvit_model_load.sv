@@ -11,7 +11,9 @@ module fvit_model_load
   output logic [39:0] word
 );
 
-  // MODEL words take the broadcast bus in the next cycle, ahead of events and windows
+  // MODEL words take the broadcast bus in the next cycle, ahead of events and windows.
+  // reset_n is the power-on reset, so a write that has been answered OKAY still
+  // leaves for the lanes when the main reset asserts behind it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       word_valid <= 1'b0;

@@ -186,7 +186,7 @@ module fvit_top
 
   fvit_model_load u_model_load (
     .clk(clk),
-    .reset_n(main_reset_n),
+    .reset_n(power_on_reset_n),
     .model_write(model_write),
     .model_address(model_address),
     .model_entry(model_entry),
@@ -287,6 +287,7 @@ module fvit_top
     fvit_lane_link u_link (
       .clk(clk),
       .reset_n(main_reset_n),
+      .power_on_reset_n(power_on_reset_n),
       .load_valid(broadcast_valid || window_word_valid[k]),
       .load_word(load_word),
       .result_valid(result_valid[k]),

@@ -94,20 +94,19 @@ module fvit_window_loader
     end
   end
 
-  // Pore-model port, model writes first
+  // Pore-model port, model writes first. A model write goes ahead of the reset too, because the
+  // register port has already answered it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pore_enable <= '0;
-      pore_write <= '0;
-    end else begin
-      for (int j = 0; j < 4; j++) begin
-        if (model_write) begin
-          pore_enable[j] <= (model_sram == 2'(j));
-          pore_write[j] <= (model_sram == 2'(j));
-        end else begin
-          pore_enable[j] <= kmer_valid && (kmer[KMER_W-1 -: 2] == 2'(j));
-          pore_write[j] <= 1'b0;
-        end
+    for (int j = 0; j < 4; j++) begin
+      if (model_write) begin
+        pore_enable[j] <= (model_sram == 2'(j));
+        pore_write[j] <= (model_sram == 2'(j));
+      end else if (!rst_n) begin
+        pore_enable[j] <= 1'b0;
+        pore_write[j] <= 1'b0;
+      end else begin
+        pore_enable[j] <= kmer_valid && (kmer[KMER_W-1 -: 2] == 2'(j));
+        pore_write[j] <= 1'b0;
       end
     end
   end

@@ -1298,6 +1298,66 @@ module fvit_tb;
     writes_open--;
   endtask
 
+  // A MODEL_DATA write whose address and data are taken at clk edge E, with
+  // rst_n falling just before edge E + fall_offset and rising three cycles
+  // later. The response must be the planned one. An OKAY write must have
+  // advanced MODEL_ADDR, and a refused one must not, and it is then written
+  // again as a host would.
+  task automatic model_write_at_reset(input logic [15:0] entry, input int fall_offset, input logic [1:0] planned);
+    longint taken;
+    logic [1:0] response;
+    logic [31:0] address_before;
+    logic [31:0] address_after;
+    reg_read(MODEL_ADDR, address_before);
+    @(negedge axi_clk);
+    s_axi_bready = 1'b1;
+    s_axi_awaddr = MODEL_DATA;
+    s_axi_wdata = {16'h0, entry};
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    taken = -1;
+    for (int i = 0; i < 16 && taken < 0; i++) begin
+      @(negedge clk);
+      if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) taken = cycle + 2;
+    end
+    if (taken < 0) fail("MODEL_DATA write not taken");
+    writes_open++;
+    response = 2'bxx;
+    fork
+      begin
+        while (cycle < taken + fall_offset - 1) @(negedge clk);
+        #(sample_ns / 2.0);
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        // The response is offered from E and taken at the next clk_axi edge
+        while (cycle < taken) @(negedge clk);
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        #(axi_sample_ns);
+        if (s_axi_bvalid === 1'b1) response = s_axi_bresp;
+        @(negedge axi_clk);
+        writes_open--;
+      end
+    join
+    repeat (12) @(negedge clk);
+    reg_read(MODEL_ADDR, address_after);
+    $display("MODEL_DATA write taken at clk edge %0d, rst_n falling before edge %0d: %b, MODEL_ADDR %h to %h",
+             taken, taken + fall_offset, response, address_before[11:0], address_after[11:0]);
+    if (response !== planned) begin
+      fail($sformatf("MODEL_DATA write with rst_n falling before edge E%s%0d answered %b, expected %b",
+                     (fall_offset < 0) ? "-" : "+", (fall_offset < 0) ? -fall_offset : fall_offset, response, planned));
+    end
+    if (address_after[11:0] !== address_before[11:0] + ((response === OKAY) ? 12'd1 : 12'd0)) begin
+      fail($sformatf("MODEL_DATA write answered %b moved MODEL_ADDR from %h to %h", response, address_before[11:0],
+                     address_after[11:0]));
+    end
+    if (response !== OKAY) reg_write(MODEL_DATA, {16'h0, entry});
+  endtask
+
   task automatic expect_power_on_values();
     reg_expect(CTRL, 32'h0, 32'h1);
     reg_expect(COSTS, 32'h0, 32'h00FF_FFFF);
@@ -1728,7 +1788,6 @@ module fvit_tb;
     wait_drained(5000);
   endtask
 
-
   // Power-on in both release orders, configuration and model writes in rst_n, registers
   task automatic test_power_on();
     logic [31:0] value;
@@ -1890,6 +1949,8 @@ module fvit_tb;
     reg_expect(THRESHOLD, 32'h0, 32'h0001_FFFF);
   endtask
 
+  // AAAAAA, CCCCCC, GGGGGG and TTTTTT, entries 0 to 3 of their groups
+  logic [11:0] homopolymer [4] = '{12'h000, 12'h555, 12'hAAA, 12'hFFF};
 
   // Pore-model reload through the drained state, run bit cleared inside a chunk
   task automatic test_reload();
@@ -1978,6 +2039,52 @@ module fvit_tb;
     for (c = single; c < single + 8; c++) queue_chunk_windows(c, 0);
     wait_results(11, 20000);
     expect_counters(11, 19, 0, 0);
+    reg_expect(ERRORS, 32'h0, 32'h1F);
+
+    // Eight copies of one window, one per lane: 25 bases each of A, C and G,
+    // then T. The events stay 64 at a time on the means of AAAAAA, CCCCCC,
+    // GGGGGG and TTTTTT, which are entries 0 to 3 of their groups, so the
+    // score depends on each of them. The groups hold other values first.
+    phase = "model writes met by the main reset";
+    set_run(1'b0);
+    wait_drained(20000);
+    c = new_chunk();
+    for (int i = 0; i < 8; i++) begin
+      w = copy_window(c, chunk_window_list[later][0]);
+      for (int b = 0; b < 101; b++) window_bases[w][2 * b +: 2] = (b < 75) ? 2'(b / 25) : 2'd3;
+      for (int p = 0; p < 96; p++) group_needed[kmer(window_bases[w], p) >> 2] = 1'b1;
+    end
+    window_last[w] = 1'b1;
+    for (int e = 0; e < 4; e++) begin
+      group_loaded[homopolymer[e] >> 2] = 1'b0;
+      pore[homopolymer[e]] = {12'd1600 + 12'(700 * e), 4'd2};
+      for (int m = 64 * e; m < 64 * e + 64; m++) chunk_events[c][m] = {12'd1000 + 12'(700 * e), 4'h0};
+    end
+    load_pore_model();
+
+    // In group e the reset meets entry e, falling before edge E+e+1, so
+    // before each of the four edges after the one that takes the write. Two
+    // more writes have it fall before E and before E-1, which the registered
+    // view of the reset answers OKAY and SLVERR.
+    for (int e = 0; e < 4; e++) begin
+      int first_entry;
+      first_entry = int'(homopolymer[e]) & 12'hFFC;
+      for (int i = 0; i < 4; i++) pore[first_entry + i] = random_entry();
+      pore[homopolymer[e]] = {12'd1000 + 12'(700 * e), 4'd1};
+      reg_write(MODEL_ADDR, 32'(first_entry));
+      for (int i = 0; i < 4; i++) begin
+        if (i == e) model_write_at_reset(pore[first_entry + i], e + 1, OKAY);
+        else if (e < 2 && i == 3) model_write_at_reset(pore[first_entry + i], -e, (e == 0) ? OKAY : SLVERR);
+        else reg_write(MODEL_DATA, {16'h0, pore[first_entry + i]});
+      end
+      group_loaded[first_entry >> 2] = 1'b1;
+    end
+    align_chunk(c);
+    set_run(1'b1);
+    queue_chunk(c, 0);
+    queue_chunk_windows(c, 0);
+    wait_results(12, 20000);
+    expect_counters(1, 8, 0, 0);
     reg_expect(ERRORS, 32'h0, 32'h1F);
   endtask
 
