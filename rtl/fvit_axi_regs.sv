@@ -51,19 +51,20 @@ module fvit_axi_regs
   output logic [ENTRY_W-1:0] model_entry
 );
 
-  localparam logic [11:0] CTRL = 12'h000;
-  localparam logic [11:0] STATUS = 12'h004;
-  localparam logic [11:0] COSTS = 12'h008;
-  localparam logic [11:0] THRESHOLD = 12'h00C;
-  localparam logic [11:0] CONFIG = 12'h010;
-  localparam logic [11:0] ERRORS = 12'h014;
-  localparam logic [11:0] CHUNKS = 12'h020;
-  localparam logic [11:0] WINDOWS = 12'h024;
-  localparam logic [11:0] FRAMING = 12'h028;
-  localparam logic [11:0] DROPPED = 12'h02C;
-  localparam logic [11:0] MODEL_ADDR = 12'h030;
-  localparam logic [11:0] MODEL_DATA = 12'h034;
-  localparam logic [11:0] MATCHES = 12'h038;
+  // Word addresses, byte offset over four
+  localparam logic [9:0] CTRL = 10'h000;
+  localparam logic [9:0] STATUS = 10'h001;
+  localparam logic [9:0] COSTS = 10'h002;
+  localparam logic [9:0] THRESHOLD = 10'h003;
+  localparam logic [9:0] CONFIG = 10'h004;
+  localparam logic [9:0] ERRORS = 10'h005;
+  localparam logic [9:0] CHUNKS = 10'h008;
+  localparam logic [9:0] WINDOWS = 10'h009;
+  localparam logic [9:0] FRAMING = 10'h00A;
+  localparam logic [9:0] DROPPED = 10'h00B;
+  localparam logic [9:0] MODEL_ADDR = 10'h00C;
+  localparam logic [9:0] MODEL_DATA = 10'h00D;
+  localparam logic [9:0] MATCHES = 10'h00E;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -83,12 +84,14 @@ module fvit_axi_regs
   logic [31:0] read_data;
 
   logic request_valid;
-  logic [11:0] request_address;
+  logic [9:0] request_address;
   logic [31:0] request_data;
   logic request_model_ok;
 
   logic drained_flop;
   logic result_waiting_flop;
+  logic main_released_flop;
+  logic requests_cleared;
   logic model_ok;
   logic write_handshake;
   logic write_known;
@@ -117,10 +120,10 @@ module fvit_axi_regs
 
   // Write channel
   assign write_handshake = write_ready && s_axi_awvalid && s_axi_wvalid;
-  assign model_ok = drained_flop && main_reset_n;
+  assign model_ok = drained_flop && main_released_flop;
 
   always_comb begin
-    case (s_axi_awaddr)
+    case (s_axi_awaddr[11:2])
       CTRL, COSTS, THRESHOLD, ERRORS, MODEL_ADDR: write_known = 1'b1;
       MODEL_DATA: write_known = model_ok;
       default: write_known = 1'b0;
@@ -147,7 +150,7 @@ module fvit_axi_regs
 
   always_ff @(posedge clk_axi) begin
     if (write_handshake) begin
-      request_address <= s_axi_awaddr;
+      request_address <= s_axi_awaddr[11:2];
       request_data <= s_axi_wdata;
       request_model_ok <= model_ok;
     end
@@ -164,7 +167,7 @@ module fvit_axi_regs
   always_comb begin
     read_known = 1'b1;
     read_value = '0;
-    case (s_axi_araddr)
+    case (s_axi_araddr[11:2])
       CTRL: read_value[0] = run;
       STATUS: read_value[2:0] = {result_waiting_flop, !main_reset_n, drained_flop};
       COSTS: read_value[23:0] = costs;
@@ -210,10 +213,20 @@ module fvit_axi_regs
   assign s_axi_rresp = read_response;
 
   // Apply on clk. request_valid holds for two clk cycles, and axi_phase is low
-  // in the first of them only. clk_axi is stopped through power-on, so the
-  // request flops are not reset until it runs: the AXI reset, which asserts
-  // with power-on and releases two clk_axi edges later, blocks their value.
-  assign apply = request_valid && !axi_phase && axi_reset_n;
+  // in the first of them only. While clk_axi is stopped in the power-on reset
+  // the request flops keep whatever they held, so requests are applied only
+  // from the first clk_axi edge after it, at which the AXI reset still clears
+  // them. The AXI reset itself never reaches a clk flop, so a write taken
+  // before it asserts is applied whole.
+  always_ff @(posedge clk) begin
+    if (!power_on_reset_n) begin
+      requests_cleared <= 1'b0;
+    end else if (axi_phase) begin
+      requests_cleared <= 1'b1;
+    end
+  end
+
+  assign apply = request_valid && !axi_phase && requests_cleared;
 
   // Status samples
   always_ff @(posedge clk) begin
@@ -222,6 +235,14 @@ module fvit_axi_regs
 
   always_ff @(posedge clk) begin
     result_waiting_flop <= result_waiting;
+  end
+
+  // One flop gives both the response and the MODEL_ADDR increment their view
+  // of the main reset, so the two agree however close rst_n falls to the edge
+  // that takes the write. An accepted MODEL word reaches every lane through a
+  // later main reset.
+  always_ff @(posedge clk) begin
+    main_released_flop <= main_reset_n;
   end
 
   // Configuration

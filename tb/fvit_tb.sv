@@ -1281,6 +1281,96 @@ module fvit_tb;
     res_block = 1'b0;
   endtask
 
+  // A write whose address and data are taken together at clk_axi edge E,
+  // with bready low, and axi_rst_n falling in the low phase of clk after E.
+  // With power_on set, rst_n falls with it. The pins are driven here, with
+  // the master idle, and the reset is left asserted.
+  task automatic write_before_reset(input logic [11:0] address, input logic [31:0] data, input bit power_on);
+    longint taken;
+    @(negedge axi_clk);
+    s_axi_bready = 1'b0;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    taken = -1;
+    // awready rises at a clk_axi edge, and the next one takes the write
+    for (int i = 0; i < 16 && taken < 0; i++) begin
+      @(negedge clk);
+      if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) taken = cycle + 2;
+    end
+    if (taken < 0) fail($sformatf("write to %h not taken", address));
+    writes_open++;
+    while (cycle < taken) @(negedge clk);
+    #(sample_ns / 2.0);
+    axi_rst_n = 1'b0;
+    if (power_on) rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    writes_open--;
+  endtask
+
+  // A MODEL_DATA write whose address and data are taken at clk edge E, with
+  // rst_n falling just before edge E + fall_offset and rising three cycles
+  // later. The response must be the planned one. An OKAY write must have
+  // advanced MODEL_ADDR, and a refused one must not, and it is then written
+  // again as a host would.
+  task automatic model_write_at_reset(input logic [15:0] entry, input int fall_offset, input logic [1:0] planned);
+    longint taken;
+    logic [1:0] response;
+    logic [31:0] address_before;
+    logic [31:0] address_after;
+    reg_read(MODEL_ADDR, address_before);
+    @(negedge axi_clk);
+    s_axi_bready = 1'b1;
+    s_axi_awaddr = MODEL_DATA;
+    s_axi_wdata = {16'h0, entry};
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    taken = -1;
+    for (int i = 0; i < 16 && taken < 0; i++) begin
+      @(negedge clk);
+      if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) taken = cycle + 2;
+    end
+    if (taken < 0) fail("MODEL_DATA write not taken");
+    writes_open++;
+    response = 2'bxx;
+    fork
+      begin
+        while (cycle < taken + fall_offset - 1) @(negedge clk);
+        #(sample_ns / 2.0);
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        // The response is offered from E and taken at the next clk_axi edge
+        while (cycle < taken) @(negedge clk);
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        #(axi_sample_ns);
+        if (s_axi_bvalid === 1'b1) response = s_axi_bresp;
+        @(negedge axi_clk);
+        writes_open--;
+      end
+    join
+    repeat (12) @(negedge clk);
+    reg_read(MODEL_ADDR, address_after);
+    $display("MODEL_DATA write taken at clk edge %0d, rst_n falling before edge %0d: %b, MODEL_ADDR %h to %h",
+             taken, taken + fall_offset, response, address_before[11:0], address_after[11:0]);
+    if (response !== planned) begin
+      fail($sformatf("MODEL_DATA write with rst_n falling before edge E%s%0d answered %b, expected %b",
+                     (fall_offset < 0) ? "-" : "+", (fall_offset < 0) ? -fall_offset : fall_offset, response, planned));
+    end
+    if (address_after[11:0] !== address_before[11:0] + ((response === OKAY) ? 12'd1 : 12'd0)) begin
+      fail($sformatf("MODEL_DATA write answered %b moved MODEL_ADDR from %h to %h", response, address_before[11:0],
+                     address_after[11:0]));
+    end
+    if (response !== OKAY) reg_write(MODEL_DATA, {16'h0, entry});
+  endtask
+
   task automatic expect_power_on_values();
     reg_expect(CTRL, 32'h0, 32'h1);
     reg_expect(COSTS, 32'h0, 32'h00FF_FFFF);
@@ -1678,6 +1768,38 @@ module fvit_tb;
     reg_expect(CTRL, 32'h1, 32'h1);
     wait_results(3, 15000);
     expect_counters(3, 10, 0, 0);
+
+    // Each register that a write reaches, with the AXI reset asserting in
+    // the clk cycle after the write is taken. ERRORS[4] is set first, by a
+    // refused model write, and the write to MODEL_DATA must advance MODEL_ADDR.
+    phase = "AXI reset just after a write is taken";
+    set_run(1'b0);
+    wait_drained(20000);
+    reg_write(MODEL_ADDR, 32'h0000_0A00);
+    for (int i = 0; i < 6; i++) begin
+      logic [11:0] address;
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic [31:0] mask;
+      case (i)
+        0: {address, data, expected, mask} = {COSTS, 32'h0012_3457, 32'h0012_3457, 32'h00FF_FFFF};
+        1: {address, data, expected, mask} = {THRESHOLD, 32'h0000_4567, 32'h0000_4567, 32'h0001_FFFF};
+        2: {address, data, expected, mask} = {MODEL_DATA, 32'h0000_5678, 32'h0000_0A01, 32'h0000_0FFF};
+        3: {address, data, expected, mask} = {MODEL_ADDR, 32'h0000_0ABC, 32'h0000_0ABC, 32'h0000_0FFF};
+        4: {address, data, expected, mask} = {CTRL, 32'h0000_0001, 32'h0000_0001, 32'h0000_0001};
+        default: {address, data, expected, mask} = {ERRORS, 32'h0000_0010, 32'h0000_0000, 32'h0000_001F};
+      endcase
+      if (address == ERRORS) begin
+        reg_write_expect(MODEL_DATA, 32'h0000_1111, SLVERR);
+        reg_expect(ERRORS, 32'h10, 32'h1F);
+      end
+      write_before_reset(address, data, 1'b0);
+      repeat (6) @(negedge axi_clk);
+      axi_rst_n = 1'b1;
+      reg_expect((address == MODEL_DATA) ? MODEL_ADDR : address, expected, mask);
+    end
+    set_run(1'b0);
+    wait_drained(5000);
   endtask
 
   // Power-on in both release orders, configuration and model writes in rst_n, registers
@@ -1741,6 +1863,45 @@ module fvit_tb;
     set_run(1'b0);
     reg_expect(STATUS, 32'h1, 32'h3);
 
+    // Addresses are of 32-bit words, so bits 1:0 of awaddr and araddr are ignored
+    phase = "address bits 1:0";
+    for (int offset = 1; offset < 4; offset++) begin
+      logic [11:0] low;
+      low = 12'(offset);
+      reg_expect(CONFIG | low, {16'h0, 8'd8, 8'(acs_cells)}, 32'hFFFF_FFFF);
+      reg_write(THRESHOLD | low, 32'h0000_1230 + 32'(offset));
+      reg_expect(THRESHOLD, 32'h0000_1230 + 32'(offset), 32'h0001_FFFF);
+      reg_write(COSTS | (12'h3 ^ low), 32'h0045_6700 + 32'(offset));
+      reg_expect(COSTS | low, 32'h0045_6700 + 32'(offset), 32'h00FF_FFFF);
+      reg_write(MODEL_ADDR | low, 32'h0000_0900 + 32'(offset));
+      reg_expect(MODEL_ADDR | low, 32'h0000_0900 + 32'(offset), 32'h0000_0FFF);
+      reg_write(CTRL | low, 32'h1);
+      reg_expect(CTRL | (12'h3 ^ low), 32'h1, 32'h1);
+      reg_expect(STATUS | low, 32'h0, 32'h3);
+      reg_write_expect(MODEL_DATA | low, 32'h0000_2222, SLVERR);
+      reg_expect(MODEL_ADDR, 32'h0000_0900 + 32'(offset), 32'h0000_0FFF);
+      reg_expect(ERRORS | low, 32'h10, 32'h1F);
+      reg_write(ERRORS | (12'h3 ^ low), 32'h10);
+      reg_expect(ERRORS, 32'h0, 32'h1F);
+      reg_write(CTRL | low, 32'h0);
+      reg_expect(STATUS | low, 32'h1, 32'h3);
+      reg_write(MODEL_DATA | low, 32'h0000_3333);
+      reg_expect(MODEL_ADDR, 32'h0000_0901 + 32'(offset), 32'h0000_0FFF);
+      reg_expect(MODEL_DATA | low, 32'h0, 32'hFFFF_FFFF);
+      reg_expect(CHUNKS | low, 32'h0, 32'hFFFF_FFFF);
+      reg_expect(WINDOWS | low, 32'h0, 32'hFFFF_FFFF);
+      reg_expect(FRAMING | low, 32'h0, 32'h0000_FFFF);
+      reg_expect(DROPPED | low, 32'h0, 32'h0000_FFFF);
+      reg_expect(MATCHES | low, 32'h0, 32'hFFFF_FFFF);
+      reg_write_expect(CONFIG | low, 32'h0, SLVERR);
+      reg_write_expect(MATCHES | low, 32'h0, SLVERR);
+      reg_write_expect(12'h040 | low, 32'h1, SLVERR);
+      axi_read(12'h018 | low, value, response);
+      if (response !== SLVERR || value !== 32'h0) begin
+        fail($sformatf("read of %h gives %h, response %b", 12'h018 | low, value, response));
+      end
+    end
+
     phase = "configuration during rst_n";
     reg_write(MODEL_ADDR, 32'h0000_0080);
     assert_main_reset();
@@ -1791,7 +1952,19 @@ module fvit_tb;
     repeat (8) @(negedge clk);
     if (axi_cycle - edges != 8) fail($sformatf("%0d axi_clk edges in 8 cycles of test mode", axi_cycle - edges));
     test_mode = 1'b0;
+
+    // clk_axi stops with the write still in the request flops, which must not
+    // apply it once power-on ends
+    phase = "power-on right after a write is taken";
+    reg_write(THRESHOLD, 32'h0000_0765);
+    write_before_reset(COSTS, 32'h0012_3457, 1'b1);
+    power_on(1'b1);
+    expect_power_on_values();
+    reg_expect(THRESHOLD, 32'h0, 32'h0001_FFFF);
   endtask
+
+  // AAAAAA, CCCCCC, GGGGGG and TTTTTT, entries 0 to 3 of their groups
+  logic [11:0] homopolymer [4] = '{12'h000, 12'h555, 12'hAAA, 12'hFFF};
 
   // Pore-model reload through the drained state, run bit cleared inside a chunk
   task automatic test_reload();
@@ -1880,6 +2053,52 @@ module fvit_tb;
     for (c = single; c < single + 8; c++) queue_chunk_windows(c, 0);
     wait_results(11, 20000);
     expect_counters(11, 19, 0, 0);
+    reg_expect(ERRORS, 32'h0, 32'h1F);
+
+    // Eight copies of one window, one per lane: 25 bases each of A, C and G,
+    // then T. The events stay 64 at a time on the means of AAAAAA, CCCCCC,
+    // GGGGGG and TTTTTT, which are entries 0 to 3 of their groups, so the
+    // score depends on each of them. The groups hold other values first.
+    phase = "model writes met by the main reset";
+    set_run(1'b0);
+    wait_drained(20000);
+    c = new_chunk();
+    for (int i = 0; i < 8; i++) begin
+      w = copy_window(c, chunk_window_list[later][0]);
+      for (int b = 0; b < 101; b++) window_bases[w][2 * b +: 2] = (b < 75) ? 2'(b / 25) : 2'd3;
+      for (int p = 0; p < 96; p++) group_needed[kmer(window_bases[w], p) >> 2] = 1'b1;
+    end
+    window_last[w] = 1'b1;
+    for (int e = 0; e < 4; e++) begin
+      group_loaded[homopolymer[e] >> 2] = 1'b0;
+      pore[homopolymer[e]] = {12'd1600 + 12'(700 * e), 4'd2};
+      for (int m = 64 * e; m < 64 * e + 64; m++) chunk_events[c][m] = {12'd1000 + 12'(700 * e), 4'h0};
+    end
+    load_pore_model();
+
+    // In group e the reset meets entry e, falling before edge E+e+1, so
+    // before each of the four edges after the one that takes the write. Two
+    // more writes have it fall before E and before E-1, which the registered
+    // view of the reset answers OKAY and SLVERR.
+    for (int e = 0; e < 4; e++) begin
+      int first_entry;
+      first_entry = int'(homopolymer[e]) & 12'hFFC;
+      for (int i = 0; i < 4; i++) pore[first_entry + i] = random_entry();
+      pore[homopolymer[e]] = {12'd1000 + 12'(700 * e), 4'd1};
+      reg_write(MODEL_ADDR, 32'(first_entry));
+      for (int i = 0; i < 4; i++) begin
+        if (i == e) model_write_at_reset(pore[first_entry + i], e + 1, OKAY);
+        else if (e < 2 && i == 3) model_write_at_reset(pore[first_entry + i], -e, (e == 0) ? OKAY : SLVERR);
+        else reg_write(MODEL_DATA, {16'h0, pore[first_entry + i]});
+      end
+      group_loaded[first_entry >> 2] = 1'b1;
+    end
+    align_chunk(c);
+    set_run(1'b1);
+    queue_chunk(c, 0);
+    queue_chunk_windows(c, 0);
+    wait_results(12, 20000);
+    expect_counters(1, 8, 0, 0);
     reg_expect(ERRORS, 32'h0, 32'h1F);
   endtask
 
