@@ -273,12 +273,15 @@ yet seen their ``last`` window, oldest first.
    * - held window still matches nothing after the next header
      - dropped (ERRORS[2], DROPPED)
    * - 257th or later window of one chunk
-     - dropped (ERRORS[2], DROPPED)
+     - dropped (ERRORS[2], DROPPED), but its ``last`` still closes the chunk.
+       An ``empty`` one closes the chunk and is not counted as dropped.
    * - ``empty``
      - closes the chunk, nothing aligned
 
 The tags of the last two chunks closed by an unmatched window are kept until
 a window matches an open chunk. The main reset clears them with the chunks.
+A later chunk that reuses a kept tag loses, in the same way, any window that
+comes before its header is taken.
 
 For example, with both event slots full the seed lookup may already send the
 first window of chunk C while C's header waits on ``ev_*``. The window is held,
@@ -317,6 +320,7 @@ One result leaves per chunk, in chunk order.
      - empty, set when no window of the chunk was aligned
    * - [18]
      - error, set when the chunk lost its event framing or its ``last`` window
+       (for two open chunks with one tag, see Where requests meet)
    * - [23:19]
      - zero
    * - [40:24]
@@ -453,11 +457,15 @@ reset is not active, both as they were just before ``clk`` edge E-1, where E
 is the ``clk_axi`` edge that takes the write. It then writes the entry at
 MODEL_ADDR into every lane, and MODEL_ADDR increments, from 4095 to 0,
 whatever the main reset does after edge E-1. Otherwise it ends with SLVERR,
-sets ERRORS[4] and changes nothing. Entries must be written in groups of four
-in ascending order, starting at a multiple of four. A group written otherwise
-leaves its four entries undefined. The entry format is mean[11:0] in bits 15:4
-and spread code in bits 3:0. The pore-model contents survive both resets and
-are undefined after power-up.
+changes nothing and sets ERRORS[4], unless the main reset holds ERRORS clear.
+A MODEL_DATA write with a partial strobe ends with SLVERR, changes nothing and
+leaves ERRORS[4] clear in every state. Entries must be written in groups of
+four in ascending order, starting at a multiple of four. A group written
+otherwise leaves its four entries undefined. A main reset between the entries
+of a group does not break it: the lanes keep its first entries, and the host
+resumes at MODEL_ADDR. The entry format is mean[11:0] in bits 15:4 and spread
+code in bits 3:0. The pore-model contents survive every reset, the power-on
+reset included, and are undefined only after the supply comes up.
 
 Where requests meet
 ===================
@@ -493,7 +501,11 @@ Where requests meet
      - all are taken in that cycle. The chunk's best result is the same in
        any arrival order.
    * - two open chunks with the same read tag
-     - a window goes to the older one that has not seen ``last``
+     - a window goes to the older one that has not seen ``last``. If the
+       older one lost its ``last`` window, the younger one's windows are
+       aligned for it, so the older one ends without the error bit (its
+       result may use the younger one's candidates), and the younger one
+       ends with an error result.
    * - window that matches no open chunk, and a header with another tag
        taken on ``ev_*`` in the same few cycles
      - Let E be the ``clk`` edge that takes the window's second beat. A
@@ -562,15 +574,15 @@ edge.
      - While asserted
      - Mid-transfer and after
    * - main (``rst_n``)
-     - ``ev_ready``, ``win_ready`` and ``res_valid`` are low. STATUS[1] reads
-       1. AXI answers. Configuration writes take effect, and MODEL_DATA
-       writes end with SLVERR and no effect.
+     - ``ev_ready`` and ``win_ready`` fall as soon as ``rst_n`` falls, and
+       ``res_valid`` at the reset's first ``clk`` edge. STATUS[1] reads 1. AXI
+       answers. Configuration writes take effect, and MODEL_DATA writes are
+       refused as given with MODEL_DATA.
      - every open chunk, held window and pending result is lost with no
        result, and a result offered on ``res_*`` is withdrawn. Counters and
        ERRORS are cleared. Both receivers then expect a first beat, so the
        rest of an interrupted chunk or window is discarded and counted as
-       framing. Configuration and the pore model are kept, and a group of
-       pore-model entries can be continued at MODEL_ADDR.
+       framing. Configuration and the pore model are kept.
    * - AXI (``axi_rst_n``)
      - the AXI ready and valid outputs are low. Streams and alignment run on.
      - a write whose address and data were both taken has taken effect, and
@@ -579,7 +591,8 @@ edge.
        After a lost MODEL_DATA response the host reads MODEL_ADDR to learn
        whether the entry was written.
    * - power-on (both low)
-     - ``axi_clk`` is stopped. Both other resets are also asserted.
+     - ``axi_clk`` gives at most one more edge, at the first ``clk`` edge of
+       the reset, and then stops. Both other resets are also asserted.
      - CTRL, COSTS, THRESHOLD and MODEL_ADDR read zero. ``axi_clk`` starts
        when either input rises. The AXI reset ends at the second ``clk_axi``
        edge at which ``axi_rst_n`` is high, so the AXI side leaves reset on a
