@@ -10,10 +10,10 @@ CI_JOBS ?= 4
 
 # The function checks run beside the flow, and the checks of its results
 # start once it ends, the longest first. The top's layout check is split in
-# two runs, since its two supply nets take most of its time.
+# three runs, since its routing and its two supply nets take most of its time.
 CI_FUNCTION_CHECKS := $(foreach level,$(LEVELS),function-$(level))
-CI_LAYOUT_CHECKS := layout-grid-fvit_top layout-fvit_top layout-fvit_lane \
-  $(foreach level,$(LEVELS),early-$(level) slack-$(level) equiv-$(level) floorplan-$(level) spares-$(level))
+CI_LAYOUT_CHECKS := layout-routing-fvit_top layout-grid-fvit_top layout-fvit_top layout-fvit_lane \
+  $(foreach level,$(LEVELS),early-$(level) slack-$(level) equiv-$(level) floorplan-$(level) spares-$(level) router-drc-$(level))
 CI_CHECKS := $(CI_FUNCTION_CHECKS) flow $(CI_LAYOUT_CHECKS)
 CI_RESULTS := $(BUILD)/ci/results
 
@@ -59,15 +59,22 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 ci-flow:
 	$(MAKE) final
 
-# Placement legality, macros and supply connections of the final DEF
+# Placement legality, macros, supply connections and routing of the final DEF
 ci-layout-fvit_lane:
-	signoff run signoff/fvit_lane.toml -j $(CI_THREADS) --only placement,macros,grid --out $(BUILD)/ci/layout-fvit_lane
+	signoff run signoff/fvit_lane.toml -j $(CI_THREADS) --only placement,macros,grid,routing --out $(BUILD)/ci/layout-fvit_lane
 
 ci-layout-fvit_top:
 	signoff run signoff/fvit_top.toml -j $(CI_THREADS) --only placement,macros --out $(BUILD)/ci/layout-fvit_top
 
 ci-layout-grid-fvit_top:
 	signoff run signoff/fvit_top.toml -j $(CI_THREADS) --only grid --out $(BUILD)/ci/layout-grid-fvit_top
+
+ci-layout-routing-fvit_top:
+	signoff run signoff/fvit_top.toml -j $(CI_THREADS) --only routing --out $(BUILD)/ci/layout-routing-fvit_top
+
+# Router DRC violations of the detailed route, the ECO and the final database
+$(addprefix ci-router-drc-,$(LEVELS)): ci-router-drc-%:
+	$(MAKE) --no-print-directory check-router-drc-$*
 
 # Constraints and taps of the placed DEF in every mode and corner
 $(addprefix ci-early-,$(LEVELS)): ci-early-%:

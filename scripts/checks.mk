@@ -5,9 +5,10 @@ include tools/simulation.mk
 CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_TARGETS := check-flat-timing check-clock-tree check-cell-mix check-utilization check-ir-levels \
-  check-known-outputs check-scan-shift check-lane-invariants check-spares
+  check-known-outputs check-scan-shift check-lane-invariants check-spares check-router-drc
 
-.PHONY: checks $(CHECK_TARGETS) check-placed-views check-cell-models check-spares-fvit_lane check-spares-fvit_top
+.PHONY: checks $(CHECK_TARGETS) check-placed-views check-cell-models check-spares-fvit_lane check-spares-fvit_top \
+  check-router-drc-fvit_lane check-router-drc-fvit_top
 
 # Every check runs even when one before it fails
 checks:
@@ -134,6 +135,18 @@ check-spares-fvit_lane check-spares-fvit_top: check-spares-%:
 	  $(if $(filter fvit_top,$*),LANE_VIEWS=$(LANE_VIEWS)) \
 	  openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_spares.tcl > $(CHECKS)/spares_$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|OPEN|FAIL|figures|Error)' $(CHECKS)/spares_$*.log; exit $$status
+
+# Router DRC violations of each level, from the reports of detailed routing,
+# the ECO's reroute and the final check-only pass
+check-router-drc:
+	@failed=0; \
+	for level in fvit_lane fvit_top; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-router-drc-$$level || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+check-router-drc-fvit_lane check-router-drc-fvit_top: check-router-drc-%:
+	@tclsh scripts/check_router_drc.tcl $* $(BUILD)/$*
 
 # IR drop of both levels together, from their sign-off reports
 IR_REPORT_fvit_lane ?= $(BUILD)/signoff/fvit_lane/report.json

@@ -188,13 +188,13 @@ Tools the project needs, besides the ASAP7 platform of OpenROAD-flow-scripts
 | command | what it does |
 | --- | --- |
 | `make` | every level from RTL to GDS, with the lane's views for the top |
-| `make ci` | the test command: bench, mutants and coverage, the flow at full size through routing, early sign-off, floorplan and scan targets, the spare check, slack, equivalence, and release 2.1's patched bench and ECO with its proof, spare list, GDS comparison and sign-off's equiv, rtl and frozen checks, four at a time ([runs/ci-time.rst](runs/ci-time.rst)) |
+| `make ci` | the test command: bench, mutants and coverage, the flow at full size through routing, the router's DRC reports and sign-off's routing check of both levels, early sign-off, floorplan and scan targets, the spare check, slack, equivalence, and release 2.1's patched bench and ECO with its proof, spare list, GDS comparison and sign-off's equiv, rtl and frozen checks, four at a time ([runs/ci-time.rst](runs/ci-time.rst)) |
 | `make views` | the hand-off views of both levels under `build/NAME/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, power-connected netlist, SPEF, SDC of each mode |
 | `make handoff` | the views, the per-lane port budgets, the insertion delay report, and the lane's LEF compared with release 1.0's |
 | `make lef-compare` | rebuilds release 1.0's lane LEF from commit 229d82d under `build/release-1.0/` and fails on a change of pins, pin order, pin shapes or outline against this release's (`build/fvit_lane/views/lef_compare.txt`) |
 | `make signoff` | `signoff run` whole at every level, lane first, then `make handoff`, the project's own checks on the hand-off netlists and SPEF, and `make check-faults`; then the same for release 2.1 (`fvit_lane_status`, `fvit_top_status`, `make handoff-status`, `make signoff-status-checks`) |
 | `make release` | `make signoff` with `signoff run --release` at every configuration |
-| `make checks` | the project's own checks (flat timing, insertion and skew, cell mix, utilization, combined IR drop, four-state run, scan shift, lane invariants, spares); `FLAT_SOURCE=views` times the routed levels |
+| `make checks` | the project's own checks (flat timing, insertion and skew, cell mix, utilization, combined IR drop, four-state run, scan shift, lane invariants, spares, router DRC reports); `FLAT_SOURCE=views` times the routed levels |
 | `make check-spares` | the spare check of both levels on the last DEF: group count, each group's 15 cells and masters, tie-offs, unconnected outputs, the spare flops' clock, scan enable and chains, fixed places, and every register within 20 um of a group |
 | `make check-faults` | bad inputs that the flat timing, clock tree and combined IR drop checks must fail on; the other own checks' faults are `[[fault]]` entries of sign-off |
 | `make status-eco` | release 2.1's ECO stage on release 2.0's routed top, under `build/status/fvit_top` with its list of used spares and moved pins (`make status-gds` merges its GDS) |
