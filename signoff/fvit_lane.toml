@@ -101,6 +101,13 @@ says = "FAIL routed_setup/fvit_lane/func/SS:"
 needs = ["build/fvit_lane/final.odb"]
 
 [[fault]]
+name = "own_lane_wire_short"
+build = "make fault-lane-wire-short THREADS=3"
+command = "make ci-router-drc-fvit_lane"
+says = "FAIL router_drc/fvit_lane/final/Short:"
+needs = ["build/fvit_lane/final.def"]
+
+[[fault]]
 name = "own_lane_spare_group_removed"
 build = "tclsh tests/faults/remove_spare_group.tcl build/fvit_lane/final.def spare_11"
 command = "make check-spares-fvit_lane CHECK_THREADS=3"

@@ -8,6 +8,16 @@
 fault-lane-rvt-only:
 	DB_FILE=$(BUILD)/fvit_lane/final.odb $(PNR) tests/faults/rvt_only.tcl > /dev/null
 
+# Routed lane with a wire of ld_valid laid over ld_data[0]
+# A build step of the lane's sign-off faults. It damages the final DEF in
+# place, then the router's check-only pass writes the final DRC report anew
+# from it, as the final stage does.
+.PHONY: fault-lane-wire-short
+fault-lane-wire-short:
+	tclsh tests/faults/short_wire.tcl $(BUILD)/fvit_lane/final.def ld_valid 'ld_data[0]'
+	DEF_FILE=$(BUILD)/fvit_lane/final.def DRC_REPORT=$(BUILD)/fvit_lane/final_drc.rpt \
+	  $(PNR) -log $(BUILD)/fvit_lane/logs/fault_route_check.log tests/faults/route_check.tcl > /dev/null
+
 # Faults planted here: make check-faults
 # The flat clock tree and timing checks read both levels' netlists and SPEF,
 # and the combined IR drop check reads both levels' sign-off reports. Those
