@@ -74,7 +74,11 @@ fails on the report, where the undamaged copy passed::
 The build step and ``make ci-router-drc-fvit_lane`` were run by hand in a
 copy of the project, in the order that sign-off takes, and the CI job's own
 recipe (``ci-job-router-drc-fvit_lane``) recorded exit status 2 for it.
-Sign-off's ``faults`` check has not run the entry yet.
+Sign-off's ``faults`` check on the lane (``--only faults``) then planted it
+with the lane's six other faults::
+
+    PASS  faults       7 of 7 items passed, 56 s
+            pass own_lane_wire_short: the command exited with 2 and printed 'FAIL router_drc/fvit_lane/final/Short:'
 
 Sign-off's ``routing`` on the same damaged DEF failed as well::
 
