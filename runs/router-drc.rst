@@ -20,8 +20,9 @@ other own checks, and a report without violations is one item of its own.
 A missing report, or a line that is neither a violation's type, sources
 nor box, fails the report's item, since its violations could not be
 counted. The lane's ECO stage reroutes only when its timing repair runs,
-and otherwise writes no report, so the ECO report is read when the stage's
-log has its ``eco: after`` line. Without that log the item fails.
+and otherwise writes no report. A missing ECO report passes only where the
+stage's log shows the repair skipped (an ``eco: before`` line and no
+``eco: after`` line), and an ECO report that is present is always read.
 
 ``make check-router-drc`` runs it on both levels and is one of
 ``make checks``. CI runs it as ``router-drc-fvit_lane`` and

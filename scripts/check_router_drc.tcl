@@ -49,30 +49,29 @@ proc read_report {path} {
 }
 
 # Reports of detailed routing, the ECO's reroute and the final check-only pass
-# The ECO stage reroutes only when its timing repair runs, which its log
-# shows by an "eco: after" line. Without it the stage writes no report.
+# The ECO stage reroutes only when its timing repair runs, and otherwise
+# writes no report. A missing ECO report therefore passes only where the
+# stage's log shows the repair skipped, with its "eco: before" line and no
+# "eco: after" line.
 set eco_log [file join $results logs 7_eco.log]
-set eco_routed ""
+set eco_skipped 0
 if {[file readable $eco_log]} {
   set stream [open $eco_log]
-  set eco_routed [regexp -line {^eco: after} [read $stream]]
+  set text [read $stream]
   close $stream
+  set eco_skipped [expr {[regexp -line {^eco: before} $text] && ![regexp -line {^eco: after} $text]}]
 }
 
 set seen [dict create]
 foreach {stage report} {route 6_route_drc.rpt eco 7_eco_drc.rpt final final_drc.rpt} {
   set key router_drc/$level/$stage
   set path [file join $results $report]
-  if {$stage eq "eco" && $eco_routed eq ""} {
-    check_result $key 0 "no log $eco_log, so whether the ECO rerouted is unknown"
-    continue
-  }
-  if {$stage eq "eco" && !$eco_routed} {
-    check_result $key 1 "the ECO stage made no detailed route"
-    continue
-  }
   if {![file readable $path]} {
-    check_result $key 0 "no report $path"
+    if {$stage eq "eco" && $eco_skipped} {
+      check_result $key 1 "the ECO stage made no detailed route"
+    } else {
+      check_result $key 0 "no report $path"
+    }
     continue
   }
   if {[catch {read_report $path} types]} {
