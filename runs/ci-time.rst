@@ -231,3 +231,53 @@ top's two function runs (685 and 710 s).
    * - ``layout-fvit_top``, ``layout-grid-fvit_top``
      - 594, 540 and 460, 447
      - after the flow
+
+Routing
+-------
+
+CI now reads the router's DRC reports of both levels
+(``router-drc-fvit_lane`` and ``router-drc-fvit_top``) and runs sign-off's
+``routing`` check at both levels, in the lane's layout run and in a run of
+its own at the top, ``layout-routing-fvit_top``, which is the first to
+start when the flow ends (runs/router-drc.rst).
+
+A dry run of ``.ci/run`` on a clean clone of ac0e977, with an empty HOME,
+four threads in every job (the flow included) and at low priority, gave
+``19 passed, 0 failed`` in 1,213 s (20 minutes). A whole sign-off run and a
+layout flow ran beside it. The flow and the top's routing
+make the longest path (270 s and 943 s), and the top's function run and
+its other two layout runs end well inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Time (s)
+     - Started
+   * - ``layout-routing-fvit_top``
+     - 943
+     - after the flow
+   * - ``function-fvit_top``
+     - 787
+     - at once
+   * - ``layout-fvit_top``, ``layout-grid-fvit_top``
+     - 625, 573
+     - after the flow
+   * - ``function-fvit_lane``
+     - 313
+     - at once
+   * - ``flow``
+     - 270
+     - at once
+   * - ``layout-fvit_lane``
+     - 192
+     - after the flow
+   * - ``early-fvit_lane``, ``early-fvit_top``
+     - 99, 55
+     - after the flow
+   * - ``router-drc-fvit_lane``, ``router-drc-fvit_top``
+     - under 1 each
+     - after the flow
+   * - the spare, slack, equivalence and floorplan checks
+     - 3 to 41 each
+     - after the flow

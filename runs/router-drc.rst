@@ -46,14 +46,16 @@ CI time
 
 The own check reads the reports in under a second. Sign-off's ``routing``
 took 173 s at the lane and 895 s (and 11 GB) at the top, each on four
-threads, one after the other, while another sign-off run and a bench
-compile shared the machine (load 5 to 9). Added to the top's placement
-run, which took 460 s in the last dry run, the top's routing would have
-made that job about 1,350 s and the longest path about 26 minutes. As a
-run of its own that starts when the flow ends, it overlaps the top's
-function run and its other two layout runs, and we expect the longest path
-to be the flow and this run, about 18 minutes. The lane's layout run grows
-from about 50 s to about 220 s and stays off the longest path.
+threads, one after the other, with other runs beside them. Added
+to the top's placement run, which took 460 s in the last dry run, the
+top's routing would have made that job about 1,350 s and the longest path
+about 26 minutes. As a run of its own that starts when the flow ends, it
+overlaps the top's function run and its other two layout runs.
+
+A dry run of ``.ci/run`` on a clean clone of ac0e977 gave ``19 passed, 0
+failed`` in 1,213 s (20 minutes). The flow (270 s) and the top's routing
+(943 s) were the longest path, and the lane's layout run took 192 s
+(runs/ci-time.rst).
 
 Fault
 -----
@@ -78,7 +80,7 @@ recipe (``ci-job-router-drc-fvit_lane``) recorded exit status 2 for it.
 Sign-off's ``faults`` check on the lane (``--only faults``) then planted it
 with the lane's six other faults::
 
-    PASS  faults       7 of 7 items passed, 56 s
+    PASS  faults       7 of 7 items passed, 54 s
             pass own_lane_wire_short: the command exited with 2 and printed 'FAIL router_drc/fvit_lane/final/Short:'
 
 Sign-off's ``routing`` on the same damaged DEF failed as well::
@@ -107,10 +109,10 @@ Results
      - CI before
      - CI now
    * - ``ld_valid`` laid over ``ld_data[0]`` on M5
-     - passed
+     - not judged
      - ``router-drc-fvit_lane`` and ``layout-fvit_lane`` fail
    * - ``ld_valid`` unrouted
-     - passed
+     - not judged
      - ``layout-fvit_lane`` fails
 
 Not checked
@@ -118,5 +120,5 @@ Not checked
 
 The fault was planted in the lane only. The top's reports are read by the
 same script, and its routing by the same sign-off check, but no top
-database was damaged. No dry run of the whole of CI was made with these
-jobs, so the times above are those of single runs.
+database was damaged. The times were measured beside other runs, so they
+are upper bounds.
