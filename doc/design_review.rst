@@ -390,6 +390,46 @@ form.
        against a header one edge on either side, and a stray with two chunks
        waiting)
 
+Resets and the register port
+============================
+
+The register port's apply term and the reset of the pore-model path (the
+specification, Clocks, resets and test) change the reset scheme, so the cases
+that led to them are kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A COSTS write is taken at ``clk_axi`` edge E with ``bready`` low, and
+       ``axi_rst_n`` falls before ``clk`` edge E+1. The AXI reset blocks the
+       apply term of about 100 ``clk`` flops, so the write is lost, and a
+       fall near a ``clk`` edge could load part of a register.
+     - high
+     - Apply is qualified by a ``clk`` flop that the power-on reset clears
+       and the first ``clk_axi`` edge after it sets, so no asynchronous reset
+       reaches a ``clk`` flop's data or load enable.
+     - ``resets`` (a write to each writable register just before an AXI
+       reset) and ``power_on`` (a write taken as power-on asserts)
+   * - R2
+     - A MODEL_DATA write is answered OKAY and advances MODEL_ADDR, and
+       ``rst_n`` falls before the word has passed the model load, the lane
+       link and the lane's model write, all of which the main reset clears.
+       The lanes keep the old entry.
+     - high
+     - The model word's path completes whatever the main reset does: the
+       model load and the link's valid flops take the power-on reset, and
+       the lane takes a MODEL word even in reset. One ``clk`` flop of the main
+       reset decides both the response and the increment.
+     - ``reload`` (the main reset falling at each edge from E-1 to E+4 of an
+       entry's write)
+
 Settled while writing the specification
 =======================================
 
