@@ -88,7 +88,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	  || { tail -20 $$(@D)/logs/1_synth.log; exit 1; }
 
 $(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.stamp FORCE
-	$$(call stamp,$$< flow/floorplan_$(subst fvit_,,$(1)).tcl flow/scan_swap.tcl flow/spares.tcl $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
+	$$(call stamp,$$< flow/floorplan_$(subst fvit_,,$(1)).tcl $(if $(filter fvit_lane,$(1)),flow/lane_pins.tcl) flow/scan_swap.tcl flow/spares.tcl $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp | $(BUILD)/$(1)/1_synth.v
 	$$(call run_stage,$(1),floorplan_$(subst fvit_,,$(1)),2_floorplan)

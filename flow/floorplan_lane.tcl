@@ -91,8 +91,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # The clock pin sits in the middle of the edge, where the top's trunk ends.
 place_pin -pin_name clk -layer M5 -location [list [expr {$lane_width / 2}] $lane_height] \
   -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude bottom:* \
-  -corner_avoidance 5
+
+# Every other pin keeps its place in release 1.0's abstract, which chip
+# floorplans were made for. The pin placer's own choice follows the netlist,
+# so any change of the lane's logic would move them.
+source $flow_dir/lane_pins.tcl
 
 source $flow_dir/scan_swap.tcl
 

@@ -74,4 +74,4 @@ release-1.0-lef: $(RELEASE_1_0)/src/Makefile
 
 lef-compare: $(LANE_VIEW_DIR)/fvit_lane.lef release-1.0-lef
 	tclsh eco/lef_compare.tcl $(RELEASE_1_0_LEF) $(LANE_VIEW_DIR)/fvit_lane.lef $(LANE_VIEW_DIR)/lef_compare.txt \
-	  "release 1.0" "release 2.0"
+	  "release 1.0" "this layout"
