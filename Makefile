@@ -100,7 +100,7 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.stamp | $(BUILD)/$(1)/2_floorplan.o
 	$$(call run_stage,$(1),pdn_$(subst fvit_,,$(1)),3_pdn)
 
 $(BUILD)/$(1)/4_place.stamp: $(BUILD)/$(1)/3_pdn.stamp FORCE
-	$$(call stamp,$$< flow/place.tcl flow/scan_stitch.tcl $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
+	$$(call stamp,$$< flow/place.tcl flow/spare_reach.tcl flow/scan_stitch.tcl $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp | $(BUILD)/$(1)/3_pdn.odb
 	$$(call run_stage,$(1),place,4_place)
@@ -115,7 +115,7 @@ $(BUILD)/$(1)/4_place.png: $(BUILD)/$(1)/4_place.stamp flow/picture.tcl | $(BUIL
 # Clock tree, routing and the ECO are timed at SS for setup and FF for hold,
 # the scan shift mode at FF for hold
 $(BUILD)/$(1)/5_cts.stamp: $(BUILD)/$(1)/4_place.stamp FORCE
-	$$(call stamp,$$< flow/cts.tcl flow/modes.tcl constraints/$(1).shift.sdc $(if $(filter fvit_top,$(1)),flow/clock_trunk.tcl flow/clock_delays.tcl) $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
+	$$(call stamp,$$< flow/cts.tcl flow/spare_reach.tcl flow/modes.tcl constraints/$(1).shift.sdc $(if $(filter fvit_top,$(1)),flow/clock_trunk.tcl flow/clock_delays.tcl) $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp | $(BUILD)/$(1)/4_place.odb
 	$$(call run_stage,$(1),cts,5_cts,CORNERS="SS FF" SHIFT_SDC_FILE=constraints/$(1).shift.sdc)

@@ -137,6 +137,12 @@ report_clock_skew
 # top reads hold a few ps worse than the lane alone.
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+
+# Repair moves cells off the supply rails that sag most and along late
+# paths, registers too, and once took four link registers 40 um from every
+# spare group. Only those past 19 um go back, to keep the repair's gains.
+set spare_reach_um 19.0
+source $flow_dir/spare_reach.tcl
 detailed_placement
 check_placement -verbose
 
