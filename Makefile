@@ -127,7 +127,7 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp | $(BUILD)/$(1)/5_cts.odb
 	$$(call run_stage,$(1),route,6_route,CORNERS="SS FF" SHIFT_SDC_FILE=constraints/$(1).shift.sdc)
 
 $(BUILD)/$(1)/7_eco.stamp: $(BUILD)/$(1)/6_route.stamp FORCE
-	$$(call stamp,$$< flow/eco.tcl flow/modes.tcl flow/port_hold_ss.tcl flow/clock_delays.tcl constraints/$(1).shift.sdc $(if $(filter fvit_top,$(1)),flow/trunk_balance.tcl flow/port_hold.tcl) $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
+	$$(call stamp,$$< flow/eco.tcl flow/modes.tcl flow/port_hold_ss.tcl flow/clock_delays.tcl constraints/$(1).shift.sdc $(if $(filter fvit_top,$(1)),flow/trunk_balance.tcl flow/port_setup.tcl flow/port_hold.tcl) $$(FLOW_COMMON) $$($(1)_SDC) $$(SDC_COMMON))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.stamp | $(BUILD)/$(1)/6_route.odb
 	$$(call run_stage,$(1),eco,7_eco,CORNERS="SS FF" SHIFT_SDC_FILE=constraints/$(1).shift.sdc)

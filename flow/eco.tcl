@@ -44,6 +44,7 @@ if {$level eq "fvit_top" || $setup_before < $setup_margin || $hold_before < 0 ||
   repair_timing -setup -setup_margin $setup_margin
 
   if {$level eq "fvit_top"} {
+    source $flow_dir/port_setup.tcl
     source $flow_dir/port_hold.tcl
     source $flow_dir/modes.tcl
   }
