@@ -1024,6 +1024,15 @@ keeps about 5 ps of margin in both modes. The repair adds delay on the port
 paths only, and the release's run record names the paths it took and what
 they cost in setup and area.
 
+The same reference moves the top's output setup the other way. Flat timing
+counts an output's budget from a lane register, which shares only the trunk
+with the launching top flop, while the top alone counts it from a later top
+register that shares most of the launch clock path and so gives
+reconvergence credit. One top read ``win_ready`` about 70 ps better alone
+than flat. The ECO stage therefore also times the top's maximum output
+delays from a lane clock pin plus the lane's mean insertion, and repairs
+setup against that before the port hold repair.
+
 Power
 =====
 
@@ -1231,7 +1240,10 @@ spare cells, so a metal-only change would have nothing to connect. Release
 1.1 and spare cells designed in. The RTL is release 1.1's patched copy, and
 the ports, pins, registers, outlines, floorplan, clock plan and every target
 stay as they are. The lane's LEF abstract keeps release 1.0's pins, pin order
-and outline. The release notes say how each earlier release is rebuilt from
+and outline. The lane floorplan places each pin from a table of release
+1.0's places, generated from that abstract, because the pin placer's own
+choice follows the netlist and moved nearly every pin once the lane's logic
+changed. The release notes say how each earlier release is rebuilt from
 its own commit.
 
 Spare groups
@@ -1412,7 +1424,9 @@ beyond 17 um. For example, the lane's logic above pore-model SRAM 3 and
 beside the event SRAM is about 23 um from the nearest point. Placement
 therefore moves any register that global placement left more than 17 um from
 every group along the line towards the nearest one, to 17 um, and
-legalization then shifts it by a site or two at most. The project's spare
+legalization then shifts it by a site or two at most. The clock tree stage's
+timing repair moves cells too, registers among them, so after it every
+register beyond 19 um is pulled back to 19 um the same way. The project's spare
 check (``make check-spares``) measures the reach of every register at both
 levels on the routed database, and checks each group's contents and tie-offs,
 that every spare flop is clocked and on a chain, and that no spare output is

@@ -25,3 +25,10 @@ top-19,fvit_top,final,20.3,0,9.0,1,0,160988,,,spares.rst
 lane-4,fvit_lane,final,0.1,0,8.4,2,0,13349,4.5,7.1,release-2.0.rst
 top-20,fvit_top,final,37.3,0,10.2,1,0,161138,37.0,9.9,release-2.0.rst
 top-20-status,fvit_top,metal-only ECO (release 2.1),34.2,0,10.2,0,0,161138,37.0,9.9,eco-status.rst
+top-21,fvit_top,final,50.6,0,10.3,1,0,161018,,,layout-repairs.rst
+lane-5,fvit_lane,final,12.0,0,8.2,1,0,13366,12.8,7.3,layout-repairs.rst
+top-22,fvit_top,final,25.3,0,9.9,1,0,161088,,,layout-repairs.rst
+lane-6,fvit_lane,final,0.8,0,10.1,3,0,13378,3.9,9.7,layout-repairs.rst
+top-23,fvit_top,final,39.0,0,11.0,1,0,161094,,,layout-repairs.rst
+top-24,fvit_top,final,34.4,0,10.5,1,0,161046,,,layout-repairs.rst
+top-25,fvit_top,final,22.7,0,10.5,1,0,161059,,,layout-repairs.rst
