@@ -161,4 +161,4 @@ pins, since the link inputs lie where they did. It is thin, as before
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+Sign-off of lane-6 and top-25 follows.
