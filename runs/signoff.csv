@@ -3,18 +3,18 @@ fvit_lane,bench_acs_cells,12
 fvit_lane,bench_alignment_cycles,2364
 fvit_lane,bench_traffic_end_ns,23406
 fvit_lane,bench_traffic_start_ns,7656
-fvit_lane,cell_area_um2,6435.7
+fvit_lane,cell_area_um2,6468.83
 fvit_lane,core_area_um2,19173.2
 fvit_lane,die_area_um2,19788.3
 fvit_lane,excepted_endpoints,0
 fvit_lane,exceptions,2
-fvit_lane,hold_slack_ns,0.007194
+fvit_lane,hold_slack_ns,0.009747
 fvit_lane,period_ns,0.833
-fvit_lane,power_mw,83.9324
-fvit_lane,setup_slack_ns,0.004605
-fvit_lane,synth_cells,32930
+fvit_lane,power_mw,84.5552
+fvit_lane,setup_slack_ns,0.003869
+fvit_lane,synth_cells,32960
 fvit_lane,timed_endpoints,38652
-fvit_lane,wire_length_um,208046
+fvit_lane,wire_length_um,204139
 fvit_lane_matches,bench_acs_cells,12
 fvit_lane_matches,bench_alignment_cycles,2364
 fvit_lane_matches,bench_traffic_end_ns,23406
@@ -52,19 +52,19 @@ fvit_top,bench_acs_cells,12
 fvit_top,bench_alignment_cycles,2364
 fvit_top,bench_traffic_end_ns,23406
 fvit_top,bench_traffic_start_ns,7656
-fvit_top,cell_area_um2,2297.37
+fvit_top,cell_area_um2,2219.09
 fvit_top,core_area_um2,323256
 fvit_top,die_area_um2,325867
 fvit_top,excepted_endpoints,20
 fvit_top,exceptions,8
-fvit_top,hold_slack_ns,0.0099
+fvit_top,hold_slack_ns,0.010413
 fvit_top,max_delays_ns,0.833
 fvit_top,period_ns,0.833
-fvit_top,power_mw,677.816
-fvit_top,setup_slack_ns,0.03701
-fvit_top,synth_cells,9510
-fvit_top,timed_endpoints,10018
-fvit_top,wire_length_um,273472
+fvit_top,power_mw,682.692
+fvit_top,setup_slack_ns,0.021879
+fvit_top,synth_cells,9641
+fvit_top,timed_endpoints,10161
+fvit_top,wire_length_um,275798
 fvit_top_matches,alignment_cycles_beyond_recurrence,316
 fvit_top_matches,bench_acs_cells,12
 fvit_top_matches,bench_alignment_cycles,2364
