@@ -34,6 +34,12 @@ release is built from its own commit with the make target of that commit.
      - STATUS[2], result waiting, in metal and vias with the spares of 2.0
        on the routed top of 2.0, with the lane of 2.0
      - runs/release-2.1.rst
+   * - not numbered
+     - 203e375
+     - ``make release``
+     - five RTL repairs and STATUS[2] in the RTL, on a new layout of both
+       levels (Repaired layout, not yet released)
+     - runs/layout-repairs.rst
 
 Rebuilding a release
 --------------------
@@ -53,16 +59,16 @@ Release 1.1 is rebuilt the same way at 29fcc9b with ``make release-1.1``,
 and release 2.0 at its own commit with ``make release``. Each target runs all
 of its steps even when one before fails, and fails at the end if any did.
 
-The lock holds the RTL of the release under work, which is now release 2.0,
-and that RTL is release 1.1's patched copy. At 229d82d and at 29fcc9b,
-``rtl/`` still holds release 1.0's text, so a rebuild of 1.0 or 1.1 from its
-commit gives its layouts, views and reports again, but every ``signoff run``
-in its target fails at ``lock``. Under the release bars nothing may stay
-open, so neither release can be signed off again from its commit. Releases
-1.0 and 1.1 therefore stand on their recorded release runs, which passed
-``lock`` when they ran: runs/release-1.0.rst and runs/release-1.1.rst.
+The lock now holds the specification's limits and the SRAM models. While it
+also held release 2.0's RTL, a rebuild of 1.0 or 1.1 from its commit gave
+its layouts, views and reports again, but every ``signoff run`` in its
+target failed at ``lock``, since ``rtl/`` at 229d82d and 29fcc9b holds
+release 1.0's text. Releases 1.0 and 1.1 therefore stand on their recorded
+release runs, which passed ``lock`` when they ran: runs/release-1.0.rst and
+runs/release-1.1.rst. No rebuild of either has been run against the present
+lock.
 
-To rebuild only the layouts and views, without the sign-off that now fails,
+To rebuild only the layouts and views, without sign-off,
 use ``make gds handoff`` at 229d82d and ``make matches-build views-matches``
 at 29fcc9b.
 
@@ -434,3 +440,23 @@ their comparison with release 2.0's, the masks that changed and the DRC
 windows of the changed nets), and the own checks of the ECO with their
 faults (``make signoff-status-checks``). ``make status-eco`` builds the ECO
 alone.
+
+Repaired layout, not yet released
+---------------------------------
+
+Commit 203e375 holds a new layout of both levels, signed off by ``make
+release`` on a clean checkout (runs/layout-repairs.rst: SIGNOFF PASS for
+the lane with 30 checks and the top with 31, and every hand-off and own
+check with its faults, in 80 minutes). It is not cut as a numbered release. It repairs five defects of release 2.0's RTL (the
+register port's address decode, a write at an AXI reset, the empty bit of
+an error result, window matching after a stray window, and a MODEL_DATA
+write at a main reset), holds STATUS[2] in the RTL, and lays both levels out
+anew with release 2.0's scripts and three changes to them: the lane's pins
+come from a table of release 1.0's places, the spare reach is kept after the
+clock tree stage, and the top's output setup is repaired against the lanes'
+clock (runs/layout-repairs.rst). Its base layers differ from release 2.0's
+at both levels, so it does not follow release 2.0 in metal.
+
+It is built like release 2.0, at its commit with ``make release``, and hands
+off the same views (Release 2.0, Hand-off). The lane's LEF again equals
+release 1.0's in pins, pin order, pin shapes and outline.

@@ -161,4 +161,32 @@ pins, since the link inputs lie where they did. It is thin, as before
 Sign-off
 --------
 
-Sign-off of lane-6 and top-25 follows.
+The record rows were taken on the working build: the lane's layout figures
+by a ``--record`` run of its size, placement, parasitics, slack, power,
+routing and electrical checks, and the top's by a whole ``--record`` run,
+which passed every check but ``levels``, since no whole lane run had judged
+that build's lane GDS. Without that lane report the top counted only its own
+6.2506 mW of power, so its power row was written as that plus eight lanes at
+84.5552 mW each, 682.692 mW.
+
+``make release`` on a clean clone of commit 203e375, with an empty build
+folder and an empty HOME, then took 80 minutes (4,792 s) and passed every
+step::
+
+    SIGNOFF PASS fvit_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS fvit_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    lef_compare: 0 changes to pins, pin order or outline, 0 other, see build/fvit_lane/views/lef_compare.txt
+    PASS flat_setup/func/SS: WNS 31.8 ps, TNS 0.0 ps
+    PASS flat_hold/func/FF: worst hold slack 9.8 ps
+    PASS spare_reach/fvit_top: worst 19.04 um at g_link\[2\].u_link.result_valid$_DFF_P_, 0 of 2281 registers beyond 20 um of the nearest of 25 groups
+    PASS ir_levels/VSS: lane 0.419% plus top 1.63% is 2.05% (at most 3)
+    check-faults: 6 passed, 0 failed
+    signoff: 0 of 5 steps failed
+
+Its top counted 682.692 mW of power, as recorded. Sign-off's slack gave
++3.9 ps of setup and +9.7 ps of hold at the lane, and +21.9 ps and +10.4 ps
+at the top (estimates). Coverage was 99.6% of lines and 99.4% of branches
+at both levels, and mutants 29 of 30 and 19 of 20 at the lane, 27 of 30 and
+18 of 20 at the top. The DRC deck ran on 44 of the lane's 216 windows and
+665 of the top's 3,321, and the rest of both dies was checked only by the
+router's rules. No CI dry run was made on this commit.

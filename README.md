@@ -27,22 +27,40 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 2.1 is not cut yet; its candidate is commit fd92c3a. It adds STATUS[2], result waiting, which
-reads 1 while a result waits on `res_*`, and makes it in metal and vias alone
-with release 2.0's spare cells, on release 2.0's routed top and with its
-lanes. The fix uses two spares of one top group (`spare_10_flop1` as the
-sampling register, `spare_10_oai22` as the new read term), moves one released
-pin (`_10531_/B2`, the input of read data bit 2's capture gate), reroutes
-eight nets on M2 to M5, and changes eleven masks, M1 to M6 and V1 to V5. No
-cell is added, removed, moved or resized
-([runs/eco-status.rst](runs/eco-status.rst),
-[doc/images/eco_status_area.png](doc/images/eco_status_area.png)).
-`make release` on a clean checkout of fd92c3a gave SIGNOFF PASS under the
-release bars for `fvit_lane`, `fvit_top`, `fvit_lane_status` and
-`fvit_top_status`, and every hand-off and own check passed, but one fault of
-the 2.1 own checks was missed because of a log name in the recipe, mended in
-e1f6ae4 ([runs/release-2.1.rst](runs/release-2.1.rst)). Release 2.1 needs
-another release run at a later commit, so it is not signed off.
+HEAD repairs five defects of release 2.0's RTL and adds STATUS[2], result
+waiting, on a new layout of both levels (lane-6 and top-24 in
+[runs/runs.csv](runs/runs.csv)):
+
+- the register port decodes address bits [11:2] alone, as the interface
+  specification says;
+- a write taken before an AXI reset takes effect whole, since that reset no
+  longer reaches any `clk` flop;
+- a MODEL_DATA write answered OKAY reaches every lane whatever a main reset
+  does after it;
+- an error result of a chunk with no window aligned has its empty bit set;
+- a window that matches no chunk costs at most the chunks that wait for
+  their `last` window when it comes, where before it could turn every later
+  chunk into an error result (Tag matching in
+  [doc/interface.rst](doc/interface.rst)).
+
+Each repair has a bench test that failed before it
+([runs/layout-repairs.rst](runs/layout-repairs.rst)). The lane keeps release
+1.0's pins, pin order and outline, and the top keeps release 2.0's ports,
+pins, floorplan and clock plan, but the base layers of both levels are new.
+`make release` on a clean checkout of commit 203e375, with an empty build
+folder and an empty HOME, rebuilt both levels to GDS and gave SIGNOFF PASS
+under the release bars at the lane (`fvit_lane`, lane-6, 30 checks) and at
+the top (`fvit_top`, top-25, 31 checks, `levels` and `record` included). The
+hand-off, the project's own checks and the faults that they must fail on
+passed (`signoff: 0 of 5 steps failed`, 80 minutes). This layout is signed
+off on that run; it is not cut as a numbered release, and the pending list
+[signoff/pending](signoff/pending) is empty.
+
+STATUS[2] was first made in metal and vias with release 2.0's spare cells
+as release 2.1, which was not cut ([runs/release-2.1.rst](runs/release-2.1.rst)).
+That ECO's patches, stage, checks and sign-off configurations stay in
+`eco/` and `signoff/` and run at commit 6372147
+([doc/release.rst](doc/release.rst)).
 
 Release 2.0 is commit 73e2249. It is a new layout of both levels for the
 SoC's next base layers, with the function of release 1.1 and spare cells at
@@ -62,8 +80,10 @@ empty.
 Each lane holds 23 spare groups and the top 25, of 15 cells each (two scan
 flops, NAND2 and NOR2 at two thresholds, two inverters, AOI22, OAI22, XOR2,
 two buffers, tie-high and tie-low): 3,135 cells and 402 um2 in all. Every
-register lies within 20 um of a group, at most 18.2 um in the lane and
-17.9 um at the top ([runs/spares.rst](runs/spares.rst),
+register lies within 20 um of a group, at most 18.3 um in the lane and
+19.0 um at the top of the current layout
+([runs/layout-repairs.rst](runs/layout-repairs.rst),
+[runs/spares.rst](runs/spares.rst),
 [doc/images/fvit_lane_spares.png](doc/images/fvit_lane_spares.png),
 [doc/images/fvit_top_spares.png](doc/images/fvit_top_spares.png)).
 
@@ -73,43 +93,47 @@ were signed off by their own release runs
 ([runs/release-1.0.rst](runs/release-1.0.rst),
 [runs/release-1.1.rst](runs/release-1.1.rst)) and stand on them. Rebuilt
 from its commit with its own make target (`make release` at 229d82d,
-`make release-1.1` at 29fcc9b), each gives its layouts and views again, but
-its `lock` check then meets the RTL of release 2.0 and fails, so neither is
-signed off again. [doc/release.rst](doc/release.rst) says how each release
+`make release-1.1` at 29fcc9b), each gave its layouts and views again, but
+its `lock` check failed while the lock held release 2.0's RTL, so neither
+was signed off again. [doc/release.rst](doc/release.rst) says how each release
 is built and what it hands off.
 
 What the sign-off runs leave unchecked, and so stays open, is listed there too:
 
-- Sign-off's DRC runs the deck on a draw of windows: on 2.0 the release
-  run's draw of 44 of the lane's 216 windows and 665 of the top's 3,321
-  windows were clean, as were three more draws of each on release 1.0
-  ([runs/drc-draws.rst](runs/drc-draws.rst)). The rest of both dies has not
-  been through the deck.
+- Sign-off's DRC runs the deck on a draw of windows: on the repaired layout
+  the release run's draw of 44 of the lane's 216 windows and 665 of the
+  top's 3,321 windows was clean. The
+  rest of both dies has not been through the deck
+  ([runs/drc-draws.rst](runs/drc-draws.rst)).
 - LVS traces metal and vias to the cells' pins, because ASAP7 has no device
   deck.
 - At the top, sign-off times the lanes by their Liberty views. The project's
-  flat check times both levels together. Its smallest margin on 2.0 is
-  9.1 ps of hold at FF on a scan path inside every lane, the lane's own
-  repair margin, and the port paths at SS that release 1.1 left at 0.8 ps
-  now stand at 9.3 ps, repaired by the timing ECO
-  ([runs/spares.rst](runs/spares.rst)). On 2.1 the same port path
-  (`win_data[67]`, shift mode) reads 8.6 ps, because the clock arrival that
-  its budget counts from, that of the register nearest the mean arrival, is
-  0.7 ps earlier
-  ([runs/eco-status.rst](runs/eco-status.rst)).
-- The lane's setup margin is +4.5 ps against +12.6 ps in 1.0 and 1.1. The
-  loss is traced to hold buffers that the clock tree stage put on link and
-  scan inputs, not to the spares ([runs/spares.rst](runs/spares.rst)). No
-  rebuild was made to win it back, since the lane's base layers are fixed. A rebuild with the same tools
-  reproduces them exactly, and one on another machine could fail on them but
-  not pass them unseen ([runs/thin-margins.rst](runs/thin-margins.rst)).
-- Sign-off's DRC draw on the 2.1 top covered 8 of the 9 of the
-  windows that the fix's changed nets cross. The rest of them were checked
-  only by the router's rules ([runs/release-2.1.rst](runs/release-2.1.rst)).
-- The spare check holds every unused spare to its released state and every
-  used one to the fix's list. Release 2.1's fix took its cells from one
-  group, 14 to 16 um from the gate that it changed, so the 20 um reach has
-  been tried on one change at the top and none in a lane.
+  flat check times both levels together. On the repaired layout its
+  smallest margin is 9.8 ps of hold at FF on a scan path inside every lane,
+  the lane's own repair margin. The port paths at SS keep 12.6 ps of hold
+  (`win_data[121]`), and flat setup at SS is +31.8 ps, on an emission path
+  inside every lane.
+- The lane's setup margin at sign-off is +3.9 ps, against +4.5 ps in 2.0
+  and +12.6 ps in 1.0 and 1.1, with release 1.0's pins each time. On 2.0 the
+  loss was traced to hold buffers that the clock tree stage put on link and
+  scan inputs ([runs/spares.rst](runs/spares.rst)); the repaired lane's
+  paths were not traced again. A rebuild with the same tools reproduces the
+  margin exactly, and one on another machine could fail on it but not pass
+  it unseen ([runs/thin-margins.rst](runs/thin-margins.rst)).
+- The spare check holds every spare to its released state. The 20 um reach
+  has been tried on one change, release 2.1's fix on release 2.0's top, and
+  on none in a lane.
+- The bench's expected results for window matching are set by hand for
+  each directed case, and the random run sends no window with an unknown
+  tag. The top keeps the tags of two closed chunks, so three chunks closed
+  by stray windows while the first one's windows still come would start a
+  cascade again, and a later chunk that reuses a kept tag loses the windows
+  that come before its header (Tag matching in
+  [doc/interface.rst](doc/interface.rst)).
+- STATUS[1] goes from the main reset, which asserts asynchronously,
+  straight into the AXI read data register, with no register of its own, so
+  a read whose address is taken as the reset asserts can catch that register
+  while its input changes.
 - Five mutants survive sign-off's draw at the top and two at the lane. The
   lane invariants that each reason relies on are asserted in every bench run
   by `make check-lane-invariants`, but no proof was run, and the one at
@@ -140,31 +164,34 @@ with the same estimates, on the ECO top (top-18-matches) with the lanes of
 release 1.0. The figures of release 2.0 come from `make release` on a clean
 checkout of commit 73e2249 ([runs/release-2.0.rst](runs/release-2.0.rst)),
 with the same estimates, and count the spare cells as ordinary cells. The
-figures of release 2.1 come from the failed `make release` on a clean checkout of commit
-fd92c3a, whose sign-off runs all passed ([runs/release-2.1.rst](runs/release-2.1.rst)), with the same
-estimates, on the ECO top (top-20-status) with the lanes of release 2.0.
+figures of the repaired layout (lane-6 and top-25) come from `make release`
+on a clean checkout of commit 203e375
+([runs/layout-repairs.rst](runs/layout-repairs.rst)), with the same
+estimates, and its channel widths from the floorplan check on the working
+build of that commit.
 
-| Target | Limit | Release 1.0 (229d82d) | Release 1.1 (29fcc9b) | Release 2.0 (73e2249) | Release 2.1 candidate (fd92c3a) | Run |
+| Target | Limit | Release 1.0 (229d82d) | Release 1.1 (29fcc9b) | Release 2.0 (73e2249) | Repaired layout (203e375) | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C, 5% OCV, both modes | 833 ps, slack at least 0 | setup +12.6 ps lane, +44.5 ps top; hold +3.7 ps lane, +10.0 ps top (estimates: SRAM arcs, lanes by their views at the top) | setup +12.6 ps lane, +24.1 ps top (in the new counter); hold +3.7 ps lane, +10.0 ps top (estimates) | setup +4.5 ps lane, +37.0 ps top; hold +7.1 ps lane, +9.9 ps top (estimates) | setup +4.5 ps lane, +37.0 ps top; hold +7.1 ps lane, +9.9 ps top (estimates) | sign-off `slack`, release |
-| Flat timing across both levels, extracted | slack at least 0 | setup +18.5 ps at SS; hold +1.9 ps func and +0.8 ps shift at SS, +8.2 ps at FF (estimates: SRAM arcs) | setup +18.5 ps at SS; hold +0.8 ps func and +2.3 ps shift at SS, +8.2 ps at FF (estimates) | setup +46.4 ps at SS; hold +9.6 ps func and +9.3 ps shift at SS, +9.1 ps at FF (estimates) | setup +46.4 ps at SS; hold +10.1 ps func and +8.6 ps shift at SS, +9.1 ps at FF (estimates); the fix's paths at least +306 ps setup at SS and +44 ps hold at FF | flat timing check, release |
-| Insertion delay, every flop and SRAM clock pin | 650 ps | 535.2 ps | 535.2 ps; added flops 524.5 ps | 517.4 ps | 517.4 ps | clock tree check, release |
-| Insertion delay, divided clock | 450 ps | 420.7 ps | 421.0 ps | 429.5 ps | 429.5 ps | clock tree check, release |
-| Skew within a lane | 60 ps | 39.9 ps | 39.9 ps | 44.6 ps | 44.6 ps | clock tree check, release |
-| Skew across lanes and top, flat | 120 ps | 51.6 ps | 51.6 ps | 60.8 ps | 60.8 ps | clock tree check, release |
-| Hold buffers | under 7% of cell area | 3.55% lane, 4.77% top, 3.60% overall | 3.55% lane, 4.72% top, 3.60% overall | 3.25% lane, 3.91% top, 3.27% overall | 3.25% lane, 3.91% top, 3.27% overall | cell mix check, release |
-| SLVT cells | at most 35% | 4.4% lane, 16.6% top, 5.0% overall | 4.4% lane, 16.4% top, 5.0% overall | 6.0% lane, 16.7% top, 6.5% overall | 6.0% lane, 16.7% top, 6.5% overall | cell mix check, release |
-| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top 1.32% VDD, 1.63% VSS; both levels 1.76% and 2.05% (estimates: SRAM power) | lane 0.44%, 0.42%; top 1.32%, 1.63%; both levels 1.76% and 2.05% (estimates) | lane 0.57% VDD, 0.54% VSS; top 1.30% VDD, 1.61% VSS; both levels 1.87% and 2.15% (estimates) | lane 0.57% VDD, 0.54% VSS; top 1.30% VDD, 1.61% VSS; both levels 1.87% and 2.15% (estimates) | sign-off `ir`, combined drop check, release |
-| Power | none | 85.14 mW lane, 687.2 mW block (estimates: SRAM power, no glitches) | 85.12 mW lane, 687.1 mW block (estimates) | 83.93 mW lane, 677.8 mW block (estimates) | 83.93 mW lane, 677.8 mW block (estimates) | sign-off `power`, release |
+| Clock, SS 0.63 V 100 C, 5% OCV, both modes | 833 ps, slack at least 0 | setup +12.6 ps lane, +44.5 ps top; hold +3.7 ps lane, +10.0 ps top (estimates: SRAM arcs, lanes by their views at the top) | setup +12.6 ps lane, +24.1 ps top (in the new counter); hold +3.7 ps lane, +10.0 ps top (estimates) | setup +4.5 ps lane, +37.0 ps top; hold +7.1 ps lane, +9.9 ps top (estimates) | setup +3.9 ps lane, +21.9 ps top; hold +9.7 ps lane, +10.4 ps top (estimates) | sign-off `slack`, release |
+| Flat timing across both levels, extracted | slack at least 0 | setup +18.5 ps at SS; hold +1.9 ps func and +0.8 ps shift at SS, +8.2 ps at FF (estimates: SRAM arcs) | setup +18.5 ps at SS; hold +0.8 ps func and +2.3 ps shift at SS, +8.2 ps at FF (estimates) | setup +46.4 ps at SS; hold +9.6 ps func and +9.3 ps shift at SS, +9.1 ps at FF (estimates) | setup +31.8 ps at SS; hold +12.6 ps func and +12.7 ps shift at SS, +9.8 ps at FF (estimates) | flat timing check, release |
+| Insertion delay, every flop and SRAM clock pin | 650 ps | 535.2 ps | 535.2 ps; added flops 524.5 ps | 517.4 ps | 532.8 ps | clock tree check, release |
+| Insertion delay, divided clock | 450 ps | 420.7 ps | 421.0 ps | 429.5 ps | 439.9 ps | clock tree check, release |
+| Skew within a lane | 60 ps | 39.9 ps | 39.9 ps | 44.6 ps | 43.6 ps | clock tree check, release |
+| Skew across lanes and top, flat | 120 ps | 51.6 ps | 51.6 ps | 60.8 ps | 55.0 ps | clock tree check, release |
+| Hold buffers | under 7% of cell area | 3.55% lane, 4.77% top, 3.60% overall | 3.55% lane, 4.72% top, 3.60% overall | 3.25% lane, 3.91% top, 3.27% overall | 3.46% lane, 5.49% top, 3.54% overall | cell mix check, release |
+| SLVT cells | at most 35% | 4.4% lane, 16.6% top, 5.0% overall | 4.4% lane, 16.4% top, 5.0% overall | 6.0% lane, 16.7% top, 6.5% overall | 5.4% lane, 8.8% top, 5.6% overall | cell mix check, release |
+| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top 1.32% VDD, 1.63% VSS; both levels 1.76% and 2.05% (estimates: SRAM power) | lane 0.44%, 0.42%; top 1.32%, 1.63%; both levels 1.76% and 2.05% (estimates) | lane 0.57% VDD, 0.54% VSS; top 1.30% VDD, 1.61% VSS; both levels 1.87% and 2.15% (estimates) | lane 0.44% VDD, 0.42% VSS; top 1.32% VDD, 1.63% VSS; both levels 1.76% and 2.05% (estimates) | sign-off `ir`, combined drop check, release |
+| Power | none | 85.14 mW lane, 687.2 mW block (estimates: SRAM power, no glitches) | 85.12 mW lane, 687.1 mW block (estimates) | 83.93 mW lane, 677.8 mW block (estimates) | 84.56 mW lane, 682.7 mW block (estimates) | sign-off `power`, release |
 | Alignment at N = 8 | 3,400 cycles, or 24,576 / N + 328 | 2,364 cycles at N = 12 (316 beyond the recurrence, limit 328) | 2,364 cycles (316 beyond the recurrence) | 2,364 cycles (316 beyond the recurrence) | 2,364 cycles (316 beyond the recurrence) | bench `workload`, release |
 | ACS cells per lane | 4 to 12 | 12 | 12 | 12 | 12 | bench `workload`, release |
-| Cells | about 280,000 | 272,807 (8 x 32,939 + 9,295) | 272,973 (8 x 32,939 + 9,461) | 272,950 (8 x 32,930 + 9,510, as sign-off's size check counts in the release run), and 3,135 spare cells apart | those of 2.0; 2 of the 3,135 spare cells used | synthesis, [runs/size.rst](runs/size.rst) |
-| Lane starting utilization | 62% | 62.1% | the lane of 1.0 | 62.1% | the lane of 2.0 | utilization check, release |
-| Plain channels between lanes | under 12 um | 10 um | the floorplan of 1.0 | 10 um | the floorplan of 2.0 | floorplan check, CI dry runs at 12ed376 (1.0) and 87a518f (2.0) |
-| Coverage, lines and branches | 90% | 99.6% and 99.3% | 99.6% and 99.3% | 99.6% and 99.3% lane, 99.6% and 99.3% top | 99.6% and 99.3% lane, 99.6% and 99.3% top, on the patched copy | sign-off `coverage`, release |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, lane 29 and 19 | top 27 and 18, lane 29 and 19 | top 27 and 18, lane 29 and 19 | top 27 and 18, lane 29 and 19, on the patched copy | sign-off `mutants`, release, [runs/function.rst](runs/function.rst) |
+| Cells | about 280,000 | 272,807 (8 x 32,939 + 9,295) | 272,973 (8 x 32,939 + 9,461) | 272,950 (8 x 32,930 + 9,510, as sign-off's size check counts in the release run), and 3,135 spare cells apart | 273,321 (8 x 32,960 + 9,641, as sign-off's size check counts), and 3,135 spare cells apart | synthesis, [runs/size.rst](runs/size.rst) |
+| Lane starting utilization | 62% | 62.1% | the lane of 1.0 | 62.1% | 62.0% | utilization check, release |
+| Plain channels between lanes | under 12 um | 10 um | the floorplan of 1.0 | 10 um | 10 um | floorplan check, CI dry runs at 12ed376 (1.0) and 87a518f (2.0), working build (203e375) |
+| Coverage, lines and branches | 90% | 99.6% and 99.3% | 99.6% and 99.3% | 99.6% and 99.3% lane, 99.6% and 99.3% top | 99.6% and 99.3% lane, 99.6% and 99.3% top | sign-off `coverage`, release |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, lane 29 and 19 | top 27 and 18, lane 29 and 19 | top 27 and 18, lane 29 and 19 | top 27 and 18, lane 29 and 19 | sign-off `mutants`, release, [runs/function.rst](runs/function.rst) |
 
 Short excerpts of the sign-off reports are in
+[runs/layout-repairs.rst](runs/layout-repairs.rst),
 [runs/release-2.1.rst](runs/release-2.1.rst),
 [runs/eco-status.rst](runs/eco-status.rst),
 [runs/release-2.0.rst](runs/release-2.0.rst),
@@ -188,19 +215,15 @@ Tools the project needs, besides the ASAP7 platform of OpenROAD-flow-scripts
 | command | what it does |
 | --- | --- |
 | `make` | every level from RTL to GDS, with the lane's views for the top |
-| `make ci` | the test command: bench, mutants and coverage, the flow at full size through routing, the router's DRC reports and sign-off's routing check of both levels, early sign-off, floorplan and scan targets, the spare check, slack, equivalence, and release 2.1's patched bench and ECO with its proof, spare list, GDS comparison and sign-off's equiv, rtl and frozen checks, four at a time ([runs/ci-time.rst](runs/ci-time.rst)) |
+| `make ci` | the test command: bench, mutants and coverage, the flow at full size through routing, the router's DRC reports and sign-off's routing check of both levels, early sign-off, floorplan and scan targets, the spare check, slack and equivalence, four at a time ([runs/ci-time.rst](runs/ci-time.rst)) |
 | `make views` | the hand-off views of both levels under `build/NAME/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, power-connected netlist, SPEF, SDC of each mode |
 | `make handoff` | the views, the per-lane port budgets, the insertion delay report, and the lane's LEF compared with release 1.0's |
 | `make lef-compare` | rebuilds release 1.0's lane LEF from commit 229d82d under `build/release-1.0/` and fails on a change of pins, pin order, pin shapes or outline against this release's (`build/fvit_lane/views/lef_compare.txt`) |
-| `make signoff` | `signoff run` whole at every level, lane first, then `make handoff`, the project's own checks on the hand-off netlists and SPEF, and `make check-faults`; then the same for release 2.1 (`fvit_lane_status`, `fvit_top_status`, `make handoff-status`, `make signoff-status-checks`) |
+| `make signoff` | `signoff run` whole at every level, lane first, then `make handoff`, the project's own checks on the hand-off netlists and SPEF, and `make check-faults` |
 | `make release` | `make signoff` with `signoff run --release` at every configuration |
 | `make checks` | the project's own checks (flat timing, insertion and skew, cell mix, utilization, combined IR drop, four-state run, scan shift, lane invariants, spares, router DRC reports); `FLAT_SOURCE=views` times the routed levels |
 | `make check-spares` | the spare check of both levels on the last DEF: group count, each group's 15 cells and masters, tie-offs, unconnected outputs, the spare flops' clock, scan enable and chains, fixed places, and every register within 20 um of a group |
 | `make check-faults` | bad inputs that the flat timing, clock tree and combined IR drop checks must fail on; the other own checks' faults are `[[fault]]` entries of sign-off |
-| `make status-eco` | release 2.1's ECO stage on release 2.0's routed top, under `build/status/fvit_top` with its list of used spares and moved pins (`make status-gds` merges its GDS) |
-| `make equiv-status` | proves the ECO netlist equal to the patched RTL |
-| `make handoff-status` | the hand-off views of the 2.1 top, its LEF against 2.0's, the masks that changed against 2.0's GDS, and the DRC windows of the changed nets |
-| `make signoff-status-checks` | the own checks of release 2.1 on the ECO top with the lanes of 2.0 (flat timing and the fix's paths, clock tree, cell mix, IR drop, four-state run, scan shift, lane invariants, spares with the list), then their faults |
 | `make cases` | regenerates the reference model's test cases |
 
 `build/` holds every result; a stage is redone when the content of its inputs
