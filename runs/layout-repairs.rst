@@ -185,7 +185,7 @@ step::
 
 Its top counted 682.692 mW of power, as recorded. Sign-off's slack gave
 +3.9 ps of setup and +9.7 ps of hold at the lane, and +21.9 ps and +10.4 ps
-at the top (estimates). Coverage was 99.6% of lines and 99.4% of branches
+at the top (estimates). Coverage was 99.6% of lines and 99.3% of branches
 at both levels, and mutants 29 of 30 and 19 of 20 at the lane, 27 of 30 and
 18 of 20 at the top. The DRC deck ran on 44 of the lane's 216 windows and
 665 of the top's 3,321, and the rest of both dies was checked only by the

@@ -28,7 +28,7 @@ in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 HEAD repairs five defects of release 2.0's RTL and adds STATUS[2], result
-waiting, on a new layout of both levels (lane-6 and top-24 in
+waiting, on a new layout of both levels (lane-6 and top-25 in
 [runs/runs.csv](runs/runs.csv)):
 
 - the register port decodes address bits [11:2] alone, as the interface
