@@ -281,3 +281,9 @@ its other two layout runs end well inside it.
    * - the spare, slack, equivalence and floorplan checks
      - 3 to 41 each
      - after the flow
+
+A dry run on a clean clone of commit f3bc3b7, the repaired layout with the
+final flow scripts, with an empty HOME and the machine otherwise idle, gave
+``19 passed, 0 failed`` in 963 s. The longest path was the flow (152 s)
+followed by the top's routing run (811 s). The top's function run took
+747 s, and every other check ended within 514 s of its start.
