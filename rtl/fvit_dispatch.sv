@@ -2,10 +2,12 @@
 // We match each window by read tag against the open chunks still waiting for
 // their last window, then send it to a lane with credit as WIN_HEAD and seven
 // WIN_BASES words. A matched window closes any older chunk still waiting as
-// broken. A window that matches nothing closes every waiting chunk as broken,
-// is held until the next header is taken, and is dropped if it still matches
-// nothing. We keep the tags of the last two chunks closed that way and drop
-// their windows, so that they cannot close the chunks after them.
+// broken. A window that matches nothing closes every waiting chunk as broken
+// if the kept list has room for their tags, and keeps them there, so that
+// their later windows are dropped. With no room it closes nothing and is
+// dropped while a chunk waits. With no chunk waiting it is held until the
+// next header is taken, and dropped if it still matches nothing. A matched
+// window empties the kept list, because windows arrive in chunk order.
 module fvit_dispatch
   import fvit_pkg::*;
 (
@@ -45,6 +47,9 @@ module fvit_dispatch
   output logic idle
 );
 
+  // Entries of the kept list: two closures of both event slots
+  localparam int KEPT = 4;
+
   typedef enum logic [2:0] {
     EXPECT_FIRST,
     EXPECT_SECOND,
@@ -76,8 +81,8 @@ module fvit_dispatch
   logic [1:0][8:0] slot_windows;
   logic [1:0][8:0] slot_outstanding;
   logic older_slot;
-  logic [1:0] kept_valid;
-  logic [1:0][TAG_W-1:0] kept_tag;
+  logic [KEPT-1:0] kept_valid;
+  logic [KEPT-1:0][TAG_W-1:0] kept_tag;
 
   logic send_slot;
   logic [1:0] send_entry;
@@ -107,9 +112,12 @@ module fvit_dispatch
   logic [1:0] waited;
   logic matched;
   logic match_slot;
-  logic [1:0] kept_hit;
+  logic [KEPT-1:0] kept_hit;
   logic kept;
   logic keep_closed;
+  logic keep_room;
+  logic still_waiting;
+  logic hold_window;
   logic window_full;
   logic [1:0] close_lost;
   logic assign_window;
@@ -161,7 +169,7 @@ module fvit_dispatch
 
   // Kept tags of chunks closed by an unmatched window
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < KEPT; k++) begin
       kept_hit[k] = kept_valid[k] && kept_tag[k] == window_tag;
     end
   end
@@ -171,11 +179,18 @@ module fvit_dispatch
       waited <= waiting;
       matched <= hit != 2'b00;
       match_slot <= (hit == 2'b11) ? older_slot : hit[1];
-      kept <= kept_hit != 2'b00;
+      kept <= kept_hit != '0;
     end
   end
 
-  // A chunk opened since the match was not waiting then, so it is never closed here
+  // An unmatched window may close the chunks that waited at the match and
+  // still wait, if the kept list has room for all their tags. The list fills
+  // from entry 0, so it has room for one tag while its last entry is free and
+  // for two while the one before is free. A chunk opened since the match was
+  // not waiting then, so it is never closed here.
+  assign still_waiting = (waited & waiting) != 2'b00;
+  assign keep_room = (waited & waiting) == 2'b11 ? !kept_valid[KEPT-2] : !kept_valid[KEPT-1];
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       close_lost[s] = 1'b0;
@@ -183,36 +198,48 @@ module fvit_dispatch
         if (matched) begin
           close_lost[s] = match_slot != s[0] && older_slot == s[0];
         end else begin
-          close_lost[s] = !held_once && !kept;
+          close_lost[s] = !held_once && !kept && keep_room;
         end
       end
     end
   end
 
+  // An unmatched window is held for the next header unless it had its second
+  // chance already, carries a kept tag, or finds chunks waiting that the full
+  // list cannot take
+  assign hold_window = !matched && !held_once && !kept && (!still_waiting || keep_room);
+
   assign window_full = slot_windows[match_slot][8];
   assign assign_window = state == DECIDE && matched && !window_empty && !window_full;
   assign set_last = state == DECIDE && matched && (window_last || window_empty);
-  assign drop_window = state == DECIDE && ((matched && !window_empty && window_full) || (!matched && (held_once || kept)));
+  assign drop_window = state == DECIDE && ((matched && !window_empty && window_full) || (!matched && !hold_window));
   assign keep_closed = state == DECIDE && !matched && close_lost != 2'b00;
 
-  // Tags of the chunks that unmatched windows closed, newest in entry 0.
-  // A window that matches an open chunk comes after all their windows, so it
-  // clears them.
+  // Tags of the chunks that unmatched windows closed, filled from entry 0
+  // and never overwritten. A window that matches an open chunk comes after
+  // all their windows, so it empties the list.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       kept_valid <= '0;
     end else if (state == DECIDE && matched) begin
       kept_valid <= '0;
     end else if (keep_closed) begin
-      kept_valid[0] <= 1'b1;
-      kept_valid[1] <= close_lost == 2'b11 || kept_valid[0];
+      if (close_lost == 2'b11) begin
+        kept_valid <= {kept_valid[KEPT-3:0], 2'b11};
+      end else begin
+        kept_valid <= {kept_valid[KEPT-2:0], 1'b1};
+      end
     end
   end
 
+  // New tags go in at entry 0 and the others move up by as many
   always_ff @(posedge clk) begin
     if (keep_closed) begin
-      kept_tag[0] <= close_lost[0] ? slot_tag[0] : slot_tag[1];
-      kept_tag[1] <= (close_lost == 2'b11) ? slot_tag[1] : kept_tag[0];
+      if (close_lost == 2'b11) begin
+        kept_tag <= {kept_tag[KEPT-3:0], slot_tag[1], slot_tag[0]};
+      end else begin
+        kept_tag <= {kept_tag[KEPT-2:0], close_lost[0] ? slot_tag[0] : slot_tag[1]};
+      end
     end
   end
 
@@ -236,7 +263,7 @@ module fvit_dispatch
       DECIDE: begin
         if (assign_window) begin
           state_next = WAIT_LANE;
-        end else if (!matched && !held_once && !kept) begin
+        end else if (hold_window) begin
           state_next = HELD;
         end else begin
           state_next = EXPECT_FIRST;

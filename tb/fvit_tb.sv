@@ -2100,6 +2100,7 @@ module fvit_tb;
     wait_results(12, 20000);
     expect_counters(1, 8, 0, 0);
     reg_expect(ERRORS, 32'h0, 32'h1F);
+
   endtask
 
   // Windows into idle lanes, windows ahead of their headers, and a header followed by a pause
@@ -2290,6 +2291,11 @@ module fvit_tb;
     int stray_after;
     int stray_before;
     int later_aligned;
+    int three_strays;
+    int lost_header;
+    int stray_three [3];
+    int lost_windows [3];
+    logic [15:0] lost_tag;
     logic [15:0] entry_before;
     logic [15:0] entry_after;
     cycle_limit = 120000;
@@ -2372,11 +2378,45 @@ module fvit_tb;
       window_dropped[chunk_window_list[c][0]] = 1'b1;
     end
 
+    // Ten chunks of two windows, the headers a chunk ahead of the windows,
+    // and three stray windows once the second chunk is open. Each stray
+    // closes the one chunk waiting when it comes and is held until the next
+    // header, so the second to fourth chunks end with errors and their
+    // windows are dropped. The windows of those chunks must close nothing
+    // after them.
+    plan_chunk(2, 1, three_strays);
+    for (int i = 1; i < 10; i++) plan_chunk(2, 1, planned);
+    for (int c = three_strays + 1; c < three_strays + 4; c++) begin
+      chunk_broken[c] = 1'b1;
+      foreach (chunk_window_list[c][i]) window_dropped[chunk_window_list[c][i]] = 1'b1;
+    end
+
+    // Ten chunks again, with 65 data beats and no header between the first
+    // and the second, as a chunk whose header was lost. Its three windows,
+    // under one tag, follow the first chunk's. The first comes with no chunk
+    // waiting and is held for the second header, and the next two each close
+    // the one chunk waiting when they come.
+    plan_chunk(2, 1, lost_header);
+    for (int i = 1; i < 10; i++) plan_chunk(2, 1, planned);
+    for (int c = lost_header + 1; c < lost_header + 3; c++) begin
+      chunk_broken[c] = 1'b1;
+      foreach (chunk_window_list[c][i]) window_dropped[chunk_window_list[c][i]] = 1'b1;
+    end
+
     stray = copy_window(plain, chunk_window_list[plain][0]);
     stray_after = copy_window(plain, chunk_window_list[plain][0]);
     stray_before = copy_window(plain, chunk_window_list[plain][0]);
     stray_two = copy_window(plain, chunk_window_list[plain][0]);
-    repeat (4) void'(chunk_window_list[plain].pop_back());
+    for (int i = 0; i < 3; i++) stray_three[i] = copy_window(plain, chunk_window_list[plain][0]);
+    for (int i = 0; i < 3; i++) lost_windows[i] = copy_window(plain, chunk_window_list[plain][0]);
+    repeat (10) void'(chunk_window_list[plain].pop_back());
+    for (int i = 0; i < 3; i++) begin
+      window_last[stray_three[i]] = 1'b1;
+      window_tag[stray_three[i]] = unused_tag();
+    end
+    lost_tag = unused_tag();
+    foreach (lost_windows[i]) window_tag[lost_windows[i]] = lost_tag;
+    window_last[lost_windows[2]] = 1'b1;
     window_last[stray] = 1'b1;
     window_last[stray_after] = 1'b1;
     window_tag[stray] = unused_tag();
@@ -2385,12 +2425,12 @@ module fvit_tb;
     window_tag[stray_two] = unused_tag();
 
     aligned = 0;
-    for (int c = skipper; c <= two_waiting + 2; c++) begin
+    for (int c = skipper; c < lost_header + 10; c++) begin
       align_chunk(c);
       if (c <= final_chunk && chunk_expected[c][17] == 1'b0) aligned += chunk_window_list[c].size();
     end
     if (window_start[chunk_window_list[skipper][0]] != 21) fail("skip case does not start at position 21");
-    pick_threshold(skipper, two_waiting + 2);
+    pick_threshold(skipper, lost_header + 9);
     power_on(1'b1);
     read_configuration();
     costs_value = 24'h01_14_01;
@@ -2518,6 +2558,32 @@ module fvit_tb;
     reg_expect(ERRORS, 32'hC, 32'h1F);
     later_aligned += 1;
     expect_counters(20, aligned + later_aligned, 0, 10);
+    clear_errors();
+
+    phase = "three stray windows in front of waiting chunks' windows";
+    for (int c = three_strays; c < three_strays + 10; c++) queue_chunk(c, 0);
+    queue_chunk_windows(three_strays, 0);
+    wait (chunk_taken[three_strays + 1]);
+    foreach (stray_three[i]) queue_window(stray_three[i], 0);
+    for (int c = three_strays + 1; c < three_strays + 10; c++) queue_chunk_windows(c, 0);
+    wait_results(30, 40000);
+    reg_expect(ERRORS, 32'hC, 32'h1F);
+    later_aligned += 14;
+    expect_counters(30, aligned + later_aligned, 0, 19);
+    clear_errors();
+
+    phase = "windows of a chunk whose header was lost";
+    queue_chunk(lost_header, 0);
+    queue_beats(plain, 0, 63, 0);
+    queue_beats(plain, 0, 0, 0);
+    for (int c = lost_header + 1; c < lost_header + 10; c++) queue_chunk(c, 0);
+    queue_chunk_windows(lost_header, 0);
+    foreach (lost_windows[i]) queue_window(lost_windows[i], 0);
+    for (int c = lost_header + 1; c < lost_header + 10; c++) queue_chunk_windows(c, 0);
+    wait_results(40, 40000);
+    reg_expect(ERRORS, 32'hD, 32'h1F);
+    later_aligned += 16;
+    expect_counters(40, aligned + later_aligned, 1, 26);
   endtask
 
   // Counter reads against results taken around the read
