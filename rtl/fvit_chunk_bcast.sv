@@ -4,6 +4,9 @@
 // event words are spaced at least two cycles apart for the lanes' event SRAM.
 // A beat out of place costs a framing error, and a header in mid-chunk first
 // closes the broken chunk with SLOT_CLOSE before it is taken as a new header.
+// A header that the port accepted outside a chunk was accepted under the run
+// bit, a free slot and a free entry, and is taken whatever the run bit does
+// after that; only a header that breaks a chunk waits for all three inside.
 module fvit_chunk_bcast
   import fvit_pkg::*;
 (
@@ -51,6 +54,8 @@ module fvit_chunk_bcast
 
   logic can_send;
   logic header_ok;
+  logic header_grant;
+  logic header_granted;
   logic take_header;
   logic close_chunk;
   logic send_event;
@@ -65,7 +70,7 @@ module fvit_chunk_bcast
   assign header_ok = run && slot_free && entry_free;
 
   assign close_chunk = beat_valid && beat_first && in_chunk && can_send;
-  assign take_header = beat_valid && beat_first && !in_chunk && header_ok && can_send;
+  assign take_header = beat_valid && beat_first && !in_chunk && (header_ok || header_granted) && can_send;
   assign send_event = beat_valid && !beat_first && in_chunk && can_send;
   assign drop_beat = beat_valid && !beat_first && !in_chunk;
 
@@ -98,7 +103,7 @@ module fvit_chunk_bcast
   assign break_valid = close_chunk;
   assign break_entry = chunk_entry;
   assign framing_error = close_chunk || (drop_beat && !discarding);
-  assign busy = in_chunk;
+  assign busy = in_chunk || (beat_valid && header_granted);
 
   // Held beat
   assign beat_valid_next = accept || (beat_valid && !consume);
@@ -115,6 +120,19 @@ module fvit_chunk_bcast
     if (accept) begin
       beat_first <= ev_first;
       beat_data <= ev_data;
+    end
+  end
+
+  // A header held from a port cycle whose ready came from header_ok. Slots
+  // and entries are taken by headers alone, so only the run bit can have
+  // changed since.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      header_granted <= 1'b0;
+    end else if (accept) begin
+      header_granted <= ev_first && header_grant;
+    end else if (take_header) begin
+      header_granted <= 1'b0;
     end
   end
 
@@ -170,12 +188,15 @@ module fvit_chunk_bcast
   end
 
   // Ready for the next beat. Outside a chunk only a header can be taken, so
-  // ready also waits for the run bit, a free slot and a free entry.
+  // ready also waits for the run bit, a free slot and a free entry, and it
+  // records that it did.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready <= 1'b0;
+      header_grant <= 1'b0;
     end else begin
       ready <= !beat_valid_next && (in_chunk_next || header_ok);
+      header_grant <= !beat_valid_next && !in_chunk_next && header_ok;
     end
   end
 

@@ -1371,6 +1371,55 @@ module fvit_tb;
     if (response !== OKAY) reg_write(MODEL_DATA, {16'h0, entry});
   endtask
 
+  // A write of 0 to CTRL taken at clk edge E, and a header taken at E+offset
+  // with its data beats behind it. The header was offered while the run bit
+  // was still set, so its chunk must go in whole and finish with the run bit
+  // clear, and STATUS must not read drained until its result has left.
+  task automatic run_clear_at_header(input int c, input int offset);
+    longint taken;
+    longint start;
+    logic [1:0] response;
+    logic [31:0] status;
+    @(negedge axi_clk);
+    s_axi_bready = 1'b1;
+    s_axi_awaddr = CTRL;
+    s_axi_wdata = 32'h0;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    taken = -1;
+    for (int i = 0; i < 16 && taken < 0; i++) begin
+      @(negedge clk);
+      if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) taken = cycle + 2;
+    end
+    if (taken < 0) fail("CTRL write not taken");
+    writes_open++;
+    // The event driver has passed this falling edge, and offers the header at
+    // the falling edge before E+offset
+    #(sample_ns);
+    ev_gap(offset);
+    queue_chunk(c, 0);
+    response = 2'bxx;
+    while (cycle < taken) @(negedge clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    #(axi_sample_ns);
+    if (s_axi_bvalid === 1'b1) response = s_axi_bresp;
+    @(negedge axi_clk);
+    writes_open--;
+    if (response !== OKAY) fail($sformatf("CTRL write answered %b", response));
+    start = cycle;
+    while (ev_item.size() > 0 && cycle - start < 300) @(negedge clk);
+    $display("CTRL cleared at clk edge %0d, header taken at %0d, beats in by %0d", taken, chunk_taken_edge[c], cycle);
+    if (!chunk_taken[c] || chunk_taken_edge[c] != taken + offset) begin
+      fail($sformatf("header not taken at clk edge E+%0d of the CTRL write", offset));
+    end
+    if (ev_item.size() > 0) fail($sformatf("%0d beats of the chunk not taken with the run bit clear", ev_item.size()));
+    reg_read(STATUS, status);
+    if (status[0] !== 1'b0) fail("STATUS reads drained with a chunk open");
+    queue_chunk_windows(c, 0);
+  endtask
+
   task automatic expect_power_on_values();
     reg_expect(CTRL, 32'h0, 32'h1);
     reg_expect(COSTS, 32'h0, 32'h00FF_FFFF);
@@ -2101,6 +2150,23 @@ module fvit_tb;
     expect_counters(1, 8, 0, 0);
     reg_expect(ERRORS, 32'h0, 32'h1F);
 
+    // The run bit cleared one and two clk edges before a header is taken
+    phase = "run bit cleared as a header is taken";
+    // Each chunk holds copies of two windows of a chunk aligned earlier, whose
+    // pore-model groups are loaded
+    for (int offset = 1; offset <= 2; offset++) begin
+      c = new_chunk();
+      for (int i = 0; i < 2; i++) w = copy_window(c, chunk_window_list[later][i]);
+      window_last[w] = 1'b1;
+      chunk_events[c] = chunk_events[later];
+      align_chunk(c);
+      run_clear_at_header(c, offset);
+      wait_results(12 + offset, 20000);
+      wait_drained(20000);
+      set_run(1'b1);
+    end
+    expect_counters(3, 12, 0, 0);
+    reg_expect(ERRORS, 32'h0, 32'h1F);
   endtask
 
   // Windows into idle lanes, windows ahead of their headers, and a header followed by a pause
