@@ -364,8 +364,8 @@ Window matching
 ===============
 
 The rule for windows that match no open chunk (the specification, Windows)
-changes the architecture, so the case that led to it is kept here in the same
-form.
+changes the architecture, so the cases that led to it are kept here in the
+same form.
 
 .. list-table::
    :header-rows: 1
@@ -383,12 +383,28 @@ form.
        closes C, and so on, so every later chunk ends with an error result
        for as long as headers stay ahead.
      - high
-     - The top keeps the tags of the last two chunks closed by an unmatched
-       window and drops their windows, which close nothing. A window that
-       matches an open chunk clears them.
+     - The top keeps the tags of the chunks closed by an unmatched window
+       and drops their windows, which close nothing. A window that matches
+       an open chunk clears them. W2 sets how many are kept.
      - ``directed`` (a stray in front of a waiting chunk's windows, a stray
        against a header one edge on either side, and a stray with two chunks
        waiting)
+   * - W2
+     - As in W1, with three stray windows in a row, or the three windows of
+       a chunk whose header was lost. Each closes the chunk waiting when it
+       comes, the third closure pushes the first chunk's tag out of the two
+       kept, that chunk's windows close the chunks after them, and the
+       cascade of W1 starts again. Any list that drops its oldest tag fails
+       the same way.
+     - high
+     - The kept list has four entries and takes a tag only with room, so no
+       tag is pushed out. With no room, an unmatched window closes nothing
+       and is dropped while a chunk waits. A chunk that then receives no
+       window at all is closed only by a later chunk's window that comes
+       after its header, and two such chunks in both event slots wait for
+       the main reset (the specification, Windows).
+     - ``directed`` (three strays with headers a chunk ahead, and the three
+       windows of a chunk whose header was lost)
 
 Resets and the register port
 ============================

@@ -181,9 +181,11 @@ A chunk is exactly one header beat and 64 data beats.
      - 0
      - event 4i+j in [16j+15:16j], j = 0 to 3
 
-Outside a chunk, a beat is taken only when CTRL.run is set, an event slot
-and a collector entry are free, and the main reset is not active. This holds
-for a data beat too, because a beat is not seen before it is taken. Inside a
+Outside a chunk, a beat is taken only when CTRL.run was set a ``clk`` cycle
+earlier, an event slot and a collector entry are free, and the main reset is
+not active. This holds for a data beat too, because a beat is not seen before
+it is taken. A header so taken opens its chunk even if run has been cleared
+since (see Where requests meet). Inside a
 chunk a clear run bit holds back nothing, so the rest of a chunk whose header
 was taken is still accepted. A header in mid-chunk is taken at once (see
 Framing). Each data beat becomes two event words to the lanes, which go out at
@@ -266,10 +268,15 @@ yet seen their ``last`` window, oldest first.
        ``last`` is closed with an error result.
    * - matches nothing, with the tag of a chunk that the next row closed
      - dropped (ERRORS[2], DROPPED), closes nothing
-   * - matches nothing otherwise
+   * - matches nothing otherwise, with no open chunk waiting for ``last``
+     - held with ``win_ready`` low until the next header is taken, then
+       matched again
+   * - matches nothing otherwise, with chunks waiting and room in the kept
+       list for all their tags
      - every open chunk still waiting for ``last`` is closed with an error
-       result, and its tag is kept. The window is held with ``win_ready`` low
-       until the next header is taken, then matched again.
+       result, and its tag is kept. The window is held as in the row before.
+   * - matches nothing otherwise, with chunks waiting and no room
+     - dropped (ERRORS[2], DROPPED), closes nothing
    * - held window still matches nothing after the next header
      - dropped (ERRORS[2], DROPPED)
    * - 257th or later window of one chunk
@@ -278,10 +285,11 @@ yet seen their ``last`` window, oldest first.
    * - ``empty``
      - closes the chunk, nothing aligned
 
-The tags of the last two chunks closed by an unmatched window are kept until
-a window matches an open chunk. The main reset clears them with the chunks.
-A later chunk that reuses a kept tag loses, in the same way, any window that
-comes before its header is taken.
+The kept list holds the tags of up to four chunks closed by an unmatched
+window. A tag enters it only with room, so none is ever pushed out, and a
+window that matches an open chunk empties it. The main reset clears it with
+the chunks. A later chunk that reuses a kept tag loses, in the same way, any
+window that comes before its header is taken.
 
 For example, with both event slots full the seed lookup may already send the
 first window of chunk C while C's header waits on ``ev_*``. The window is held,
@@ -289,16 +297,23 @@ first window of chunk C while C's header waits on ``ev_*``. The window is held,
 for C. Nothing is dropped.
 
 A window whose tag no chunk has (a stray) costs only the chunks still waiting
-for ``last`` when it comes. If chunk B is waiting, B ends with an error result,
-which is empty if none of B's windows had arrived. B's later windows are
-dropped as they come, the stray is dropped at the next header, and later
-chunks are aligned as usual. When headers run two chunks ahead, both waiting
-chunks are lost in the same way. If no chunk waits, the stray is only dropped.
+for ``last`` when it comes, however many strays come. If chunk B is waiting,
+B ends with an error result, which is empty if none of B's windows had
+arrived. B's later windows are dropped as they come, the stray is dropped at
+the next header, and later chunks are aligned as usual. When headers run two
+chunks ahead, both waiting chunks are lost in the same way. If no chunk
+waits, or the kept list is full, the stray is only dropped. The windows of a
+chunk whose header was lost, and those of a chunk lost in a main reset that
+arrive after it, are strays of this kind.
 
-A chunk A whose ``last`` window is lost ends with an error result when the
-first window of a later chunk comes, whether that chunk's header was taken
-before the window or after it. A's other windows are aligned, so the result is
-empty only if none came.
+A chunk A that has received a window and then loses its ``last`` ends with an
+error result when the first window of a later chunk comes, whether that
+chunk's header was taken before the window or after it. A's other windows are
+aligned. A chunk that receives no window at all ends with an error result,
+which is empty, in the same way unless the kept list is full. Then it is
+closed by the first window of the next chunk that comes after that chunk's
+header is taken, and the next chunk's windows that come before are dropped.
+Two such chunks in both event slots wait until the main reset.
 
 Results
 =======
@@ -435,8 +450,9 @@ follow the match rate without reading every result word. In release 1.0
 offset 0x038 was unmapped. A read of it now ends with OKAY, and a write still
 ends with SLVERR and has no effect.
 
-STATUS.drained is set when run is clear, no chunk is open, every lane credit
-is home and no result waits to leave. A window held at the top for a chunk
+STATUS.drained is set when run is clear, no chunk is open (a chunk counts as
+open from the edge that takes its header), every lane credit is home and no
+result waits to leave. A window held at the top for a chunk
 whose header has not been taken does not clear it.
 
 STATUS[2], result waiting, reads 0 in release 2.0 and earlier. It is set while a result is offered on ``res_*`` (``res_valid`` high), so a
@@ -497,6 +513,11 @@ Where requests meet
    * - CTRL.run cleared in mid-chunk
      - the chunk's remaining beats are still accepted and its windows finish.
        STATUS.drained follows once its result has left.
+   * - CTRL.run cleared as a header is offered
+     - Let E be the ``clk`` edge that takes the write. A header taken at E+2
+       or earlier opens its chunk, as in the row before, whatever the run bit
+       reads when the chunk opens. From E+3 no header is taken until run is
+       set again.
    * - results of all eight lanes in one cycle
      - all are taken in that cycle. The chunk's best result is the same in
        any arrival order.
@@ -510,8 +531,10 @@ Where requests meet
        taken on ``ev_*`` in the same few cycles
      - Let E be the ``clk`` edge that takes the window's second beat. A
        header taken at E-1 or earlier opens its chunk before the window is
-       matched, so the chunk is closed with an error result as under Tag
-       matching and its windows are dropped. A header taken at E or later
+       matched, so the chunk waits for ``last`` then. With room in the kept
+       list it is closed with an error result as under Tag matching and its
+       windows are dropped. With the list full the window is dropped, and the
+       chunk is aligned as usual. A header taken at E or later
        comes after the window, which is matched again against the new chunk
        and dropped if it still matches nothing. The new chunk is then aligned
        as usual.

@@ -322,27 +322,41 @@ when they do not line up with the headers.
 * An unmatched window with the tag of a chunk that an unmatched window has
   closed (next item) is a late window of that chunk. It is dropped and
   flagged, and closes nothing.
-* Any other unmatched window is either a stray or a window of the next chunk,
-  and the top cannot tell which before the next header. It closes every open
-  chunk still waiting for its ``last`` with an error result and keeps their
-  tags. Then the top holds it, keeps ``win_ready`` low until the next header
-  is taken, and matches it again.
+* Any other unmatched window is either a stray or a window of a later chunk,
+  and the top cannot tell which before the next header. If no open chunk
+  waits for its ``last``, the top holds it, keeps ``win_ready`` low until the
+  next header is taken, and matches it again. If chunks wait and the kept
+  list (below) has room for all their tags, it closes them with an error
+  result, keeps their tags, and is held in the same way. If the list has no
+  room, it closes nothing and is dropped and flagged.
 * A held window that still matches nothing after the next header is taken is
   dropped and flagged.
 * A chunk takes at most 256 windows. Later windows of it are dropped and
   flagged.
 
-The top keeps the tags of the last two chunks closed by an unmatched window,
-which is as many as the event slots can hold waiting. A matched window clears
-them, because windows arrive in chunk order, so every window of those chunks
-came before it. A stray window therefore costs at most the chunks that were
-waiting for their windows when it came. For example, say chunk B is open and
-no window of it has arrived when a stray window comes. B is closed with an
-error, and the stray is held until C's header is taken and then dropped. B's
-own windows then carry a kept tag and are dropped, and C's windows match C. A
-chunk that has truly lost its ``last`` window is still closed by the first
-window of a later chunk, whether that chunk's header was taken or not, so no
-chunk waits for a window that will never come.
+The kept list has four entries, two closures of both event slots. A tag
+enters it only with room, so no tag is ever pushed out, and a matched window
+empties it, because windows arrive in chunk order, so every window of the
+kept chunks came before it. A window of a chunk closed with an error
+therefore never closes another chunk, however many unmatched windows come.
+A stray window costs at most the chunks that were waiting for their windows
+when it came, and nothing once the list is full. For example, say chunk B is
+open and no window of it has arrived when a stray window comes. B is closed
+with an error, and the stray is held until C's header is taken and then
+dropped. B's own windows then carry a kept tag and are dropped, and C's
+windows match C.
+
+A chunk that has received a window and then loses its ``last`` is closed by
+the first window of a later chunk, whether that chunk's header was taken or
+not, because its own window emptied the list. Only a chunk that receives no
+window at all while the list is full is not closed that way:
+the next chunk's windows close it once that chunk's header is taken, and a
+window that comes before that header is dropped. If both event slots come to
+hold chunks that receive no window while the list is full, they wait until
+the main reset. That takes unmatched windows enough to fill the list and
+then chunks that lose every one of their windows. No rule with a bounded
+list can close every such chunk and still never let a late window of a
+chunk closed before close one.
 
 A window flagged ``empty`` (always with ``last``) says the chunk has no
 candidate. It closes the chunk with nothing aligned for it, and the result
@@ -379,7 +393,9 @@ Run bit and pore-model load
 ---------------------------
 
 CTRL.run is cleared at power-on. A clear run bit blocks only new chunk
-headers. Beats of a chunk whose header was taken are still accepted, and
+headers. ``ev_ready`` follows the run bit one ``clk`` cycle late, and a
+header that the port has taken opens its chunk whatever the run bit does
+afterwards. Beats of a chunk whose header was taken are still accepted, and
 windows of open chunks still finish. The top is drained when all of these
 hold:
 

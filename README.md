@@ -125,11 +125,14 @@ What the sign-off runs leave unchecked, and so stays open, is listed there too:
   on none in a lane.
 - The bench's expected results for window matching are set by hand for
   each directed case, and the random run sends no window with an unknown
-  tag. The top keeps the tags of two closed chunks, so three chunks closed
-  by stray windows while the first one's windows still come would start a
-  cascade again, and a later chunk that reuses a kept tag loses the windows
-  that come before its header (Tag matching in
-  [doc/interface.rst](doc/interface.rst)).
+  tag. A later chunk that reuses a kept tag loses the windows that come
+  before its header. Once the kept list is full (four chunks closed by
+  unmatched windows, none matched since), a chunk that receives no window at
+  all is closed only by a later chunk's window that comes after that
+  chunk's header, and two such chunks in both event slots wait until the
+  main reset (Tag matching in [doc/interface.rst](doc/interface.rst)). No
+  rule with a bounded list closes every such chunk without letting a late
+  window of a closed chunk close another.
 - STATUS[1] goes from the main reset, which asserts asynchronously,
   straight into the AXI read data register, with no register of its own, so
   a read whose address is taken as the reset asserts can catch that register
