@@ -2358,8 +2358,10 @@ module fvit_tb;
     int stray_before;
     int later_aligned;
     int three_strays;
+    int five_strays;
     int lost_header;
     int stray_three [3];
+    int stray_five [5];
     int lost_windows [3];
     logic [15:0] lost_tag;
     logic [15:0] entry_before;
@@ -2457,6 +2459,16 @@ module fvit_tb;
       foreach (chunk_window_list[c][i]) window_dropped[chunk_window_list[c][i]] = 1'b1;
     end
 
+    // Ten chunks again and five strays. The first four fill the kept list,
+    // one chunk each, and the fifth finds the fifth chunk waiting with no
+    // room left, so it is dropped and closes nothing.
+    plan_chunk(2, 1, five_strays);
+    for (int i = 1; i < 10; i++) plan_chunk(2, 1, planned);
+    for (int c = five_strays + 1; c < five_strays + 5; c++) begin
+      chunk_broken[c] = 1'b1;
+      foreach (chunk_window_list[c][i]) window_dropped[chunk_window_list[c][i]] = 1'b1;
+    end
+
     // Ten chunks again, with 65 data beats and no header between the first
     // and the second, as a chunk whose header was lost. Its three windows,
     // under one tag, follow the first chunk's. The first comes with no chunk
@@ -2475,7 +2487,12 @@ module fvit_tb;
     stray_two = copy_window(plain, chunk_window_list[plain][0]);
     for (int i = 0; i < 3; i++) stray_three[i] = copy_window(plain, chunk_window_list[plain][0]);
     for (int i = 0; i < 3; i++) lost_windows[i] = copy_window(plain, chunk_window_list[plain][0]);
-    repeat (10) void'(chunk_window_list[plain].pop_back());
+    for (int i = 0; i < 5; i++) stray_five[i] = copy_window(plain, chunk_window_list[plain][0]);
+    repeat (15) void'(chunk_window_list[plain].pop_back());
+    for (int i = 0; i < 5; i++) begin
+      window_last[stray_five[i]] = 1'b1;
+      window_tag[stray_five[i]] = unused_tag();
+    end
     for (int i = 0; i < 3; i++) begin
       window_last[stray_three[i]] = 1'b1;
       window_tag[stray_three[i]] = unused_tag();
@@ -2638,6 +2655,18 @@ module fvit_tb;
     expect_counters(30, aligned + later_aligned, 0, 19);
     clear_errors();
 
+    phase = "five stray windows, the last with the kept list full";
+    for (int c = five_strays; c < five_strays + 10; c++) queue_chunk(c, 0);
+    queue_chunk_windows(five_strays, 0);
+    wait (chunk_taken[five_strays + 1]);
+    foreach (stray_five[i]) queue_window(stray_five[i], 0);
+    for (int c = five_strays + 1; c < five_strays + 10; c++) queue_chunk_windows(c, 0);
+    wait_results(40, 40000);
+    reg_expect(ERRORS, 32'hC, 32'h1F);
+    later_aligned += 12;
+    expect_counters(40, aligned + later_aligned, 0, 32);
+    clear_errors();
+
     phase = "windows of a chunk whose header was lost";
     queue_chunk(lost_header, 0);
     queue_beats(plain, 0, 63, 0);
@@ -2646,10 +2675,10 @@ module fvit_tb;
     queue_chunk_windows(lost_header, 0);
     foreach (lost_windows[i]) queue_window(lost_windows[i], 0);
     for (int c = lost_header + 1; c < lost_header + 10; c++) queue_chunk_windows(c, 0);
-    wait_results(40, 40000);
+    wait_results(50, 40000);
     reg_expect(ERRORS, 32'hD, 32'h1F);
     later_aligned += 16;
-    expect_counters(40, aligned + later_aligned, 1, 26);
+    expect_counters(50, aligned + later_aligned, 1, 39);
   endtask
 
   // Counter reads against results taken around the read
