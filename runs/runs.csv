@@ -32,3 +32,4 @@ lane-6,fvit_lane,final,0.8,0,10.1,3,0,13378,3.9,9.7,layout-repairs.rst
 top-23,fvit_top,final,39.0,0,11.0,1,0,161094,,,layout-repairs.rst
 top-24,fvit_top,final,34.4,0,10.5,1,0,161046,,,layout-repairs.rst
 top-25,fvit_top,final,22.7,0,10.5,1,0,161059,,,layout-repairs.rst
+top-26,fvit_top,final,60.5,0,10.0,3,0,161092,59.6,9.9,matching-repairs.rst

@@ -52,19 +52,19 @@ fvit_top,bench_acs_cells,12
 fvit_top,bench_alignment_cycles,2364
 fvit_top,bench_traffic_end_ns,23406
 fvit_top,bench_traffic_start_ns,7656
-fvit_top,cell_area_um2,2219.09
+fvit_top,cell_area_um2,2251.75
 fvit_top,core_area_um2,323256
 fvit_top,die_area_um2,325867
 fvit_top,excepted_endpoints,20
 fvit_top,exceptions,8
-fvit_top,hold_slack_ns,0.010413
+fvit_top,hold_slack_ns,0.009884
 fvit_top,max_delays_ns,0.833
 fvit_top,period_ns,0.833
-fvit_top,power_mw,682.692
-fvit_top,setup_slack_ns,0.021879
-fvit_top,synth_cells,9641
-fvit_top,timed_endpoints,10161
-fvit_top,wire_length_um,275798
+fvit_top,power_mw,682.737
+fvit_top,setup_slack_ns,0.059578
+fvit_top,synth_cells,9848
+fvit_top,timed_endpoints,10305
+fvit_top,wire_length_um,276282
 fvit_top_matches,alignment_cycles_beyond_recurrence,316
 fvit_top_matches,bench_acs_cells,12
 fvit_top_matches,bench_alignment_cycles,2364

@@ -12,7 +12,7 @@ L-shaped outline of 807 by 404 um.
 
 ![Routed top level](doc/images/fvit_top.png)
 
-The routed top level of release 2.0 (top-20): lanes 0 to 4 in the bottom
+The routed top level of the current layout (top-26): lanes 0 to 4 in the bottom
 row, lanes 5 to 7 mirrored in the northwest quarter, the top logic in the
 spine and the slot at the inner corner, the notch to the northeast. Drawn from
 the routed database and scaled down by `make doc-images`; the lane alone is in
