@@ -40,6 +40,13 @@ release is built from its own commit with the make target of that commit.
      - five RTL repairs and STATUS[2] in the RTL, on a new layout of both
        levels (Repaired layout, not yet released)
      - runs/layout-repairs.rst
+   * - not numbered
+     - 583b17f
+     - ``make release``
+     - two more RTL repairs (window matching after any number of unmatched
+       windows, a header taken as CTRL.run clears), with the top laid out
+       again and the lane of 203e375 (Current layout, not yet released)
+     - runs/matching-repairs.rst
 
 Rebuilding a release
 --------------------
@@ -460,3 +467,18 @@ at both levels, so it does not follow release 2.0 in metal.
 It is built like release 2.0, at its commit with ``make release``, and hands
 off the same views (Release 2.0, Hand-off). The lane's LEF again equals
 release 1.0's in pins, pin order, pin shapes and outline.
+
+Current layout, not yet released
+--------------------------------
+
+Commit 583b17f repairs two more defects of the top's RTL: window matching,
+where three or more windows that matched no chunk could again turn every
+later chunk into an error result, and a header taken as a write cleared
+CTRL.run, which stayed inside until run was set again (runs/matching-repairs.rst).
+The lane's RTL and layout are those of commit 203e375 (lane-6, whose DEF the
+rebuild reproduced byte for byte), and the top was laid out again by the
+same scripts (top-26). ``make release`` on a clean checkout of it gave
+SIGNOFF PASS for the lane with 30 checks and the top with 31, and every
+hand-off and own check with its faults, in 92 minutes. It is not cut as a
+numbered release, and it is built and hands off its views in the same way
+as commit 203e375.

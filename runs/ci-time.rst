@@ -287,3 +287,9 @@ final flow scripts, with an empty HOME and the machine otherwise idle, gave
 ``19 passed, 0 failed`` in 963 s. The longest path was the flow (152 s)
 followed by the top's routing run (811 s). The top's function run took
 747 s, and every other check ended within 514 s of its start.
+
+A dry run on a clean clone of commit 583b17f, with top-26 and the window
+matching and run-bit repairs, with an empty HOME and the machine otherwise
+idle, gave ``19 passed, 0 failed`` in 1,144 s. The longest path was the flow
+(188 s) followed by the top's routing run (956 s). The top's function run
+took 831 s, and every other check ended within 584 s of its start.

@@ -27,8 +27,8 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-HEAD repairs five defects of release 2.0's RTL and adds STATUS[2], result
-waiting, on a new layout of both levels (lane-6 and top-25 in
+HEAD repairs seven defects of release 2.0's RTL and adds STATUS[2], result
+waiting, on a new layout of both levels (lane-6 and top-26 in
 [runs/runs.csv](runs/runs.csv)):
 
 - the register port decodes address bits [11:2] alone, as the interface
@@ -38,23 +38,33 @@ waiting, on a new layout of both levels (lane-6 and top-25 in
 - a MODEL_DATA write answered OKAY reaches every lane whatever a main reset
   does after it;
 - an error result of a chunk with no window aligned has its empty bit set;
-- a window that matches no chunk costs at most the chunks that wait for
-  their `last` window when it comes, where before it could turn every later
-  chunk into an error result (Tag matching in
-  [doc/interface.rst](doc/interface.rst)).
+- two in window matching: one window that matches no chunk, and later
+  three in a row, could turn every later chunk into an error result. Now
+  such a window costs at most the chunks that wait for their `last` window
+  when it comes, however many come, and no window of a chunk closed with an
+  error closes another chunk (Tag matching in
+  [doc/interface.rst](doc/interface.rst));
+- a header that the event port takes opens its chunk even if a write clears
+  CTRL.run just before, so the chunk goes in whole and finishes.
 
 Each repair has a bench test that failed before it
-([runs/layout-repairs.rst](runs/layout-repairs.rst)). The lane keeps release
-1.0's pins, pin order and outline, and the top keeps release 2.0's ports,
-pins, floorplan and clock plan, but the base layers of both levels are new.
-`make release` on a clean checkout of commit 203e375, with an empty build
+([runs/layout-repairs.rst](runs/layout-repairs.rst) for the first five,
+[runs/matching-repairs.rst](runs/matching-repairs.rst) for three strays in
+a row and the run bit). The
+lane keeps release 1.0's pins, pin order and outline, and the top keeps
+release 2.0's ports, pins, floorplan and clock plan, but the base layers of
+both levels are new. The last two repairs changed the top alone: the flow
+laid it out again as top-26, and the lane's rebuild gave lane-6 unchanged.
+`make release` on a clean checkout of commit 583b17f, with an empty build
 folder and an empty HOME, rebuilt both levels to GDS and gave SIGNOFF PASS
 under the release bars at the lane (`fvit_lane`, lane-6, 30 checks) and at
-the top (`fvit_top`, top-25, 31 checks, `levels` and `record` included). The
+the top (`fvit_top`, top-26, 31 checks, `levels` and `record` included). The
 hand-off, the project's own checks and the faults that they must fail on
-passed (`signoff: 0 of 5 steps failed`, 80 minutes). This layout is signed
-off on that run; it is not cut as a numbered release, and the pending list
-[signoff/pending](signoff/pending) is empty.
+passed (`signoff: 0 of 5 steps failed`, 92 minutes). This layout is
+signed off on that run; it is not cut as a numbered release, and the
+pending list [signoff/pending](signoff/pending) is empty. Commit 203e375
+holds the layout before the last two repairs (lane-6 and top-25), signed
+off in the same way ([runs/layout-repairs.rst](runs/layout-repairs.rst)).
 
 STATUS[2] was first made in metal and vias with release 2.0's spare cells
 as release 2.1, which was not cut ([runs/release-2.1.rst](runs/release-2.1.rst)).
@@ -81,8 +91,8 @@ Each lane holds 23 spare groups and the top 25, of 15 cells each (two scan
 flops, NAND2 and NOR2 at two thresholds, two inverters, AOI22, OAI22, XOR2,
 two buffers, tie-high and tie-low): 3,135 cells and 402 um2 in all. Every
 register lies within 20 um of a group, at most 18.3 um in the lane and
-19.0 um at the top of the current layout
-([runs/layout-repairs.rst](runs/layout-repairs.rst),
+17.3 um at the top of the current layout
+([runs/matching-repairs.rst](runs/matching-repairs.rst),
 [runs/spares.rst](runs/spares.rst),
 [doc/images/fvit_lane_spares.png](doc/images/fvit_lane_spares.png),
 [doc/images/fvit_top_spares.png](doc/images/fvit_top_spares.png)).
@@ -100,7 +110,7 @@ is built and what it hands off.
 
 What the sign-off runs leave unchecked, and so stays open, is listed there too:
 
-- Sign-off's DRC runs the deck on a draw of windows: on the repaired layout
+- Sign-off's DRC runs the deck on a draw of windows: on the current layout
   the release run's draw of 44 of the lane's 216 windows and 665 of the
   top's 3,321 windows was clean. The
   rest of both dies has not been through the deck
@@ -108,10 +118,11 @@ What the sign-off runs leave unchecked, and so stays open, is listed there too:
 - LVS traces metal and vias to the cells' pins, because ASAP7 has no device
   deck.
 - At the top, sign-off times the lanes by their Liberty views. The project's
-  flat check times both levels together. On the repaired layout its
+  flat check times both levels together. On the current layout its
   smallest margin is 9.8 ps of hold at FF on a scan path inside every lane,
-  the lane's own repair margin. The port paths at SS keep 12.6 ps of hold
-  (`win_data[121]`), and flat setup at SS is +31.8 ps, on an emission path
+  the lane's own repair margin. The port paths at SS keep 15.9 ps of hold
+  (`win_data[21]`), and flat setup at SS is +26.6 ps, from the main reset's
+  synchronizer to the `win_ready` port, and +31.8 ps on an emission path
   inside every lane.
 - The lane's setup margin at sign-off is +3.9 ps, against +4.5 ps in 2.0
   and +12.6 ps in 1.0 and 1.1, with release 1.0's pins each time. On 2.0 the
@@ -167,33 +178,35 @@ with the same estimates, on the ECO top (top-18-matches) with the lanes of
 release 1.0. The figures of release 2.0 come from `make release` on a clean
 checkout of commit 73e2249 ([runs/release-2.0.rst](runs/release-2.0.rst)),
 with the same estimates, and count the spare cells as ordinary cells. The
-figures of the repaired layout (lane-6 and top-25) come from `make release`
-on a clean checkout of commit 203e375
-([runs/layout-repairs.rst](runs/layout-repairs.rst)), with the same
-estimates, and its channel widths from the floorplan check on the working
-build of that commit.
+figures of the current layout (lane-6 and top-26) come from `make release`
+on a clean checkout of commit 583b17f
+([runs/matching-repairs.rst](runs/matching-repairs.rst)), with the same
+estimates, and its channel widths from the floorplan check in the CI dry run
+of that commit; those of the layout before it (lane-6 and top-25, commit
+203e375) are in [runs/layout-repairs.rst](runs/layout-repairs.rst).
 
-| Target | Limit | Release 1.0 (229d82d) | Release 1.1 (29fcc9b) | Release 2.0 (73e2249) | Repaired layout (203e375) | Run |
+| Target | Limit | Release 1.0 (229d82d) | Release 1.1 (29fcc9b) | Release 2.0 (73e2249) | Current layout (583b17f) | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C, 5% OCV, both modes | 833 ps, slack at least 0 | setup +12.6 ps lane, +44.5 ps top; hold +3.7 ps lane, +10.0 ps top (estimates: SRAM arcs, lanes by their views at the top) | setup +12.6 ps lane, +24.1 ps top (in the new counter); hold +3.7 ps lane, +10.0 ps top (estimates) | setup +4.5 ps lane, +37.0 ps top; hold +7.1 ps lane, +9.9 ps top (estimates) | setup +3.9 ps lane, +21.9 ps top; hold +9.7 ps lane, +10.4 ps top (estimates) | sign-off `slack`, release |
-| Flat timing across both levels, extracted | slack at least 0 | setup +18.5 ps at SS; hold +1.9 ps func and +0.8 ps shift at SS, +8.2 ps at FF (estimates: SRAM arcs) | setup +18.5 ps at SS; hold +0.8 ps func and +2.3 ps shift at SS, +8.2 ps at FF (estimates) | setup +46.4 ps at SS; hold +9.6 ps func and +9.3 ps shift at SS, +9.1 ps at FF (estimates) | setup +31.8 ps at SS; hold +12.6 ps func and +12.7 ps shift at SS, +9.8 ps at FF (estimates) | flat timing check, release |
-| Insertion delay, every flop and SRAM clock pin | 650 ps | 535.2 ps | 535.2 ps; added flops 524.5 ps | 517.4 ps | 532.8 ps | clock tree check, release |
-| Insertion delay, divided clock | 450 ps | 420.7 ps | 421.0 ps | 429.5 ps | 439.9 ps | clock tree check, release |
+| Clock, SS 0.63 V 100 C, 5% OCV, both modes | 833 ps, slack at least 0 | setup +12.6 ps lane, +44.5 ps top; hold +3.7 ps lane, +10.0 ps top (estimates: SRAM arcs, lanes by their views at the top) | setup +12.6 ps lane, +24.1 ps top (in the new counter); hold +3.7 ps lane, +10.0 ps top (estimates) | setup +4.5 ps lane, +37.0 ps top; hold +7.1 ps lane, +9.9 ps top (estimates) | setup +3.9 ps lane, +59.6 ps top; hold +9.7 ps lane, +9.9 ps top (estimates) | sign-off `slack`, release |
+| Flat timing across both levels, extracted | slack at least 0 | setup +18.5 ps at SS; hold +1.9 ps func and +0.8 ps shift at SS, +8.2 ps at FF (estimates: SRAM arcs) | setup +18.5 ps at SS; hold +0.8 ps func and +2.3 ps shift at SS, +8.2 ps at FF (estimates) | setup +46.4 ps at SS; hold +9.6 ps func and +9.3 ps shift at SS, +9.1 ps at FF (estimates) | setup +26.6 ps at SS; hold +15.9 ps func and +15.4 ps shift at SS, +9.8 ps at FF (estimates) | flat timing check, release |
+| Insertion delay, every flop and SRAM clock pin | 650 ps | 535.2 ps | 535.2 ps; added flops 524.5 ps | 517.4 ps | 538.6 ps | clock tree check, release |
+| Insertion delay, divided clock | 450 ps | 420.7 ps | 421.0 ps | 429.5 ps | 423.7 ps | clock tree check, release |
 | Skew within a lane | 60 ps | 39.9 ps | 39.9 ps | 44.6 ps | 43.6 ps | clock tree check, release |
-| Skew across lanes and top, flat | 120 ps | 51.6 ps | 51.6 ps | 60.8 ps | 55.0 ps | clock tree check, release |
-| Hold buffers | under 7% of cell area | 3.55% lane, 4.77% top, 3.60% overall | 3.55% lane, 4.72% top, 3.60% overall | 3.25% lane, 3.91% top, 3.27% overall | 3.46% lane, 5.49% top, 3.54% overall | cell mix check, release |
-| SLVT cells | at most 35% | 4.4% lane, 16.6% top, 5.0% overall | 4.4% lane, 16.4% top, 5.0% overall | 6.0% lane, 16.7% top, 6.5% overall | 5.4% lane, 8.8% top, 5.6% overall | cell mix check, release |
-| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top 1.32% VDD, 1.63% VSS; both levels 1.76% and 2.05% (estimates: SRAM power) | lane 0.44%, 0.42%; top 1.32%, 1.63%; both levels 1.76% and 2.05% (estimates) | lane 0.57% VDD, 0.54% VSS; top 1.30% VDD, 1.61% VSS; both levels 1.87% and 2.15% (estimates) | lane 0.44% VDD, 0.42% VSS; top 1.32% VDD, 1.63% VSS; both levels 1.76% and 2.05% (estimates) | sign-off `ir`, combined drop check, release |
+| Skew across lanes and top, flat | 120 ps | 51.6 ps | 51.6 ps | 60.8 ps | 65.8 ps | clock tree check, release |
+| Hold buffers | under 7% of cell area | 3.55% lane, 4.77% top, 3.60% overall | 3.55% lane, 4.72% top, 3.60% overall | 3.25% lane, 3.91% top, 3.27% overall | 3.46% lane, 4.81% top, 3.52% overall | cell mix check, release |
+| SLVT cells | at most 35% | 4.4% lane, 16.6% top, 5.0% overall | 4.4% lane, 16.4% top, 5.0% overall | 6.0% lane, 16.7% top, 6.5% overall | 5.4% lane, 16.1% top, 5.9% overall | cell mix check, release |
+| Static IR drop per rail | 3% (1% lane, 2% top) | lane 0.44% VDD, 0.42% VSS; top 1.32% VDD, 1.63% VSS; both levels 1.76% and 2.05% (estimates: SRAM power) | lane 0.44%, 0.42%; top 1.32%, 1.63%; both levels 1.76% and 2.05% (estimates) | lane 0.57% VDD, 0.54% VSS; top 1.30% VDD, 1.61% VSS; both levels 1.87% and 2.15% (estimates) | lane 0.49% VDD, 0.42% VSS; top 1.31% VDD, 1.62% VSS; both levels 1.79% and 2.04% (estimates) | sign-off `ir`, combined drop check, release |
 | Power | none | 85.14 mW lane, 687.2 mW block (estimates: SRAM power, no glitches) | 85.12 mW lane, 687.1 mW block (estimates) | 83.93 mW lane, 677.8 mW block (estimates) | 84.56 mW lane, 682.7 mW block (estimates) | sign-off `power`, release |
 | Alignment at N = 8 | 3,400 cycles, or 24,576 / N + 328 | 2,364 cycles at N = 12 (316 beyond the recurrence, limit 328) | 2,364 cycles (316 beyond the recurrence) | 2,364 cycles (316 beyond the recurrence) | 2,364 cycles (316 beyond the recurrence) | bench `workload`, release |
 | ACS cells per lane | 4 to 12 | 12 | 12 | 12 | 12 | bench `workload`, release |
-| Cells | about 280,000 | 272,807 (8 x 32,939 + 9,295) | 272,973 (8 x 32,939 + 9,461) | 272,950 (8 x 32,930 + 9,510, as sign-off's size check counts in the release run), and 3,135 spare cells apart | 273,321 (8 x 32,960 + 9,641, as sign-off's size check counts), and 3,135 spare cells apart | synthesis, [runs/size.rst](runs/size.rst) |
+| Cells | about 280,000 | 272,807 (8 x 32,939 + 9,295) | 272,973 (8 x 32,939 + 9,461) | 272,950 (8 x 32,930 + 9,510, as sign-off's size check counts in the release run), and 3,135 spare cells apart | 273,528 (8 x 32,960 + 9,848, as sign-off's size check counts), and 3,135 spare cells apart | synthesis, [runs/size.rst](runs/size.rst) |
 | Lane starting utilization | 62% | 62.1% | the lane of 1.0 | 62.1% | 62.0% | utilization check, release |
-| Plain channels between lanes | under 12 um | 10 um | the floorplan of 1.0 | 10 um | 10 um | floorplan check, CI dry runs at 12ed376 (1.0) and 87a518f (2.0), working build (203e375) |
-| Coverage, lines and branches | 90% | 99.6% and 99.3% | 99.6% and 99.3% | 99.6% and 99.3% lane, 99.6% and 99.3% top | 99.6% and 99.3% lane, 99.6% and 99.3% top | sign-off `coverage`, release |
+| Plain channels between lanes | under 12 um | 10 um | the floorplan of 1.0 | 10 um | 10 um | floorplan check, CI dry runs at 12ed376 (1.0), 87a518f (2.0) and 583b17f |
+| Coverage, lines and branches | 90% | 99.6% and 99.3% | 99.6% and 99.3% | 99.6% and 99.3% lane, 99.6% and 99.3% top | 99.65% and 99.37% lane, 99.65% and 99.37% top | sign-off `coverage`, release |
 | Mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, lane 29 and 19 | top 27 and 18, lane 29 and 19 | top 27 and 18, lane 29 and 19 | top 27 and 18, lane 29 and 19 | sign-off `mutants`, release, [runs/function.rst](runs/function.rst) |
 
 Short excerpts of the sign-off reports are in
+[runs/matching-repairs.rst](runs/matching-repairs.rst),
 [runs/layout-repairs.rst](runs/layout-repairs.rst),
 [runs/release-2.1.rst](runs/release-2.1.rst),
 [runs/eco-status.rst](runs/eco-status.rst),
