@@ -274,7 +274,9 @@ A reload goes through the drained state, so no window ever aligns with a
 mixed table.
 
 #. Clear CTRL.run. The block finishes every chunk whose header it has taken,
-   including the rest of a chunk in progress, and takes no new header.
+   including the rest of a chunk in progress and a chunk whose header it
+   takes up to two ``clk`` edges after the write, and takes no new header
+   after that.
 #. Keep taking results on ``res_*`` and poll STATUS until drained reads 1.
 #. Write MODEL_ADDR and the new entries. A partial reload must write whole
    groups of four, starting at a multiple of four.
