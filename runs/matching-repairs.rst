@@ -42,7 +42,10 @@ clear and read STATUS as drained. All twelve bench runs pass on the new RTL
 at seeds 1, 2 and 3.
 With ACS_CELLS set to 4 in a scratch copy, and the bench's cycle limits
 raised fourfold for the slower lanes, the directed and reload runs pass too;
-that copy is not committed.
+that copy is not committed. A scratch copy of the reload run with the header
+at E+3 showed it not taken while run was clear and STATUS reading drained,
+the boundary that the interface gives (Where requests meet); the bench
+itself tests E+1 and E+2 only.
 
 Runs
 ----
