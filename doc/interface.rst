@@ -296,6 +296,11 @@ first window of chunk C while C's header waits on ``ev_*``. The window is held,
 ``win_ready`` stays low, and when C's header is taken the window is aligned
 for C. Nothing is dropped.
 
+A header held inside after a break counts as taken when its chunk opens. When
+a collector entry is the last thing it waits for, that is the ``clk`` edge
+that takes a result on ``res_*``. No window is matched against that chunk
+before then, and a window held meanwhile is matched again then.
+
 A window whose tag no chunk has (a stray) costs only the chunks still waiting
 for ``last`` when it comes, however many strays come. If chunk B is waiting,
 B ends with an error result, which is empty if none of B's windows had
@@ -538,6 +543,10 @@ Where requests meet
        comes after the window, which is matched again against the new chunk
        and dropped if it still matches nothing. The new chunk is then aligned
        as usual.
+       A header held inside after a break counts as taken when its chunk
+       opens, not when ``ev_*`` takes it. With a collector entry the last
+       thing it waits for, that is the edge that takes a result on ``res_*``,
+       and the rule above applies to that edge.
    * - header offered with no free event slot or collector entry
      - ``ev_ready`` stays low until both are free. A header that breaks a
        chunk is the exception given under Framing.
@@ -563,9 +572,10 @@ Where requests meet
        event no longer changes it. A main reset in mid-traffic clears every
        counter, and a result that it withdraws from ``res_*`` is not counted,
        even when ``res_ready`` is high at the first ``clk`` edge after
-       ``rst_n`` falls. An AXI reset during a read abandons the read with no
-       response. The counters are kept, and results taken during the AXI
-       reset are counted.
+       ``rst_n`` falls. A read sees the main reset's clear when E-1 is at or
+       after the reset's first ``clk`` edge. An AXI reset during a read
+       abandons the read with no response. The counters are kept, and results
+       taken during the AXI reset are counted.
    * - STATUS read against a result taken on ``res_*``
      - Bit 2 follows the sampling rule given with STATUS. With the address
        taken at ``clk`` edge 102, for example, a result taken at edge 100 has
